@@ -38,6 +38,7 @@ def main():
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
     view.set_config("cell-box-visible", "false")
+    view.set_config("ghost-cells-visible", "false")
     view.load_layout(arguments.gds, False)
     view.max_hier()
     view.clear_layers()
