@@ -1,6 +1,9 @@
 include = "signoff/goppingen_msd.limits.toml"
 design = "design.json"
 
+# a flat block of about 100,000 cells and 17 macros; every tool gets four times its usual time
+patience = 4
+
 [files]
 synth = "build/synth/goppingen_msd.v"
 odb = "build/final/goppingen_msd.odb"
