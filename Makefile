@@ -26,6 +26,7 @@ CTS := $(BUILD)/cts/$(DESIGN).odb
 POSTCTS := $(BUILD)/postcts/$(DESIGN).odb
 GLOBAL_ROUTE := $(BUILD)/global_route/$(DESIGN).odb
 ROUTE := $(BUILD)/route/$(DESIGN).odb
+ECO := $(BUILD)/eco/$(DESIGN).odb
 FINAL := $(BUILD)/final/$(DESIGN).odb
 GDS := $(BUILD)/final/$(DESIGN).gds
 VIEWS := $(BUILD)/views
@@ -70,7 +71,9 @@ $(STAMPS)/global_route: $(STAMPS)/postcts FORCE
 	@$(STAMP) $@ $< flow/global_route.tcl constraints/func.sdc $(FLOW_TCL)
 $(STAMPS)/route: $(STAMPS)/global_route FORCE
 	@$(STAMP) $@ $< flow/route.tcl $(FLOW_TCL)
-$(STAMPS)/final: $(STAMPS)/route FORCE
+$(STAMPS)/eco: $(STAMPS)/route FORCE
+	@$(STAMP) $@ $< flow/eco.tcl $(SDC) $(FLOW_TCL)
+$(STAMPS)/final: $(STAMPS)/eco FORCE
 	@$(STAMP) $@ $< flow/final.tcl $(FLOW_TCL)
 $(STAMPS)/gds: $(STAMPS)/final FORCE
 	@$(STAMP) $@ $< flow/gds.py
@@ -85,7 +88,7 @@ $(STAMPS)/routed_image: $(STAMPS)/gds FORCE
 
 # stages
 .PHONY: flow synth floorplan pdn global_place place timing floorplan_check image flow_ci clean_flow
-.PHONY: repair cts scan postcts global_route route final gds views routed_image stage_timing
+.PHONY: repair cts scan postcts global_route route eco final gds views routed_image stage_timing
 flow: gds timing stage_timing floorplan_check
 synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
@@ -98,6 +101,7 @@ scan: $(SCAN)
 postcts: $(POSTCTS)
 global_route: $(GLOBAL_ROUTE)
 route: $(ROUTE)
+eco: $(ECO)
 final: $(FINAL)
 gds: $(GDS)
 timing: $(TIMING)
@@ -161,7 +165,11 @@ $(ROUTE): $(STAMPS)/route | $(GLOBAL_ROUTE)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
-$(FINAL): $(STAMPS)/final | $(ROUTE)
+$(ECO): $(STAMPS)/eco | $(ROUTE)
+	mkdir -p $(@D)
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+
+$(FINAL): $(STAMPS)/final | $(ECO)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(@D)/final.log
 
@@ -211,7 +219,7 @@ flow_ci: $(GLOBAL_PLACE) $(BUILD)/global_place/reports/constraints_func.txt $(BU
 
 clean_flow:
 	rm -rf $(STAMPS) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/place \
-	  $(BUILD)/repair $(BUILD)/scan $(BUILD)/cts $(BUILD)/postcts $(BUILD)/global_route $(BUILD)/route $(BUILD)/final $(VIEWS)
+	  $(BUILD)/repair $(BUILD)/scan $(BUILD)/cts $(BUILD)/postcts $(BUILD)/global_route $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(VIEWS)
 
 # sign-off
 # The full run builds every stage and view from the sources, then judges the routed block and
