@@ -155,6 +155,8 @@ def timing_tcl(database, tamper, liberty_files, sdc, spef=None):
     if tamper:
         lines.append(f"source {{{tamper}}}")
     lines += [f"read_liberty {{{path}}}" for path in liberty_files]
+    # The port budgets count from the built tree's mean arrival, as in the flow after the tree.
+    lines.append("set ::clock_tree_built 1")
     lines.append(f"read_sdc {{{sdc}}}")
     # OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so the gates'
     # own SE pins are held at 0 and the registers behind them keep their clock in shift too.
