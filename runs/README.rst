@@ -150,6 +150,15 @@ routed.
      - 0 (34.7% of tracks used)
      - not routed
      - 
+   * - 15
+     - d4dd985
+     - clean checkout to GDS and sign-off, timing by sign-off
+     - -133.3
+     - -35.7
+     - -18.0
+     - 0 (28.2% of tracks used)
+     - 0 routing, 350 deck markers in 76 windows
+     - 20,286 after the tree
 
 Area is that of every placed instance with the macros, as ``report_design_area`` gives it. The
 records of the deciding runs are these.
@@ -165,6 +174,7 @@ records of the deciding runs are these.
   and why the chains are stitched after the tree (run 12).
 * Clock tree studies gives the causes of the missed clock limits, the tries against them and the
   tree's present settings (run 13).
+* First full pass gives the clean build to GDS, the sign-off verdicts and their causes (run 15).
 
 RTL freeze
 ==========

@@ -14,38 +14,43 @@ The picture is the placed block of the frozen RTL (run 10 of the run records): e
 ## Targets
 
 The RTL figures come from commit `d4dd985` (the frozen RTL) and the layout figures from the runs
-in the run records (Runs) that the last column names. Figures that rest on the SRAM macros'
+in the run records (Runs) that the last column names. Run 15 was built from commit `f3f4421`. Figures that rest on the SRAM macros'
 typical-only views, or on placement parasitics, are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 (plan: about -55 ps after placement) | -63.7 ps after placement and repair, -99.6 ps after the clock tree | runs 11 and 12 |
-| Hold at SS and FF | slack 0 | -47.0 ps after the clock tree | run 12 |
-| `bin_rate_ratio` (workload) | at most 1.0 | 0.9934 | `signoff --only bench` |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 (plan: about -55 ps after placement) | -133.3 ps routed (-63.7 ps after placement and repair) | run 15, sign-off (runs 11) |
+| Hold at SS, TT and FF | slack 0 | -18.0 ps at FF, -9.8 ps at TT, routed | run 15, sign-off |
+| `bin_rate_ratio` (workload) | at most 1.0 | 0.9934 | run 15, sign-off `goals` |
 | Hand-off turnaround, fixed part | 7 cycles (interface specification) | 7 | `+test=handoff` |
-| Standard cells | about 52,000 (statement of work) | 97,673 at `ENGINES` = 3 | RTL freeze |
+| Standard cells | about 52,000 (statement of work) | 97,673 at `ENGINES` = 3 after synthesis, 102,672 routed | RTL freeze, run 15 |
 | SRAM macros | 20 at four engines | 17 at three engines | RTL freeze |
-| Utilisation at the floorplan | 54% | 54.10% | RTL freeze |
-| Outline | 5:1 | 417.420 x 86.940 um die, core 5.000 : 1 | RTL freeze |
-| Line and branch coverage | 90% | 98.8% and 96.5% | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 | `signoff --only mutants` |
-| SLVT cells | at most 28% | 6.3% after the clock tree | run 12 |
-| Clock spread | 80 ps | 69.4 ps at SS, 52.1 ps at FF (estimate, placement parasitics) | run 13 |
-| Clock insertion | 350 ps | 304.5 to 373.9 ps at SS, at most 231.5 ps at FF (estimate) | run 13 |
-| Hold buffers | under 10% of cell area | open: hold repair stopped at its budget | run 12 |
-| Static IR drop | 3% per rail | not measured on the frozen design | `checks/ir_map` |
+| Utilisation at the floorplan | 54% | 54.10% | run 15, `checks/outline` |
+| Outline | 5:1 | 417.420 x 86.940 um die, core 5.0000 : 1 | run 15, `checks/outline` |
+| Line and branch coverage | 90% | 98.8% and 96.5% | run 15, sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 | run 15, sign-off `mutants` |
+| SLVT cells | at most 28% | 5.94% | run 15, `checks/cell_mix` |
+| Clock spread | 80 ps | 107.3 ps at SS, 78.1 ps at TT, 66.8 ps at FF | run 15, `checks/clock_report` |
+| Clock insertion | 350 ps | 373.1 ps at SS, 277.4 ps at TT, 228.9 ps at FF | run 15, `checks/clock_report` |
+| Clock slew at flops | 60 ps at TT | 100.6 ps on 303 pins | run 15, sign-off `clocks` |
+| Hold buffers | under 10% of cell area | 0.94% (2,103 buffers), hold not yet met | run 15, `checks/hold_share` |
+| Static IR drop | 3% per rail | VDD 1.47%, VSS 2.19% at SS (estimate) | run 15, `checks/ir_map` |
+| DRC | none | 350 markers of two rules on the power grid's via stacks, in 76 of 378 windows | run 15, sign-off `drc` |
+| LVS and routing | clean | clean | run 15, sign-off `lvs`, `routing` |
 
 ## Status
 
-The block is not signed off. Closed: the specification, the reference model and its cases, the
-full-size RTL at three engines with its testbench (eleven runs, all passing), coverage, CI, and
-the flow through placement, timing repair, the clock tree and global routing (no overflow, run
-14). Open: the mutant bar (25 of 30), setup and hold at the slow and fast corners, the clock
-insertion at SS, and everything from detailed routing on. No routed database, DRC, LVS, IR map or
-run of `make signoff` exists yet, so the sign-off command has not judged the layout. Run 13 is a
-clock-tree study on a copy of the placement whose settings are now in the flow, and the later
-stages have not been run with it. `signoff/pending` lists the open items measured so far, each
-with its figure.
+The block is not signed off. Run 15 built it from a clean checkout through routing, GDS, the
+hand-off views and `make signoff` (run records, First full pass). The route is clean, LVS, the
+grid, routing, macros, constraints and goals pass, and the project's outline, cell mix and IR
+checks pass. Open: setup (-133.3 ps at SS) and hold (-18.0 ps at FF), the clock slew at 303 flop
+pins and 364 slew misses at clock-gate enables, the clock spread and insertion at SS, 350 DRC
+markers on the power grid's M5 to M8 via stacks, and the mutant bar (25 of 30). The netlist
+checks (equivalence, structure, crossings, gate-level simulation, power, IR from sign-off and the
+scan shift) could not read run 15's netlist, because the flow named some buffers and their nets
+alike. The final stage now renames those nets, and a new `eco` stage repairs timing, the clock
+gates' drive and the slews on the routed block. `signoff/pending` lists every open item with its
+figure.
 
 The RTL is frozen at `d4dd985`, with a die of 417.420 x 86.940 um (core 413.100 x 82.620 um,
 5:1) and the pin order of the integration notes (run records, RTL freeze). Later RTL changes need a
@@ -66,6 +71,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make ci` | The test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, the flow through global placement with its checks, and `signoff run --early` on the placed database. `.ci/run` calls it. |
 | `make place timing` | Synthesis, floorplan, power grid, placement and the timing report by path class |
 | `make floorplan_check` | Holds the placed design to the floorplan and scan targets |
+| `make signoff` | Builds every stage from the sources to the routed, repaired and filled block, its GDS and hand-off views (`build/views`), then runs `signoff run signoff/goppingen_msd.toml` in both modes at every corner (`build/signoff/full`) and the project's own checks (`build/checks`). It takes about three hours at eight threads and needs about 36 GB of memory during detailed routing, so it stays out of CI. |
+| `make routed_image` | Draws `doc/images/routed.png` from the GDS |
 | `python3 model/generate.py` | Regenerates the cases in `tests/cases` |
 
 | Folder | Holds |
