@@ -11,6 +11,10 @@ ASAP7 at 900 MHz with 17 SRAM macros, in a strip five times as wide as it is tal
 
 The picture is the placed block of the frozen RTL (run 10 of the run records): engine 0 in blue, 1 in green, 2 in red, the line buffer in dark grey, the stream router in yellow, macros in black with their pin keep-outs in orange.
 
+![Routed layout](doc/images/routed.png)
+
+The routed block of run 15, drawn by `flow/routed_image.py` from its GDS: M3 green, M4 orange, M5 violet, M6 yellow, M7 cyan, the SRAM macros in black.
+
 ## Targets
 
 The RTL figures come from commit `d4dd985` (the frozen RTL) and the layout figures from the runs
