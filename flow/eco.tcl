@@ -89,7 +89,23 @@ foreach mode {func shift} {
   }
 }
 check_slvt_share
+
+# legalise
+# Every cell that the repair left in place and at its size is locked, so that only new and
+# resized cells move. Without the lock the legaliser shifted 38,843 cells by a site or two, and
+# the 68,197 nets on them left the router with over 300,000 violations in its first iteration.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # reroute
