@@ -146,3 +146,21 @@ Setup, hold, the clock slew and the enable slews are repaired on the routed bloc
 
 Not checked in this run: the scan shift simulation, the gate-level simulation, the equivalence,
 structure and crossing checks, power and IR drop from sign-off, all for the naming fault above.
+
+ECO on the routed block
+=======================
+
+Run 16 starts from the routed database of run 15 (its stages up to ``route`` copied into a second
+clone at commit 9aff851, with the own-check fix of 1652e5c) and runs the new ``eco`` stage, then
+``make signoff`` again. The stage reads the routed wires through OpenRCX at SS and FF and, before
+any change, times the block as sign-off did: setup -133.3 ps (TNS -35.7 ns), hold -18.0 ps.
+
+The first try ran at six threads. It swapped 344 clock gates whose flops saw more than 60 ps of
+clock slew at SS for ``ICGx8DC_ASAP7_75t_R``, mended 118 slew misses with 182 buffers, and
+resized 2,393 cells for setup (341 larger, 2,052 to a faster Vt) with 278 pin swaps. The repair's
+own estimate ended at -32.4 ps on 41 endpoints (``RSZ-0062``), and 934 hold buffers cleared hold
+at both corners (``RSZ-0033``); SLVT rose to 7.9%. The legaliser then moved 38,843 cells, mostly
+by a site or two, so 68,197 nets lost their wires. The router stood at 327,947 violations at 60%
+of its first iteration after 22 minutes (the full route of run 15 ended that iteration with
+33,268), and the try was stopped. The stage now locks every cell that the repair left in place
+and at its size while it legalises (commit 0276ad9).
