@@ -73,7 +73,7 @@ $(STAMPS)/route: $(STAMPS)/global_route FORCE
 	@$(STAMP) $@ $< flow/route.tcl $(FLOW_TCL)
 $(STAMPS)/eco: $(STAMPS)/route FORCE
 	@$(STAMP) $@ $< flow/eco.tcl $(SDC) $(FLOW_TCL)
-$(STAMPS)/final: $(STAMPS)/eco FORCE
+$(STAMPS)/final: $(STAMPS)/route FORCE
 	@$(STAMP) $@ $< flow/final.tcl $(FLOW_TCL)
 $(STAMPS)/gds: $(STAMPS)/final FORCE
 	@$(STAMP) $@ $< flow/gds.py
@@ -165,11 +165,13 @@ $(ROUTE): $(STAMPS)/route | $(GLOBAL_ROUTE)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
+# The ECO stage stands apart from the path to sign-off until its reroute converges (run records,
+# First full pass).
 $(ECO): $(STAMPS)/eco | $(ROUTE)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 
-$(FINAL): $(STAMPS)/final | $(ECO)
+$(FINAL): $(STAMPS)/final | $(ROUTE)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(@D)/final.log
 
