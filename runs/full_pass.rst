@@ -164,3 +164,16 @@ by a site or two, so 68,197 nets lost their wires. The router stood at 327,947 v
 of its first iteration after 22 minutes (the full route of run 15 ended that iteration with
 33,268), and the try was stopped. The stage now locks every cell that the repair left in place
 and at its size while it legalises (commit 0276ad9).
+
+The second try ran at eight threads and repeated the repair exactly (the same 344 gates, 2,393
+resized cells, 934 hold buffers and -32.4 ps estimate). With the lock the legaliser moved only
+1,778 cells and 4,052 nets lost their wires, yet the router stood at 1,140,737 violations at 40%
+of its first iteration and had reached 41 GB, so it was stopped too. In neither try did
+``global_route -end_incremental`` report a rerouted net: the stage starts from a saved database,
+without a global route in the session, and the nets whose wires were removed most likely reached
+the router without fresh guides. The stage is now out of the path to sign-off (commit 353e962);
+its next try first runs a global route in the session.
+
+Run 16 proper is therefore run 15's routed database through the final stage again, now with the
+2,611 fan-out nets renamed, and ``make signoff`` with ``--record``, so that the netlist checks
+run for the first time.
