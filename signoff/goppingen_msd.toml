@@ -41,3 +41,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in the flow after synthesis"
+
+# bits 47:44 of each engine's 48-bit state word are reserved (interface specification, State link)
+[[allow]]
+what = "constant_output"
+names = ["link_out_state[44]", "link_out_state[45]", "link_out_state[46]", "link_out_state[47]", "link_out_state[92]", "link_out_state[93]", "link_out_state[94]", "link_out_state[95]", "link_out_state[140]", "link_out_state[141]", "link_out_state[142]", "link_out_state[143]"]
+reason = "reserved bits 47:44 of each engine's state word, sent as 0 by the interface specification (State link)"
+
+[[allow]]
+what = "unread_input"
+names = ["link_in_state[44]", "link_in_state[45]", "link_in_state[46]", "link_in_state[47]", "link_in_state[92]", "link_in_state[93]", "link_in_state[94]", "link_in_state[95]", "link_in_state[140]", "link_in_state[141]", "link_in_state[142]", "link_in_state[143]"]
+reason = "reserved bits 47:44 of each engine's returned state word, ignored by the interface specification (State link)"
