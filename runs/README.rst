@@ -159,6 +159,15 @@ routed.
      - 0 (28.2% of tracks used)
      - 0 routing, 350 deck markers in 76 windows
      - 20,286 after the tree
+   * - 16
+     - d4dd985
+     - run 15's route, nets renamed, sign-off recorded
+     - -133.3
+     - -38.8
+     - -18.0
+     - 0 (28.2% of tracks used)
+     - 0 routing, 350 deck markers in 76 windows
+     - 20,286 after the tree
 
 Area is that of every placed instance with the macros, as ``report_design_area`` gives it. The
 records of the deciding runs are these.
@@ -174,7 +183,8 @@ records of the deciding runs are these.
   and why the chains are stitched after the tree (run 12).
 * Clock tree studies gives the causes of the missed clock limits, the tries against them and the
   tree's present settings (run 13).
-* First full pass gives the clean build to GDS, the sign-off verdicts and their causes (run 15).
+* First full pass gives the clean build to GDS, the sign-off verdicts and their causes (runs 15
+  and 16), and the two stopped tries of the ECO stage.
 
 RTL freeze
 ==========

@@ -177,3 +177,55 @@ its next try first runs a global route in the session.
 Run 16 proper is therefore run 15's routed database through the final stage again, now with the
 2,611 fan-out nets renamed, and ``make signoff`` with ``--record``, so that the netlist checks
 run for the first time.
+
+Run 16
+======
+
+Run 16 took the routed database of run 15 through the final stage of commit 353e962 (the 2,611
+fan-out nets renamed with ``_net``), the GDS and views, and ``make signoff`` with ``signoff run
+--record``, at eight threads. ``runs/signoff.csv`` holds the 16 figures it recorded. The verdict
+is ``SIGNOFF FAIL``: 15 checks pass, and the netlist checks that could not run in run 15 now run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Verdict
+     - Measured
+   * - equiv, gatesim, crossings, power, parasitics
+     - pass
+     - the final netlist is proved equal to the synthesised one, all eleven runs pass on both
+       netlists, every loaded net has parasitics, 119.7 mW on the workload (estimate: the SRAMs'
+       power is the statement of work's)
+   * - structure
+     - pass (with ``--only``)
+     - the 12 constant outputs and 12 unread inputs are bits 47:44 of the state link, reserved by
+       the interface specification and now listed under ``[[allow]]``
+   * - rtl
+     - open
+     - 4,678 of 20,580 registers' next states and 945 of 2,143 macro inputs differ from the RTL
+   * - ir
+     - open
+     - VDD 3.44% (24.1 mV) at the substream SRAM of engine 0 (52.3, 70.7 um)
+   * - electrical
+     - open
+     - 622 pins over 320 ps at SS, worst 851 ps at clock-gate SE pins on ``scan_en``
+   * - slack, clocks, drc
+     - open
+     - as in run 15 (setup now counts 1,704 endpoints, since the renamed nets carry parasitics)
+
+The ``rtl`` result is new and not yet explained. The final netlist equals the synthesised one
+(``equiv``), and the testbench passes on both, so the differences lie between the RTL and the
+synthesised netlist as the checker reads them, on the context index registers of the decoders
+and the write addresses of the line-buffer banks among others. The slews at the clock gates'
+SE pins come from ``scan_en``: the fan-out trees of the placement leave it out, and the repair
+does not buffer a net that the functional constraints hold at 0. The IR miss sits where the grid
+is thinned outside the central column; the own IR map, with its fixed toggle rate of 0.1 (66.3 mW
+in all), reads 1.48% on VDD and 2.19% on VSS at the same place.
+
+The project's checks on run 16: outline and cell mix pass as before; the IR map passes; the
+scan shift simulation passes for the first time, with 257 bits shifted through each of the 16
+chains of 1,291 flops (inverting, none wrong); the clock report gives a spread of 105.6 ps and an
+insertion of 373.1 ps at SS (FF 68.7 and 230.8 ps, TT 78.1 and 277.4 ps); the hold check reads
+-18.0 ps at FF with 2,103 hold buffers (0.94% of cell area).
