@@ -18,14 +18,14 @@ The routed block of run 15, drawn by `flow/routed_image.py` from its GDS: M3 gre
 ## Targets
 
 The RTL figures come from commit `d4dd985` (the frozen RTL) and the layout figures from the runs
-in the run records (Runs) that the last column names. Run 15 was built from commit `f3f4421`. Figures that rest on the SRAM macros'
+in the run records (Runs) that the last column names. Run 15 was built from commit `f3f4421`, and run 16 took its routed database through the final stage of `353e962`. Figures that rest on the SRAM macros'
 typical-only views, or on placement parasitics, are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 (plan: about -55 ps after placement) | -133.3 ps routed (-63.7 ps after placement and repair) | run 15, sign-off (runs 11) |
-| Hold at SS, TT and FF | slack 0 | -18.0 ps at FF, -9.8 ps at TT, routed | run 15, sign-off |
-| `bin_rate_ratio` (workload) | at most 1.0 | 0.9934 | run 15, sign-off `goals` |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 (plan: about -55 ps after placement) | -133.3 ps routed (-63.7 ps after placement and repair) | run 16, sign-off (runs 11) |
+| Hold at SS, TT and FF | slack 0 | -18.0 ps at FF, -9.8 ps at TT, routed | run 16, sign-off |
+| `bin_rate_ratio` (workload) | at most 1.0 | 0.9934 | run 16, sign-off `goals` |
 | Hand-off turnaround, fixed part | 7 cycles (interface specification) | 7 | `+test=handoff` |
 | Standard cells | about 52,000 (statement of work) | 97,673 at `ENGINES` = 3 after synthesis, 102,672 routed | RTL freeze, run 15 |
 | SRAM macros | 20 at four engines | 17 at three engines | RTL freeze |
@@ -34,27 +34,33 @@ typical-only views, or on placement parasitics, are estimates.
 | Line and branch coverage | 90% | 98.8% and 96.5% | run 15, sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 | run 15, sign-off `mutants` |
 | SLVT cells | at most 28% | 5.94% | run 15, `checks/cell_mix` |
-| Clock spread | 80 ps | 107.3 ps at SS, 78.1 ps at TT, 66.8 ps at FF | run 15, `checks/clock_report` |
-| Clock insertion | 350 ps | 373.1 ps at SS, 277.4 ps at TT, 228.9 ps at FF | run 15, `checks/clock_report` |
-| Clock slew at flops | 60 ps at TT | 100.6 ps on 303 pins | run 15, sign-off `clocks` |
-| Hold buffers | under 10% of cell area | 0.94% (2,103 buffers), hold not yet met | run 15, `checks/hold_share` |
-| Static IR drop | 3% per rail | VDD 1.47%, VSS 2.19% at SS (estimate) | run 15, `checks/ir_map` |
-| DRC | none | 350 markers of two rules on the power grid's via stacks, in 76 of 378 windows | run 15, sign-off `drc` |
-| LVS and routing | clean | clean | run 15, sign-off `lvs`, `routing` |
+| Clock spread | 80 ps | 105.6 ps at SS, 78.1 ps at TT, 68.7 ps at FF | run 16, `checks/clock_report` |
+| Clock insertion | 350 ps | 373.1 ps at SS, 277.4 ps at TT, 230.8 ps at FF | run 16, `checks/clock_report` |
+| Clock slew at flops | 60 ps at TT | 100.6 ps on 303 pins | run 16, sign-off `clocks` |
+| Hold buffers | under 10% of cell area | 0.94% (2,103 buffers), hold not yet met | run 16, `checks/hold_share` |
+| Static IR drop | 3% per rail | VDD 3.44% on the workload (sign-off); VDD 1.48%, VSS 2.19% at a toggle rate of 0.1 (own map); estimates | run 16, sign-off `ir`, `checks/ir_map` |
+| DRC | none | 350 markers of two rules on the power grid's via stacks, in 76 of 378 windows | run 16, sign-off `drc` |
+| LVS and routing | clean | clean | run 16, sign-off `lvs`, `routing` |
+| Equivalence, final against synthesised netlist | proved | proved | run 16, sign-off `equiv` |
+| Final netlist against the RTL | matches | 4,678 of 20,580 registers differ (cause not found) | run 16, sign-off `rtl` |
+| Scan shift through 16 chains | no wrong bit | 257 bits a chain, none wrong | run 16, `checks/scan_shift` |
+| Power on the workload | reported | 119.7 mW (estimate) | run 16, sign-off `power` |
+| Slew at data pins | 320 ps | 851 ps on `scan_en`, 622 pins over at SS | run 16, sign-off `electrical` |
 
 ## Status
 
 The block is not signed off. Run 15 built it from a clean checkout through routing, GDS, the
-hand-off views and `make signoff` (run records, First full pass). The route is clean, LVS, the
-grid, routing, macros, constraints and goals pass, and the project's outline, cell mix and IR
-checks pass. Open: setup (-133.3 ps at SS) and hold (-18.0 ps at FF), the clock slew at 303 flop
-pins and 364 slew misses at clock-gate enables, the clock spread and insertion at SS, 350 DRC
-markers on the power grid's M5 to M8 via stacks, and the mutant bar (25 of 30). The netlist
-checks (equivalence, structure, crossings, gate-level simulation, power, IR from sign-off and the
-scan shift) could not read run 15's netlist, because the flow named some buffers and their nets
-alike. The final stage now renames those nets, and a new `eco` stage repairs timing, the clock
-gates' drive and the slews on the routed block. `signoff/pending` lists every open item with its
-figure.
+hand-off views and `make signoff`, and run 16 took the same route through the final stage again
+with the netlist's naming fault mended (run records, First full pass). The route is clean;
+LVS, the grid, routing, macros, constraints, equivalence, gate-level simulation, crossings,
+structure, power and goals pass in sign-off; the project's outline, cell mix, IR map and scan
+shift checks pass. Open: setup (-133.3 ps at SS) and hold (-18.0 ps at FF), the clock slew at
+303 flop pins, the slews on `scan_en`, the clock spread and insertion at SS, IR drop on VDD
+(3.44% on the workload), 350 DRC markers on the power grid's M5 to M8 via stacks, the `rtl`
+check's mismatch between the RTL and the synthesised netlist, and the mutant bar (25 of 30).
+The `eco` stage, which repairs timing and the clock gates' drive on the routed block, diverged
+in the router twice and stands outside the path to sign-off. `signoff/pending` lists every open
+item with its figure. CI (`.ci/run`) passed on a clean clone of `31f6af6` in 15.6 minutes.
 
 The RTL is frozen at `d4dd985`, with a die of 417.420 x 86.940 um (core 413.100 x 82.620 um,
 5:1) and the pin order of the integration notes (run records, RTL freeze). Later RTL changes need a
@@ -77,6 +83,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make floorplan_check` | Holds the placed design to the floorplan and scan targets |
 | `make signoff` | Builds every stage from the sources to the routed, repaired and filled block, its GDS and hand-off views (`build/views`), then runs `signoff run signoff/goppingen_msd.toml` in both modes at every corner (`build/signoff/full`) and the project's own checks (`build/checks`). It takes about three hours at eight threads and needs about 36 GB of memory during detailed routing, so it stays out of CI. |
 | `make routed_image` | Draws `doc/images/routed.png` from the GDS |
+| `make eco` | Runs the ECO stage on the routed block (outside the sign-off path, see Status) |
 | `python3 model/generate.py` | Regenerates the cases in `tests/cases` |
 
 | Folder | Holds |
