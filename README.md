@@ -60,7 +60,7 @@ shift checks pass. Open: setup (-133.3 ps at SS) and hold (-18.0 ps at FF), the 
 check's mismatch between the RTL and the synthesised netlist, and the mutant bar (25 of 30).
 The `eco` stage, which repairs timing and the clock gates' drive on the routed block, diverged
 in the router twice and stands outside the path to sign-off. `signoff/pending` lists every open
-item with its figure. CI (`.ci/run`) passed on a clean clone of `31f6af6` in 15.6 minutes.
+item with its figure. CI (`.ci/run`) passed on a clean clone of `17aceb9` with an empty HOME in 13.6 minutes.
 
 The RTL is frozen at `d4dd985`, with a die of 417.420 x 86.940 um (core 413.100 x 82.620 um,
 5:1) and the pin order of the integration notes (run records, RTL freeze). Later RTL changes need a
