@@ -66,3 +66,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_bin_rate_ratio"
 max = 1.0
+
+# outline fixed at RTL freeze: die 417.420 x 86.940 um from 54% starting utilisation at 5:1
+[[goal]]
+figure = "die_area_um2"
+min = 36290.0
+max = 36291.0
