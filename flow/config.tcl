@@ -58,9 +58,11 @@ set hold_margin 5
 set hold_buffer_percent 10
 
 # clock tree
-# The SRAM clock pins are joined 50 ps ahead of the flops, the modelled internal clock latency
-# of every macro shape. A far tap delays every gate below it, so distance to a tap costs 0.5 ps
-# a micron.
+# The SRAM clock pins are joined ahead of the flops by each shape's modelled internal clock
+# latency, an estimate, since the views give no internal clock. It counts one internal driver
+# (25 ps) and a spine from the clock pin to the far corner of the array at 0.5 ps a micron:
+# 40.1 um for the 128x64 register file, 34.0 um for the 64x64 and 20.5 um for the 64x28 SRAM.
+# A far tap delays every gate below it, so distance to a tap costs 0.5 ps a micron.
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_cluster_size 30
 set clock_cluster_diameter 60
@@ -68,7 +70,7 @@ set clock_buffer_distance 60
 set clock_gate ICGx4_ASAP7_75t_R
 set clock_gate_flops 24
 set clock_gate_span 24.0
-set macro_clock_latency 50.0
+set macro_clock_latency {fakeregfile_128x64 45.0 fakeregfile_64x64 42.0 fakeram7_64x28 35.0}
 set macro_buffer_delay 25.0
 set clock_tap_wire_delay 0.15
 set clock_tap_distance_weight 0.5

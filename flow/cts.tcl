@@ -234,7 +234,8 @@ dict for {inst pins} $macro_clocks {
   $buffer setPlacementStatus PLACED
   set input [$buffer findITerm A]
   $input connect [$block findNet $branch]
-  dict set sinks [$inst getName] [list $input [lmap pin $pins { lindex $pin 0 }] $macro_clock_latency \
+  set latency [dict get $macro_clock_latency [[$inst getMaster] getName]]
+  dict set sinks [$inst getName] [list $input [lmap pin $pins { lindex $pin 0 }] $latency \
     [um $edge] [um [$box yMin]] $macro_buffer_delay]
   incr index
 }
@@ -297,7 +298,7 @@ dict for {inst pins} $macro_clocks {
   foreach pin $pins {
     set iterm [lindex $pin 0]
     puts $report [format "%-60s %-36s %9.1f %10.1f" "[$inst getName]/[[$iterm getMTerm] getName]" [[$input getNet] getName] \
-      [expr {$mean - $macro_clock_latency}] [sink_arrival [list $iterm] {}]]
+      [expr {$mean - [dict get $macro_clock_latency [[$inst getMaster] getName]]}] [sink_arrival [list $iterm] {}]]
   }
 }
 close $report
