@@ -73,7 +73,7 @@ $(STAMPS)/route: $(STAMPS)/global_route FORCE
 	@$(STAMP) $@ $< flow/route.tcl $(FLOW_TCL)
 $(STAMPS)/eco: $(STAMPS)/route FORCE
 	@$(STAMP) $@ $< flow/eco.tcl $(SDC) $(FLOW_TCL)
-$(STAMPS)/final: $(STAMPS)/route FORCE
+$(STAMPS)/final: $(STAMPS)/eco FORCE
 	@$(STAMP) $@ $< flow/final.tcl $(FLOW_TCL)
 $(STAMPS)/gds: $(STAMPS)/final FORCE
 	@$(STAMP) $@ $< flow/gds.py
@@ -165,13 +165,11 @@ $(ROUTE): $(STAMPS)/route | $(GLOBAL_ROUTE)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(@D)/route.log
 
-# The ECO stage stands apart from the path to sign-off until its reroute converges (run records,
-# First full pass).
 $(ECO): $(STAMPS)/eco | $(ROUTE)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 
-$(FINAL): $(STAMPS)/final | $(ROUTE)
+$(FINAL): $(STAMPS)/final | $(ECO)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(@D)/final.log
 
@@ -188,19 +186,39 @@ $(BUILD)/%/reports/timing.txt: $(STAMPS)/%_timing | $(BUILD)/%/$(DESIGN).odb
 	STAGE=$* CORNERS="SS FF" $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/$*/timing.log
 
 # hand-off views, one session for each corner and mode
-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN).v \
-  $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(GDS)
+VIEW_CORNERS := SS TT FF
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pins.tsv \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+  $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+views: $(VIEW_FILES) $(GDS)
 
 $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views | $(FINAL)
 	mkdir -p $(VIEWS) && VIEW=lef $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/lef.log
+$(VIEWS)/$(DESIGN)_pins.tsv: $(STAMPS)/views | $(FINAL)
+	mkdir -p $(VIEWS) && VIEW=pins $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/pins.log
 $(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/views | $(FINAL)
 	mkdir -p $(VIEWS) && VIEW=liberty CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/liberty_$*.log
+$(VIEWS)/$(DESIGN)_%.spef: $(STAMPS)/views | $(FINAL)
+	mkdir -p $(VIEWS) && VIEW=spef CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/spef_$*.log
 $(VIEWS)/$(DESIGN).v: $(STAMPS)/views | $(FINAL)
 	mkdir -p $(VIEWS) && VIEW=netlist $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/netlist.log
-$(VIEWS)/$(DESIGN).spef: $(STAMPS)/views | $(FINAL)
-	mkdir -p $(VIEWS) && VIEW=spef $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/spef.log
-$(VIEWS)/$(DESIGN)_%.sdc: $(STAMPS)/views | $(FINAL)
+$(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_%.sdc: $(STAMPS)/views | $(FINAL)
 	mkdir -p $(VIEWS) && VIEW=sdc MODE=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/sdc_$*.log
+
+# hand-off
+# Every view, the pin order and the clock and IR reports of one final database, named after the
+# design and the corner or mode. The reports come from the last project_checks on that database,
+# whatever their verdict, and a missing file stops the target.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(VIEW_FILES) $(GDS)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(VIEW_FILES) $(GDS) $(HANDOFF)/
+	cp $(CHECKS_OUT)/clock_report/clock_report.txt $(HANDOFF)/$(DESIGN)_clock_report.txt
+	cp $(CHECKS_OUT)/clock_report/arrivals.tsv $(HANDOFF)/$(DESIGN)_clock_arrivals.tsv
+	cp $(CHECKS_OUT)/ir_map/ir_map.txt $(HANDOFF)/$(DESIGN)_ir_map.txt
+	cp $(CHECKS_OUT)/ir_map/ir_map.png $(HANDOFF)/$(DESIGN)_ir_map.png
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 
 floorplan_check: $(PLACE)
 	$(PYTHON) checks/floorplan_check.py --def $(BUILD)/place/$(DESIGN).def --floorplan-def $(BUILD)/floorplan/$(DESIGN).def \
@@ -235,13 +253,13 @@ signoff: $(GDS) views
 	$(MAKE) project_checks || status=1; \
 	exit $$status
 
-project_checks: $(FINAL) $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).v
+project_checks: $(FINAL) $(VIEWS)/$(DESIGN)_SS.spef $(VIEWS)/$(DESIGN).v
 	status=0; \
 	$(PYTHON) checks/outline $(FLOORPLAN) $(CHECKS_OUT)/outline --threads $(THREADS) || status=1; \
 	$(PYTHON) checks/cell_mix $(FINAL) $(CHECKS_OUT)/cell_mix --threads $(THREADS) || status=1; \
-	$(PYTHON) checks/clock_report $(FINAL) $(CHECKS_OUT)/clock_report --spef $(VIEWS)/$(DESIGN).spef --threads $(THREADS) || status=1; \
-	$(PYTHON) checks/hold_share $(FINAL) $(CHECKS_OUT)/hold_share --spef $(VIEWS)/$(DESIGN).spef --threads $(THREADS) || status=1; \
-	$(PYTHON) checks/ir_map $(FINAL) constraints/func.sdc $(CHECKS_OUT)/ir_map --spef $(VIEWS)/$(DESIGN).spef --threads $(THREADS) || status=1; \
+	$(PYTHON) checks/clock_report $(FINAL) $(CHECKS_OUT)/clock_report --spef $(VIEWS)/$(DESIGN)_SS.spef --threads $(THREADS) || status=1; \
+	$(PYTHON) checks/hold_share $(FINAL) $(CHECKS_OUT)/hold_share --spef $(VIEWS)/$(DESIGN)_SS.spef --threads $(THREADS) || status=1; \
+	$(PYTHON) checks/ir_map $(FINAL) constraints/func.sdc $(CHECKS_OUT)/ir_map --spef $(VIEWS)/$(DESIGN)_SS.spef --threads $(THREADS) || status=1; \
 	$(PYTHON) checks/scan_shift $(VIEWS)/$(DESIGN).v $(CHECKS_OUT)/scan_shift --chains $(BUILD)/scan/reports/chains.txt || status=1; \
 	exit $$status
 

@@ -8,11 +8,6 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# mode
-# scan_en is high for the whole shift, so every scan flop takes its scan input
-# and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
@@ -38,6 +33,12 @@ set_input_delay {*}$outside -max $budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# scan enable, west edge
+# scan_en is left free in this mode, because it changes between the last shift edge and the
+# capture edge. Its paths into the scan flops and clock gates are timed as an input like the others.
+set_input_delay {*}$outside -max $budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # functional ports keep their paths in shift
 set data_in [get_ports {s_axis_tdata* s_axis_tdest* s_axis_tuser s_axis_tlast s_axis_tvalid rec_ready* link_out_ready* link_in_state* link_in_valid*}]

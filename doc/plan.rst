@@ -62,8 +62,10 @@ about 52,000 cells at four engines. The first synthesis of the full-size RTL at 
 context store, the sequencer and the crossbar registers came out two to three times larger than
 estimated. Three engines give about 101,000 cells and five about 153,000, so ``ENGINES`` is set
 to 3, the value nearest the statement of work's 52,000. The counts and the way each cell was given
-to an engine are in the run records (Synthesis at four engines). The sizes below follow the
-synthesis at three engines.
+to an engine are in the run records (Synthesis at four engines). The size of the block is taken as
+measured at RTL freeze, with ``ENGINES`` = 3, 97,673 standard cells and 17 macros, in place of the
+statement of work's 52,000 cells and 20 macros. No function is padded or cut to meet the estimate.
+The sizes below follow the synthesis at three engines.
 
 Engine
 ======
@@ -279,10 +281,12 @@ levels that the builder otherwise puts below every gate and the delay buffers it
 free flops to match them.
 
 The SRAM clock pins are left off the tree while it is built and are joined afterwards, earlier than
-the flops by the modelled internal clock latency of their macro. That latency is modelled as 50 ps
-for all three shapes, equal to the hold window of their views (an estimate). The 50 ps hold window
-at a macro input is then met by the launching flop's clock-to-output (about 42 ps at FF) and not by
-buffers. The clock report adds the modelled latency back and lists gated and free sinks apart.
+the flops by the modelled internal clock latency of their macro. The views give no internal clock,
+so the latency of each shape is an estimate: one internal driver of 25 ps and a spine from the
+clock pin to the far corner of the array at 0.5 ps a micron. This gives 45 ps for the 128x64
+register file (40.1 um), 42 ps for the 64x64 (34.0 um) and 35 ps for the 64x28 SRAM (20.5 um).
+The 50 ps hold window of the views at a macro input is met by the launching flop's clock-to-output
+(about 42 ps at FF) and the hold repair. The clock report adds the modelled latency back and lists gated and free sinks apart.
 
 The spread of arrivals over flops and SRAM clock pins must stay within 80 ps, and the insertion
 delay at most 350 ps, at each corner in both modes. The strip is about 250 um from the clock pin to

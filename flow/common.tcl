@@ -63,6 +63,66 @@ proc save_stage {stage} {
   write_def $build/$stage/$design.def
 }
 
+# fan-out trees by location
+# The loads are halved along the longer side of their extent until a group holds at most size,
+# each group gets a buffer at its centre, and the buffers' own inputs are grouped the same way.
+proc split_groups {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms { concat $iterm [lrange [$iterm getAvgXY] 1 2] }]
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 0 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [split_groups [lrange $sorted $half end] $size]]
+}
+
+proc build_fanout_tree {net size master prefix} {
+  global block tree_buffers
+  if {![info exists tree_buffers($prefix)]} {
+    set tree_buffers($prefix) 0
+  }
+  set count 0
+  while {1} {
+    set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] ""]
+    if {[llength $loads] <= $size} break
+    foreach group [split_groups $loads $size] {
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+      }
+      set name ${prefix}_[incr tree_buffers($prefix)]
+      incr count
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block ${name}_net]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  return $count
+}
+
+# routing layers and their global-route adjustments, shared by the global route and the eco
+proc set_route_layers {} {
+  global signal_layers clock_route_layers route_adjustment route_layer_adjustments
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_route_layers -]
+  set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 # constraints
 # Every warning from the timer while the SDC is read fails the flow, so that a name that
 # matches nothing never passes silently.
@@ -81,14 +141,6 @@ proc read_constraints {sdc log} {
 # Nothing may be left untimed. A port or endpoint that only a set_max_delay bounds counts as
 # timed, and a scan input that no chain reaches yet is left to the stitching stage.
 proc check_constraints {mode report} {
-  # OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so in shift the
-  # gates' own SE pins are held at 0 instead and the registers behind them stay clocked.
-  if {$mode eq "shift"} {
-    set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
-    if {[llength $gates]} {
-      set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-    }
-  }
   set problems {}
   foreach {kind flags} {input_delay {1 0 0 0 0 0 0} output_delay {0 1 0 0 0 0 0} multiple_clock {0 0 1 0 0 0 0}
                         no_clock {0 0 0 1 0 0 0} endpoint {0 0 0 0 1 0 0} loop {0 0 0 0 0 1 0} generated_clock {0 0 0 0 0 0 1}} {

@@ -54,8 +54,13 @@ set repair_tns_after_tree 50
 set repair_iterations_after_tree 1500
 set repair_max_utilisation 75
 set slvt_share_max 28.0
-set hold_margin 5
 set hold_buffer_percent 10
+
+# Routing took 50 ps of setup and 23 ps of hold from the placed block (run 15), so the repair
+# after the tree keeps those margins, and the eco on the extracted block a smaller one.
+set tree_setup_margin 40
+set tree_hold_margin 25
+set eco_hold_margin 8
 
 # clock tree
 # The SRAM clock pins are joined ahead of the flops by each shape's modelled internal clock
@@ -89,5 +94,5 @@ set route_end_iteration 24
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # stages after the tree, and after routing
-set clocked_stages {cts scan postcts global_route route final}
-set routed_stages {route final}
+set clocked_stages {cts scan postcts global_route route eco final}
+set routed_stages {route eco final}

@@ -66,11 +66,19 @@ foreach gate [get_cells -filter "ref_name =~ ICGx4_*" *] {
 }
 puts "eco: $gated clock gates swapped for ICGx8DC_ASAP7_75t_R"
 
+# global route of the routed block
+# The incremental reroute starts from the global router's own state and layers, which the
+# database does not keep, so the whole block is routed globally again first.
+set_route_layers
+global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $reports/congestion_before.rpt
+global_route -start_incremental
+
 # repair
 # Slew and capacitance first, then setup at the slow corner with sizing, Vt and pin swaps only,
 # then hold at both corners in both modes, as after the tree.
-global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_after_tree -max_utilization $repair_max_utilisation \
   -skip_buffering -skip_gate_cloning -max_iterations $repair_iterations_after_tree -verbose
 
@@ -80,7 +88,7 @@ foreach mode {func shift} {
   if {$mode eq "shift"} {
     read_constraints constraints/shift.sdc $reports/sdc_shift.log
   }
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+  if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
                 -max_utilization $repair_max_utilisation} message]} {
     if {![string match *RSZ-0060* $message]} {
       fail $message
@@ -144,8 +152,7 @@ foreach net [dict values $stale] {
 }
 puts "eco: [llength $moved] cells changed, [dict size $stale] nets to route again, $wires wires removed"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_route_layers -]
+write_db $build/eco/repaired.odb
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 check_antennas -report_file $reports/antennas.txt
 

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-load_stage route
+load_stage eco
 set block [ord::get_db_block]
 set reports $build/final/reports
 file mkdir $reports

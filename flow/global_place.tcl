@@ -25,47 +25,6 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net scan_en -buffer_name scan_en_b
 # The design repair strings its buffers along the Steiner tree of a net with hundreds of loads,
 # such as a slice's synchronous reset, and gave chains of up to 17 buffers. Such a net first gets
 # a tree by location, each buffer driving one compact group of loads.
-proc split_groups {iterms size} {
-  if {[llength $iterms] <= $size} {
-    return [list $iterms]
-  }
-  set points [lmap iterm $iterms { concat $iterm [lrange [$iterm getAvgXY] 1 2] }]
-  set xs [lmap point $points { lindex $point 1 }]
-  set ys [lmap point $points { lindex $point 2 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 0 }]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [split_groups [lrange $sorted $half end] $size]]
-}
-
-proc build_fanout_tree {net size master} {
-  global block fanout_buffers
-  while {1} {
-    set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] ""]
-    if {[llength $loads] <= $size} break
-    foreach group [split_groups $loads $size] {
-      set x 0
-      set y 0
-      foreach iterm $group {
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        incr x $pin_x
-        incr y $pin_y
-      }
-      set name fanout_tree_[incr fanout_buffers]
-      set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $branch
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $branch
-      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-      $buffer setPlacementStatus PLACED
-    }
-  }
-}
-
 set clock_nets [lmap source [get_property [get_clocks *] sources] { get_full_name $source }]
 set fanout_buffers 0
 set wide {}
@@ -77,7 +36,7 @@ foreach net [$block getNets] {
 }
 set master [[ord::get_db] findMaster $fanout_tree_buffer]
 foreach net $wide {
-  build_fanout_tree $net $fanout_tree_group $master
+  incr fanout_buffers [build_fanout_tree $net $fanout_tree_group $master fanout_tree]
 }
 puts "fan-out trees on [llength $wide] nets, $fanout_buffers buffers"
 
@@ -103,7 +62,7 @@ dict for {net pins} $macro_loads {
     incr y $pin_y
   }
   set location [list [um [expr {$x / [llength $pins]}]] [um [expr {$y / [llength $pins]}]]]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins -location $location -buffer_name macro_fanout -net_name macro_fanout
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins -location $location -buffer_name macro_fanout -net_name macro_fanout_net
 }
 
 # design repair

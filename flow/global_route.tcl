@@ -8,11 +8,7 @@ read_clocked_constraints func $reports/sdc_func.log
 set_parasitic_estimates
 
 # global routing
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_route_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_layers
 global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $reports/congestion.rpt -verbose
 
 # antennas

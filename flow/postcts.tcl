@@ -11,8 +11,8 @@ estimate_parasitics -placement
 # The hold repair stops with RSZ-0060 once its buffer budget is spent. The flow goes on with the
 # misses that are left, which the timing reports and sign-off then show.
 proc repair_hold {} {
-  global hold_margin hold_buffer_percent repair_max_utilisation
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+  global tree_hold_margin hold_buffer_percent repair_max_utilisation
+  if {[catch {repair_timing -hold -hold_margin $tree_hold_margin -max_buffer_percent $hold_buffer_percent \
                 -max_utilization $repair_max_utilisation} message]} {
     if {![string match *RSZ-0060* $message]} {
       fail $message
@@ -24,8 +24,11 @@ proc repair_hold {} {
 # setup at the slow corner, hold at both
 # With the tree in place a single buffering move on a clock-gate enable ran for minutes, so
 # the setup repair here only sizes, swaps Vt and swaps pins, within a bounded number of moves.
+# The repair passes over nets held by case analysis, so scan_en is freed for the design repair.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_after_tree -max_utilization $repair_max_utilisation \
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $tree_setup_margin -repair_tns $repair_tns_after_tree -max_utilization $repair_max_utilisation \
   -skip_buffering -skip_gate_cloning -max_iterations $repair_iterations_after_tree -verbose
 repair_hold
 
