@@ -242,8 +242,8 @@ clean_flow:
 	  $(BUILD)/repair $(BUILD)/scan $(BUILD)/cts $(BUILD)/postcts $(BUILD)/global_route $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(VIEWS)
 
 # sign-off
-# The full run builds every stage and view from the sources, then judges the routed block and
-# runs the project's own checks on it. Every step runs even when one before it fails, and the
+# The full run builds every stage and view from the sources, then judges the routed block, runs
+# the project's own checks on it and collects the hand-off. Every step runs even when one before it fails, and the
 # target fails if any did. It is kept out of ci, because a build takes hours.
 CHECKS_OUT := $(BUILD)/checks
 .PHONY: signoff project_checks
@@ -251,6 +251,7 @@ signoff: $(GDS) views
 	status=0; \
 	$(SIGNOFF) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) project_checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 project_checks: $(FINAL) $(VIEWS)/$(DESIGN)_SS.spef $(VIEWS)/$(DESIGN).v
@@ -261,6 +262,7 @@ project_checks: $(FINAL) $(VIEWS)/$(DESIGN)_SS.spef $(VIEWS)/$(DESIGN).v
 	$(PYTHON) checks/hold_share $(FINAL) $(CHECKS_OUT)/hold_share --spef $(VIEWS)/$(DESIGN)_SS.spef --threads $(THREADS) || status=1; \
 	$(PYTHON) checks/ir_map $(FINAL) constraints/func.sdc $(CHECKS_OUT)/ir_map --spef $(VIEWS)/$(DESIGN)_SS.spef --threads $(THREADS) || status=1; \
 	$(PYTHON) checks/scan_shift $(VIEWS)/$(DESIGN).v $(CHECKS_OUT)/scan_shift --chains $(BUILD)/scan/reports/chains.txt || status=1; \
+	$(PYTHON) tb/xcheck/run.py --out $(CHECKS_OUT)/xcheck || status=1; \
 	exit $$status
 
 # tests

@@ -4,15 +4,20 @@ Goppingen-MSD integration notes
 
 Goppingen-MSD is one flat hard block in ASAP7 with one clock, ``clk`` at 900 MHz, and one reset,
 ``rst_n``. It sits in a strip between the bitstream front end to the north and the motion-vector
-derivation and residual decoder to the south. The outline is a rectangle five times as wide as it
-is tall, 417.420 by 86.940 um, fixed at RTL freeze. The LEF gives the final size and
-pin positions once it is built. Signals are routed on M1 to M7, and M8 and M9 carry the supply.
+derivation and residual decoder to the south. The die is a rectangle five times as wide as it is
+tall, 417.420 by 86.940 um, fixed at RTL freeze. The block holds three engines, 17 SRAM macros and
+97,673 standard cells after synthesis (run records, RTL freeze). Signals are routed on M2 to M7,
+and M8 and M9 carry the supply.
+
+The block is not signed off yet. The routed figures in these notes are those of run 16, which took
+the route of run 15 through the final stage again (run records, First full pass).
 
 Pins
 ====
 
-There are 610 pins at ``ENGINES`` = 3. The north and south pins are on M5 and the west pins on M4. Buses run in
-ascending bit order from west to east, or from south to north on the west edge.
+There are 610 pins at ``ENGINES`` = 3. The north and south pins are on M5, 0.48 um apart on the
+north edge and 0.24 um apart on the south edge, and the west pins are on M4. Buses run in ascending
+bit order from west to east, or from south to north on the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -40,41 +45,87 @@ ascending bit order from west to east, or from south to north on the west edge.
      - ``scan_in[i]`` and ``scan_out[i]`` side by side at the height of scan band i, band 0 at the
        south edge. ``rst_n`` and ``scan_en`` lie between bands 7 and 8.
 
-Clock and reset
-===============
+The exact places are in ``goppingen_msd_pins.tsv``, which ``VIEW=pins`` in ``flow/views.tcl``
+writes to ``build/views`` from the final database. It gives one pin a line with its edge, name,
+direction, layer and centre in um, in order along each edge, and the view fails if a pin lies off
+the die edge.
 
-``clk`` is modelled as driven by ``BUFx4_ASAP7_75t_R``. Its insertion delay inside the block is at
-most 350 ps, with the arrivals at every flop and SRAM clock pin within 80 ps of each other. The
-clock report lists the arrival at every sink.
+Clock
+=====
 
-``rst_n`` may be asserted and released at any time. It is sampled as data, so only its path to the
-first synchroniser stage is timed, and it has no hold check. The assertion and the release take
+``clk`` enters at the centre of the north edge and is modelled in both modes as driven by
+``BUFx4_ASAP7_75t_R``. The tree inside the block is built from that pin over the flops and the
+clock gates, and the SRAM clock pins are joined to it afterwards, earlier than the flops by the
+modelled internal latency of their macro (the plan, Clock).
+
+The insertion delay is the latest arrival of the rising edge from ``clk`` at a flop or SRAM clock
+pin, and the spread is the latest arrival less the earliest. Both are library delays at the corner
+without OCV derates, and an SRAM clock pin counts with the modelled internal latency of its macro
+(see Macros). The insertion delay must be at most 350 ps and the spread at most 80 ps at each
+corner in both modes. The parent balances its registers against the block's mean arrival,
+because the port budgets count from it. The clock report in the hand-off gives the earliest,
+latest and mean arrival for each mode and corner, and the arrival at every sink.
+
+.. list-table:: Clock tree of run 16
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - Insertion (ps)
+     - Spread (ps)
+   * - SS
+     - 373.1
+     - 105.6
+   * - TT
+     - 277.4
+     - 78.1
+   * - FF
+     - 230.8
+     - 68.7
+
+Both limits are missed at SS. The tree and the clock report of run 16 took 50 ps as the internal
+latency of every SRAM shape, where the present model gives 35 to 45 ps.
+
+Reset
+=====
+
+``rst_n`` is sampled as data by a two-stage synchroniser, and the synchronised reset is registered
+once more for each slice and for the central column before it reaches the flops as a synchronous
+reset. ``rst_n`` may be asserted and released at any time. The assertion and the release take
 effect three clock edges after ``rst_n`` is sampled at the new level, and ``rst_n`` must stay low
 for at least four cycles with ``clk`` running (the interface specification, Reset).
+
+Only the path from the pin to the first synchroniser stage is timed. It is limited to 55% of the
+period inside the block, counted without clock latency (611 ps in ``func``, 5,500 ps in
+``shift``), which leaves 45% to the parent. It has no hold check.
 
 Modes and constraints
 =====================
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 24 50
+   :widths: 10 14 22 54
 
    * - Mode
      - Clock
      - File
-     - Conditions
+     - ``scan_en``
    * - ``func``
      - 900 MHz
      - ``constraints/func.sdc``
-     - ``scan_en`` = 0 by case analysis
+     - Held at 0 by case analysis.
    * - ``shift``
      - 100 MHz
      - ``constraints/shift.sdc``
-     - ``scan_en`` = 1 by case analysis, every clock gate open
+     - Not held. It is timed as an input with the 45% budget (4,500 ps), because it changes
+       between the last shift edge and the capture edge.
 
-Both files carry 35 ps of setup and 10 ps of hold uncertainty and 5% OCV on cells and nets. The
-SRAM macros are derated by 10% because their views are typical-only. Setup is checked at SS and
-hold at SS and FF.
+In ``shift`` the functional ports keep their paths with the same 45% budget. Both files carry
+35 ps of setup and 10 ps of hold uncertainty and 5% OCV on cells and nets. The SRAM macros are
+derated by 10% because their views are typical-only. Sign-off times both modes at SS, TT and FF.
+
+Run 16 still held ``scan_en`` at 1 in ``shift``, so the timing of ``scan_en`` in that mode has not
+been measured.
 
 Port budgets
 ============
@@ -119,10 +170,15 @@ loaded with 5 fF. The minimum delay is 0 in every case.
      - in, out
      - 500 ps
      - 4,500 ps
+   * - ``scan_en``
+     - in
+     - held at 0
+     - 4,500 ps
 
-The statement of work sets the stream input, returned state, record and outgoing state budgets.
-The others are the specification's own, 45% of the clock period in each mode. Every port is
-registered at the boundary, so no port path reaches logic beyond its first or last flop.
+The statement of work sets the stream input, returned state, record and outgoing state budgets in
+``func``. The others are 45% of the clock period of the mode. Every port is registered at the
+boundary, so no port path reaches logic beyond its first or last flop. The SDC views name the
+reference pin through which the timer counts each budget from the mean arrival.
 
 Obligations of the neighbours
 =============================
@@ -132,69 +188,151 @@ packet).
 
 * Start a packet for engine k only in a cycle in which ``s_axis_space[k]`` is high.
 * Send exactly one configuration packet ahead of every row's substream. Rows are numbered from
-  reset across slices and pictures, row r goes to engine r mod ``ENGINES``, and each engine's packets keep
-  the order of its rows.
-* Start the first row after every reset with ``slice_start`` = 1.
-* Send configuration packets of exactly 2 beats and data packets of 1 to 16 beats, and start every
-  row on a new word.
+  reset across slices and pictures, row r goes to engine r mod ``ENGINES``, and each engine's
+  packets keep the order of its rows.
+* Start the first row after a reset with ``slice_start`` = 1.
+* Send configuration packets of 2 beats and data packets of 1 to 16 beats, and start each row on a
+  new word.
 
 The south neighbour must obey these rules (the interface specification, State link).
 
-* Return exactly one state for every state the engine sends, after it.
+* Return one state for each state the engine sends, after it.
 * Take the record of a hand-off from the record port if it needs it, since the state reaches the
   port first.
 
-Both must treat ``rst_n`` low as the end of every open packet and pending hand-off, offer no
+Both must treat ``rst_n`` low as the end of all open packets and pending hand-offs, offer no
 transfer from then until the block runs again, and return no state for a hand-off sent before the
 reset (the interface specification, Reset). This holds when the block is reset alone.
 
 Power
 =====
 
-The supply pins are the M9 straps of VDD and VSS, 1.6 um wide and 30 um apart, 15 um apart over the
-central column. The SoC must feed every strap at points no more than 30 um apart along its length.
+The supply pins are vertical M9 straps of VDD and VSS across the core, and the grid's top layers are
+M9 and a horizontal mesh on M8 below it. The parent must feed each M9 strap at points no more than
+30 um apart along its length. As ``flow/config.tcl`` stands, ``flow/pdn.tcl`` lays the M9 straps
+1.6 um wide (``m9_width``) at a pitch of 15 um over the central column (``m9_pitch_central``) and
+removes every other VDD and VSS pair outside it, which gives 30 um there (``m9_pitch``). The LEF
+gives the straps as built.
+
 The block's static drop budget is 3% of the supply on each rail, 18.9 mV at 0.63 V, counted from
-those feed points, so any drop in the SoC grid up to them is outside it. The macros draw an
-estimated 24.7 mW (39.2 mA at 0.63 V), 17 mW of it in the central column. The power of the logic
-is not measured yet. The IR map from the sign-off run will give the drop at every point.
+the feed points, so any drop in the parent's grid up to them is outside it. Both analyses below
+are estimates, because the SRAM power is the statement of work's figure.
+
+.. list-table:: Static drop of run 16 at 0.63 V
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Analysis
+     - Power
+     - VDD
+     - VSS
+   * - Sign-off, workload activity
+     - 119.7 mW
+     - 3.44% (24.1 mV)
+     - not recorded
+   * - IR map, toggle rate 0.1
+     - 66.3 mW
+     - 1.48%
+     - 2.19%
+
+The worst VDD drop in sign-off lies at the substream SRAM of engine 0 (52.3, 70.7 um), where the
+grid is thinned outside the central column, and exceeds the budget. The IR map in the hand-off
+gives the drop across the block with the feed points marked.
+
+Macros
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 18 20 26
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Power each (mW)
+     - Internal clock latency (ps)
+   * - ``fakeregfile_128x64``
+     - 8
+     - 8.36 x 33.6
+     - 2.0
+     - 45
+   * - ``fakeregfile_64x64``
+     - 6
+     - 8.36 x 28.0
+     - 1.2
+     - 42
+   * - ``fakeram7_64x28``
+     - 3
+     - 14.63 x 6.0
+     - 0.5
+     - 35
+
+Every figure in this table apart from count and size is an estimate. The power is the statement of
+work's, 24.7 mW for all macros (39.2 mA at 0.63 V), 17 mW of it in the central column with the
+line-buffer banks and snapshot banks 0 and 2. The kit's views are typical-only (0.7 V, 25 C) and
+give no internal clock, so the latency is modelled in ``flow/config.tcl`` as one internal driver
+of 25 ps and a spine from the clock pin to the far corner of the array at 0.5 ps a micron (40.1,
+34.0 and 20.5 um).
 
 Scan
 ====
 
-The block has 16 scan chains of about 1,290 flops, each in a horizontal band that leaves and returns
-at the west edge. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 100 MHz with
-``scan_en`` held at 1. The chain lengths are fixed by scan insertion and are not measured yet.
+Every flop is a scan flop. The block has 16 scan chains, each in a horizontal band that leaves and
+returns at the west edge, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Shift runs at
+100 MHz with ``scan_en`` at 1, which also opens every clock gate through its test enable.
+
+In run 16 the scan shift check traced 16 chains of 1,291 flops each (20,656 in all) on the final
+netlist and shifted 257 bits through each chain with none wrong. Every chain inverts, so
+``scan_out[i]`` gives the complement of the bit shifted in. A full load takes 1,291 shift cycles,
+12.91 us at 100 MHz.
 
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout with the installed tools. No run has reached
-routing yet, so only the constraint files exist today.
+``make views`` writes the views of the final database to ``build/views``. ``make handoff`` copies
+them with the GDS, the clock report and the IR map into ``build/handoff``, named after the design
+and the corner or mode, and writes their SHA256 digests to ``SHA256SUMS``. The clock report and
+the IR map are those of the last ``make project_checks`` on the same final database, whatever their
+verdict, and a missing file stops the target. Each Liberty and SPEF file is written in its own
+session for its corner. The kit has one set of extraction rules, so the three SPEF files differ
+only in the corner name.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 30
+   :widths: 30 40 30
 
-   * - View
-     - Source
-     - Status
-   * - GDS
-     - Routed database merged with the kit's cell layouts by KLayout. The kit has no layout for the
+   * - File
+     - Contents
+     - Use
+   * - ``goppingen_msd.gds``
+     - Routed block merged with the kit's cell layouts by KLayout. The kit has no layout for the
        three macro shapes, so they appear as empty cells under their own names.
-     - not built yet
-   * - LEF
-     - Abstract of the routed block (``write_abstract_lef``), with outline, pins and obstructions
-     - not built yet
-   * - Liberty
-     - Timing model of the routed block with extracted parasitics (``write_timing_model``), one
-       file for each of the SS and FF corners
-     - not built yet
-   * - Netlist
-     - Final Verilog netlist with the scan chains stitched
-     - not built yet
-   * - SPEF
+     - Layout of the parent
+   * - ``goppingen_msd.lef``
+     - Abstract of the routed block (``write_abstract_lef``) with outline, signal and supply pins
+       and obstructions
+     - Placement and routing of the parent
+   * - ``goppingen_msd_SS.lib``, ``goppingen_msd_TT.lib``, ``goppingen_msd_FF.lib``
+     - Timing model of the routed block in ``func`` with extracted parasitics
+       (``write_timing_model``), built without the constraints' driving cells so that the parent's
+       drivers are timed into it
+     - Timing of the parent with the block as one cell. ``shift`` is not modelled.
+   * - ``goppingen_msd_SS.spef``, ``goppingen_msd_TT.spef``, ``goppingen_msd_FF.spef``
      - Parasitics extracted from the routed block with the kit's rules
-     - not built yet
-   * - SDC
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
-     - in the repository
+     - Flat timing of the block with the netlist, in either mode
+   * - ``goppingen_msd.v``
+     - Final Verilog netlist with the scan chains stitched, without fill and tap cells
+     - Gate-level simulation, equivalence and flat timing
+   * - ``goppingen_msd_func.sdc``, ``goppingen_msd_shift.sdc``
+     - Constraints of each mode as the timer resolves them on the routed block, with the reference
+       pin of the port budgets named
+     - Flat timing of the block, and the port budgets
+   * - ``goppingen_msd_pins.tsv``
+     - Edge, name, direction, layer and centre of every pin
+     - Pin order and places in the parent's floorplan
+   * - ``goppingen_msd_clock_report.txt``, ``goppingen_msd_clock_arrivals.tsv``
+     - Insertion delay and spread for each mode and corner, and the arrival at every sink
+     - Balancing ``clk`` in the parent
+   * - ``goppingen_msd_ir_map.txt``, ``goppingen_msd_ir_map.png``
+     - Static drop of each rail from the M9 feed points
+     - Feed points and the supply budget of the parent's grid
