@@ -68,7 +68,8 @@
       "+test=slow_above",
       "+test=interleave",
       "+test=contexts",
-      "+test=row_ends"
+      "+test=row_ends",
+      "+test=far_return"
     ]
   },
   "spec": "doc/interface.rst",

@@ -358,3 +358,10 @@ row_ends        rows of 64 x 32 samples whose substreams end 0 to 16 bits before
                 distance on every engine, then a picture 1536 samples wide with two rows per engine of
                 long motion vector differences, each row longer than a substream FIFO
 =============== ========================================================================================
+
+The testbench run ``far_return`` decodes ``handoff_phases`` with one return of engine 0 moved far
+ahead. It takes the first hand-off of engine 0 that has a word boundary between the sent and the
+returned position and another hand-off after it in the same row. That return and every later
+position of the row are moved on by 2^24 bits, and the front end sends 2^18 words of zeros at the
+word boundary. The engine drops these words, so its position passes 2^24 as the 26-bit position
+of the state link allows. The run takes about 263,000 cycles.

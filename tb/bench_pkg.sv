@@ -18,6 +18,7 @@ package bench_pkg;
       "handoff": return "handoff_phases";
       "contexts": return "contexts_all";
       "interleave": return "mixed";
+      "far_return": return "handoff_phases";
       default: return test;
     endcase
   endfunction
@@ -33,6 +34,68 @@ package bench_pkg;
       return 0;
     $fclose(handle);
     return 1;
+  endfunction
+
+  // The far return run moves one return of engine 0 on by FAR_WORDS whole words of zeros, which
+  // the front end sends in their place. Later states of that row move with it.
+  localparam int FAR_WORDS = 1 << 18;
+  localparam logic [47:0] FAR_STEP = 48'(FAR_WORDS) << 24;
+
+  bit far_loaded;
+  int far_handoff = -1;
+  int far_end = -1;
+  int far_row = -1;
+  int far_word = -1;
+
+  function automatic bit far_return_run();
+    string test;
+    test = "";
+    void'($value$plusargs("test=%s", test));
+    return test == "far_return";
+  endfunction
+
+  // first hand-off of engine 0 with a word boundary between the sent and the returned position
+  // and another hand-off after it in the same row
+  function automatic void far_plan(int engines);
+    logic [48:0] sent [16384];
+    logic [48:0] back [16384];
+    logic [32:0] counts [32768];
+    int first;
+    int last;
+    int word;
+    int row;
+    if (far_loaded)
+      return;
+    far_loaded = 1;
+    for (int i = 0; i < 16384; i++) begin
+      sent[i] = {1'b1, 48'd0};
+      back[i] = {1'b1, 48'd0};
+    end
+    for (int i = 0; i < 32768; i++)
+      counts[i] = {1'b1, 32'd0};
+    if (!file_readable(case_file("link_out_0.hex")) || !file_readable(case_file("link_in_0.hex"))
+        || !file_readable(case_file("counts.hex")))
+      return;
+    $readmemh(case_file("link_out_0.hex"), sent);
+    $readmemh(case_file("link_in_0.hex"), back);
+    $readmemh(case_file("counts.hex"), counts);
+
+    first = 0;
+    row = 0;
+    for (int r = 0; r < int'(counts[0][31:0]) && far_handoff < 0; r += engines) begin
+      last = first + int'(counts[2 + 2 * engines + 8 * r + 2][31:0]);
+      for (int n = first; n + 1 < last && far_handoff < 0; n++) begin
+        word = (int'(sent[n][43:18]) + 63) >> 6;
+        if (word * 64 <= int'(back[n][43:18])) begin
+          far_handoff = n;
+          far_end = last;
+          far_row = row;
+          far_word = word;
+        end
+      end
+      first = last;
+      row++;
+    end
   endfunction
 
   function automatic int unsigned seed_value();

@@ -248,7 +248,7 @@ module goppingen_msd_tb;
   logic [ENGINES-1:0] busy;
 
   for (genvar k = 0; k < ENGINES; k++) begin : engine
-    south_neighbor #(.INDEX(k)) neighbor (
+    south_neighbor #(.ENGINES(ENGINES), .INDEX(k)) neighbor (
       .clk             (clk),
       .rst_n           (rst_n),
       .abandon         (abandon),
@@ -789,6 +789,13 @@ module goppingen_msd_tb;
       end
       "contexts": begin
         claim(continued_rows >= 4, "rows that take their contexts from the row above");
+      end
+      "far_return": begin
+        if (far_handoff >= 0)
+          $display("bench: engine 0 hand-off %0d returns %0d words further on, %0d later states of its row moved with it",
+                   far_handoff, FAR_WORDS, far_end - far_handoff - 1);
+        claim(far_handoff >= 0 && states_returned[0] > far_handoff && source_beats >= FAR_WORDS,
+              "a returned position 2^24 bits past its word, with the words between sent");
       end
       "row_ends": begin
         for (int k = 0; k < ENGINES; k++) begin

@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
 module south_neighbor #(
+  parameter int ENGINES = 3,
   parameter int INDEX = 0,
   parameter int DEPTH = 16384
 ) (
@@ -71,6 +72,21 @@ module south_neighbor #(
     if (return_count != states_total) begin
       $display("BENCH ERROR: engine %0d has %0d outgoing and %0d returned states in the case", INDEX, states_total, return_count);
       errors++;
+    end
+
+    // far return
+    if (far_return_run() && INDEX == 0) begin
+      far_plan(ENGINES);
+      if (far_handoff < 0) begin
+        $display("BENCH ERROR: engine 0 has no hand-off with a word boundary before its return");
+        errors++;
+      end else begin
+        for (int n = far_handoff; n < far_end; n++) begin
+          returned[n][47:0] += FAR_STEP;
+          if (n > far_handoff)
+            expected[n][47:0] += FAR_STEP;
+        end
+      end
     end
   end
 

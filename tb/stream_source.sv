@@ -40,6 +40,7 @@ module stream_source #(
   logic [32:0] counts [32768];
   int packet_first [$];
   int packet_length [$];
+  bit packet_zero [$];
   int next_packet [$];
   int tail [8];
   int first_packet [8];
@@ -110,6 +111,7 @@ module stream_source #(
         end
         packet_first.push_back(start);
         packet_length.push_back(i - start + 1);
+        packet_zero.push_back(0);
         start = i + 1;
       end
     end
@@ -131,9 +133,71 @@ module stream_source #(
         next_packet[tail[dest]] = p;
       tail[dest] = p;
     end
+    if (far_return_run())
+      insert_far_words();
     for (int d = 0; d < 8; d++)
       head[d] = first_packet[d];
   end
+
+  // Zero words for the far return go into engine 0's packet order before the chosen word of its
+  // row, as packets of 16 beats. A packet that holds that word is split in two there.
+  task automatic insert_far_words();
+    int p;
+    int previous;
+    int row;
+    int word;
+    int earlier;
+    int later;
+    int added;
+    far_plan(ENGINES);
+    if (far_handoff < 0)
+      return;
+    p = first_packet[0];
+    previous = -1;
+    row = -1;
+    word = 0;
+    while (p >= 0 && !(row == far_row && !beats[packet_first[p]][68] && word + packet_length[p] > far_word)) begin
+      if (beats[packet_first[p]][68]) begin
+        row++;
+        word = 0;
+      end else begin
+        word += packet_length[p];
+      end
+      previous = p;
+      p = next_packet[p];
+    end
+    if (p < 0) begin
+      $display("BENCH ERROR: row %0d of engine 0 has no word %0d", far_row, far_word);
+      errors++;
+      return;
+    end
+
+    earlier = previous;
+    later = p;
+    if (far_word > word) begin
+      later = packet_first.size();
+      packet_first.push_back(packet_first[p] + far_word - word);
+      packet_length.push_back(packet_length[p] - (far_word - word));
+      packet_zero.push_back(0);
+      next_packet.push_back(next_packet[p]);
+      packet_length[p] = far_word - word;
+      earlier = p;
+    end
+
+    for (added = 0; added < FAR_WORDS; added += 16) begin
+      packet_first.push_back(packet_first[later]);
+      packet_length.push_back(16);
+      packet_zero.push_back(1);
+      next_packet.push_back(-1);
+      if (earlier < 0)
+        first_packet[0] = packet_first.size() - 1;
+      else
+        next_packet[earlier] = packet_first.size() - 1;
+      earlier = packet_first.size() - 1;
+    end
+    next_packet[earlier] = later;
+    beats_total += FAR_WORDS;
+  endtask
 
   task automatic restart();
     s_axis_tvalid = 0;
@@ -229,10 +293,13 @@ module stream_source #(
       s_axis_tlast = offset[dest] + 1 == foreign_length[dest];
       s_axis_tuser = 0;
     end else begin
-      beat = beats[packet_first[open_packet[dest]] + offset[dest]];
+      if (packet_zero[open_packet[dest]])
+        beat = {5'b0, 3'(dest), 64'd0};
+      else
+        beat = beats[packet_first[open_packet[dest]] + offset[dest]];
       s_axis_tdata = beat[63:0];
       s_axis_tdest = beat[66:64];
-      s_axis_tlast = beat[67];
+      s_axis_tlast = offset[dest] + 1 == packet_length[open_packet[dest]];
       s_axis_tuser = beat[68];
     end
     s_axis_tvalid = 1;
