@@ -62,21 +62,20 @@ set hold_buffer_percent 10
 # latency, an estimate, since the views give no internal clock. It counts one internal driver
 # (25 ps) and a spine from the clock pin to the far corner of the array at 0.5 ps a micron:
 # 40.1 um for the 128x64 register file, 34.0 um for the 64x64 and 20.5 um for the 64x28 SRAM.
-# A far tap delays every gate below it, so distance to a tap costs 0.5 ps a micron.
-set clock_buffer BUFx12_ASAP7_75t_L
-set clock_cluster_size 30
-set clock_cluster_diameter 60
-set clock_buffer_distance 60
+set macro_clock_latency {fakeregfile_128x64 45.0 fakeregfile_64x64 42.0 fakeram7_64x28 35.0}
 set clock_gate ICGx4_ASAP7_75t_R
 set clock_gate_flops 24
 set clock_gate_span 24.0
-set macro_clock_latency {fakeregfile_128x64 45.0 fakeregfile_64x64 42.0 fakeram7_64x28 35.0}
-set macro_buffer_delay 25.0
-set clock_tap_wire_delay 0.15
-set clock_tap_distance_weight 0.5
-set clock_tap_capacity 2
-set clock_tap_tolerance 20.0
-set macro_tap_rounds 4
+set clock_gate_large ICGx8DC_ASAP7_75t_R
+set clock_leaf_buffer BUFx4f_ASAP7_75t_L
+set clock_leaf_flops 24
+set clock_leaf_span 24.0
+set clock_leaf_large BUFx6f_ASAP7_75t_L
+set clock_leaf_load 10.0
+set clock_tree_fanouts {1 2 2 8 8}
+# The seven buffers of the top three levels are SLVT, which takes about 20 ps off the
+# insertion at SS. They are common to every sink, so the spread does not change.
+set clock_tree_buffers {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # routing
 set clock_route_layers {M4 M7}
