@@ -31,12 +31,22 @@ set scan_flops {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDF
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
-set m5_pitch_central 2.7
+set m5_offset 0.3
+set m5_spacing 0.072
+set m6_width 0.288
+set m6_pitch 21.6
+set m7_width 0.288
+set m7_pitch 21.6
 set m8_width 1.6
-set m8_pitch 10.8
+set m8_pitch 5.4
 set m9_width 1.6
-set m9_pitch 30.0
-set m9_pitch_central 15.0
+set m9_pitch 15.0
+set macro_m5_pitch 2.16
+set macro_m5_offset 1.08
+set macro_m6_pitch 5.4
+set macro_m7_pitch 4.32
+set macro_m7_offset 1.08
+set macro_grid_halo_y 0.6
 
 # placement
 set place_density 0.62

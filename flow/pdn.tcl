@@ -1,74 +1,49 @@
 source [file dirname [info script]]/common.tcl
 load_stage floorplan
-set block [ord::get_db_block]
 set reports $build/pdn/reports
 file mkdir $reports
 
 connect_supplies
 check_supplies
 
-# central column, from the line-buffer banks' extent
-set central_lx 1e9
-set central_ux -1e9
-foreach inst [instances_of fakeregfile_128x64] {
-  set box [$inst getBBox]
-  set central_lx [expr {min($central_lx, [um [$box xMin]])}]
-  set central_ux [expr {max($central_ux, [um [$box xMax]])}]
-}
-
-# mesh density
-# The M5 and M9 straps are laid at the central column's pitch everywhere, and every other
-# VDD and VSS pair outside the column is kept out by a temporary obstruction, so the grid is
-# twice as dense over the line-buffer banks, which draw most of the macro power.
-set core [$block getCoreArea]
-set die [$block getDieArea]
-set m5_offset 0.3
-set m5_spacing 0.072
-set m9_offset [expr {$m9_pitch_central / 4}]
-set m9_spacing [expr {$m9_pitch_central / 2 - $m9_width}]
-
-proc thin_outside_column {layer_name offset pitch width spacing} {
-  global block core die central_lx central_ux
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  set obstructions {}
-  set x [expr {[um [$core xMin]] + $offset}]
-  for {set strap 0} {$x + $width + $spacing < [um [$core xMax]]} {incr strap} {
-    set margin [expr {($pitch - 2 * $width - $spacing) / 4}]
-    set pair_lx [expr {$x - $margin}]
-    set pair_ux [expr {$x + 2 * $width + $spacing + $margin}]
-    if {$strap % 2 == 1 && ($pair_ux < $central_lx || $pair_lx > $central_ux)} {
-      lappend obstructions [odb::dbObstruction_create $block $layer [dbu $pair_lx] [$die yMin] [dbu $pair_ux] [$die yMax]]
-    }
-    set x [expr {$x + $pitch}]
-  }
-  return $obstructions
-}
-
-set sparse [concat [thin_outside_column M5 $m5_offset $m5_pitch_central $m5_width $m5_spacing] \
-  [thin_outside_column M9 $m9_offset $m9_pitch_central $m9_width $m9_spacing]]
-
 # grid
+# Every via joins two straps of adjacent layers that cross. A stack from M5 to M8 leaves an M6
+# pad as tall as the M8 strap, over the deck's 0.64 um limit, so M6 and M7 carry straps of their
+# own. The 0.288 um straps on both take the kit's bar vias to M5 and from M6 to M7. M8 and M9
+# carry no signals, so they are laid dense, and every SRAM, even a 6 um tall one, has M8 straps
+# of both nets across it.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch [expr {2 * $row_height}] -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch [expr {2 * $row_height}] -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch_central -offset $m5_offset
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$m6_pitch / 2 - $m6_width}] -pitch $m6_pitch -offset [expr {$m6_pitch / 4}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch_central -offset $m9_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# the V6 and V7 cuts of the stack need 45 nm of space, and V8 57 nm
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M6}
+# the V6 and V7 cuts need 45 nm of space, and V8 57 nm
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM supply pins are M4 stripes across each macro, reached by the M5 straps above
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo [list $row_halo_x $row_halo_y $row_halo_x $row_halo_y]
+# SRAM supply pins are M4 stripes across each macro
+# Each SRAM draws several milliwatts through its pins, so it gets its own dense M5 to M7 straps,
+# joined to the core grid's M8 straps that cross it. The M5 straps stay clear of the pin edge.
+# The halo is taller than the rows' so that the halos of the two stacked 64x28 SRAMs meet.
+# pdngen otherwise trims a core M6 strap that falls in the gap between them to a sliver.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo [list $row_halo_x $macro_grid_halo_y $row_halo_x $macro_grid_halo_y]
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch $macro_m5_pitch -offset $macro_m5_offset
+add_pdn_stripe -grid macros -layer M6 -width $m6_width -spacing [expr {$macro_m6_pitch / 2 - $m6_width}] -pitch $macro_m6_pitch -offset [expr {$macro_m6_pitch / 4}]
+add_pdn_stripe -grid macros -layer M7 -width $m7_width -spacing [expr {$macro_m7_pitch / 2 - $m7_width}] -pitch $macro_m7_pitch -offset $macro_m7_offset
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
-foreach obstruction $sparse {
-  odb::dbObstruction_destroy $obstruction
-}
 
 # checks
 check_supplies
