@@ -54,37 +54,51 @@ Clock
 =====
 
 ``clk`` enters at the centre of the north edge and is modelled in both modes as driven by
-``BUFx4_ASAP7_75t_R``. The tree inside the block is built from that pin over the flops and the
-clock gates, and the SRAM clock pins are joined to it afterwards, earlier than the flops by the
-modelled internal latency of their macro (the plan, Clock).
+``BUFx4_ASAP7_75t_R``. Inside the block it drives five levels of ``BUFx24`` buffers, and the bottom
+level feeds the clock gates, the leaf buffers of the free flops and the SRAM clock pins. The SRAM
+clock pins therefore arrive about one gate delay ahead of the flops, which is close to the modelled
+internal latency of their macros (the plan, Clock).
 
 The insertion delay is the latest arrival of the rising edge from ``clk`` at a flop or SRAM clock
 pin, and the spread is the latest arrival less the earliest. Both are library delays at the corner
 without OCV derates, and an SRAM clock pin counts with the modelled internal latency of its macro
-(see Macros). The insertion delay must be at most 350 ps and the spread at most 80 ps at each
-corner in both modes. The parent balances its registers against the block's mean arrival,
-because the port budgets count from it. The clock report in the hand-off gives the earliest,
-latest and mean arrival for each mode and corner, and the arrival at every sink.
+(see Macros). The insertion delay must be at most 350 ps and the spread at most 80 ps at each corner
+in both modes. The parent balances its registers against the block's mean arrival, because the port
+budgets count from it. The clock report in the hand-off gives the earliest, latest and mean arrival
+for each mode and corner, and the arrival at every sink. It still adds 50 ps at each SRAM clock pin,
+against 35 to 45 ps in the present model, and lists the arrival at the pin and the added latency
+apart.
 
-.. list-table:: Clock tree of run 16
+.. list-table:: Clock tree of run 16 (routed) and the present tree (placement parasitics)
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 21 21 21 21
 
    * - Corner
-     - Insertion (ps)
-     - Spread (ps)
+     - Run 16 insertion (ps)
+     - Run 16 spread (ps)
+     - Present insertion (ps)
+     - Present spread (ps)
    * - SS
      - 373.1
      - 105.6
+     - 312.9
+     - 53.3
    * - TT
      - 277.4
      - 78.1
+     - 245.5
+     - 45.9
    * - FF
      - 230.8
      - 68.7
+     - 215.0
+     - 48.2
 
-Both limits are missed at SS. The tree and the clock report of run 16 took 50 ps as the internal
-latency of every SRAM shape, where the present model gives 35 to 45 ps.
+Run 16 was routed with the previous tree, built by the tree builder, and misses both limits at SS.
+Its tree and clock report took 50 ps as the internal latency of every SRAM shape. The present tree
+has not been routed. Its figures come from the tree stage on the repaired placement of the frozen
+netlist, with the modelled latency of each shape (run records, Clock tree by script), and its worst
+clock slew at a flop is 33.5 ps at TT. The routed figures will come from the next full run.
 
 Reset
 =====
@@ -207,37 +221,54 @@ reset (the interface specification, Reset). This holds when the block is reset a
 Power
 =====
 
-The supply pins are vertical M9 straps of VDD and VSS across the core, and the grid's top layers are
-M9 and a horizontal mesh on M8 below it. The parent must feed each M9 strap at points no more than
-30 um apart along its length. As ``flow/config.tcl`` stands, ``flow/pdn.tcl`` lays the M9 straps
-1.6 um wide (``m9_width``) at a pitch of 15 um over the central column (``m9_pitch_central``) and
-removes every other VDD and VSS pair outside it, which gives 30 um there (``m9_pitch``). The LEF
-gives the straps as built.
+The supply pins are vertical M9 straps of VDD and VSS, 1.6 um wide (``m9_width`` in
+``flow/config.tcl``). Each net has a strap every 15 um (``m9_pitch``) across the whole width of the
+core, and a VDD strap and the next VSS strap are 7.5 um apart. The parent must feed each M9 strap at
+points no more than 30 um apart along its length. Below M9 the block has horizontal M8 straps of
+each net every 5.4 um, and straps on M5 to M7 with a denser grid over each SRAM (the plan, Power).
+The LEF gives the straps as built.
 
-The block's static drop budget is 3% of the supply on each rail, 18.9 mV at 0.63 V, counted from
-the feed points, so any drop in the parent's grid up to them is outside it. Both analyses below
-are estimates, because the SRAM power is the statement of work's figure.
+The block's static drop budget is 3% of the supply on each rail (18.9 mV at 0.63 V, 21 mV at 0.7 V),
+counted from the feed points, so any drop in the parent's grid up to them is outside it. Sign-off
+and the probe below give the drop as a share of 0.7 V. All figures below are estimates, because the
+SRAM power is the statement of work's.
 
-.. list-table:: Static drop of run 16 at 0.63 V
+.. list-table:: Static drop
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 34 12 14 20 20
 
    * - Analysis
+     - Grid
      - Power
      - VDD
      - VSS
-   * - Sign-off, workload activity
+   * - Run 16 sign-off, workload activity
+     - run 16
      - 119.7 mW
      - 3.44% (24.1 mV)
      - not recorded
-   * - IR map, toggle rate 0.1
+   * - Run 16 IR map, toggle rate 0.1
+     - run 16
      - 66.3 mW
      - 1.48%
      - 2.19%
+   * - Probe on run 16's placement
+     - run 16
+     - 119.7 mW
+     - 3.44%
+     - 2.80%
+   * - Probe on run 16's placement
+     - present
+     - 119.7 mW
+     - 1.52% (10.6 mV)
+     - 1.35% (9.4 mV)
 
-The worst VDD drop in sign-off lies at the substream SRAM of engine 0 (52.3, 70.7 um), where the
-grid is thinned outside the central column, and exceeds the budget. The IR map in the hand-off
-gives the drop across the block with the feed points marked.
+In run 16 the worst VDD drop, over the budget, lay at the substream SRAM of engine 0 (52.3,
+70.7 um), where a single M5 VDD strap fed the macro's pins and the M9 straps were 30 um apart. The
+probe rebuilt the grid on run 16's routed placement and applied run 16's workload power, before the
+block itself is rebuilt. The present grid has not been routed, and the routed figures will come from
+the next full run. The IR map in the hand-off gives the drop across the block with the feed points
+marked.
 
 Macros
 ======

@@ -257,8 +257,9 @@ kit's RVT scan flop (``SDFHx1_ASAP7_75t_R``) at 20 to 40 ps of clock slew and a 
 The regular-bin loop must fit cycle A into these 880 ps of library delay. It is not measured
 yet, and placed timing at the slow corner will show it.
 
-A path into a macro needs 50 ps of setup at the macro pin, and the macro clock arrives 50 ps early
-(see Clock), so data must settle 100 ps before the flops' clock edge. Macro read data appears
+A path into a macro needs 50 ps of setup at the macro pin, and the macro clock arrives 35 to 45 ps
+early by its shape's modelled latency (see Clock), so data must settle 85 to 95 ps before the
+flops' clock edge. Macro read data appears
 218 ps after the macro's clock, or 168 ps after the flops' edge before derating, and is registered
 at once. Both figures are estimates from the typical-only views. The port budgets are listed in the
 integration notes, Port budgets, and are counted from the mean clock arrival at the registers.
@@ -268,33 +269,75 @@ ports within 40 um of theirs.
 Clock
 =====
 
-The clock enters at the centre of the north edge. The tree builder builds the whole tree from the
-root with LVT ``BUFx12`` buffers and the clock wires estimated on M5 and M6, and it balances the
-free flops, the clock gates and the SRAM taps together. No trunk is built by hand.
+The clock enters at the centre of the north edge. The clock tree stage builds the tree level by
+level with its own commands and does not use the tree builder. The leaves of the tree are the clock
+gates, the leaf buffers of the free flops and the 17 SRAM clock pins.
 
-Synthesis gives each register bank with one enable a clock gate, 699 in the frozen RTL, some of
-them driving several hundred flops. Before the tree is built every gate becomes an
-``ICGx4_ASAP7_75t_R`` and is cloned until each copy drives at most 24 flops within 24 um, placed at
-the centre of its flops. A copy then drives its flops directly, so a gated flop lies one gate
-delay below a tree sink, and the builder treats each copy as one sink. This removes the buffer
-levels that the builder otherwise puts below every gate and the delay buffers it adds above the
-free flops to match them.
+Synthesis gives each register bank with one enable a clock gate, 699 in the frozen RTL, some of them
+driving several hundred flops. Each gate becomes an ``ICGx4_ASAP7_75t_R`` and is cloned until each
+copy drives at most 24 flops within 24 um, placed at the centre of its flops. A copy drives its
+flops without buffers, so a gated flop lies one gate delay below the bottom of the tree. The free
+flops are grouped the same way behind LVT ``BUFx4f`` leaf buffers. A gate or leaf buffer whose net
+(pins and estimated wire) is over 10 fF is replaced by ``ICGx8DC_ASAP7_75t_R`` or ``BUFx6f``. The
+larger gate is also faster than ``ICGx4``, which brings heavy and light gates closer in delay.
 
-The SRAM clock pins are left off the tree while it is built and are joined afterwards, earlier than
-the flops by the modelled internal clock latency of their macro. The views give no internal clock,
-so the latency of each shape is an estimate: one internal driver of 25 ps and a spine from the
-clock pin to the far corner of the array at 0.5 ps a micron. This gives 45 ps for the 128x64
-register file (40.1 um), 42 ps for the 64x64 (34.0 um) and 35 ps for the 64x28 SRAM (20.5 um).
-The 50 ps hold window of the views at a macro input is met by the launching flop's clock-to-output
-(about 42 ps at FF) and the hold repair. The clock report adds the modelled latency back and lists gated and free sinks apart.
+Above the leaves five levels of ``BUFx24`` fan out by 1, 2, 2, 8 and 8, which gives 1, 2, 4, 32 and
+256 buffers. At each level the leaf inputs below a buffer are cut along the longer side of their box
+into parts of equal input capacitance, and the buffer of each part is placed at its
+capacitance-weighted centre. All leaves then lie the same number of buffers below the pin, and each
+parent stands midway between its children, which matches the long upper wires along the strip. The
+seven buffers of the top three levels are SLVT and the rest LVT. They are common to all sinks and
+shorten the insertion without changing the spread.
 
-The spread of arrivals over flops and SRAM clock pins must stay within 80 ps, and the insertion
-delay at most 350 ps, at each corner in both modes. The strip is about 250 um from the clock pin to
-its far corners, which costs about 32 ps of wire with one repeater, so the insertion is set by the
-four to five ``BUFx12`` stages that fan out to about 115 leaf clusters and the gates (about 40 ps
-each at SS) and by the gate itself. On the placed design of the frozen RTL the tree gives 304.5 to
-373.9 ps of insertion and 69.4 ps of spread at SS, and meets both limits at FF and TT (run records,
-Clock tree studies, placement parasitics). The insertion at SS is 24 ps over the limit.
+The SRAM clock pins join the bottom level beside the gates' clock inputs. They arrive about one gate
+delay (about 40 ps at SS) ahead of the flops, which is close to the internal clock latency modelled
+for their macros. Because the views give no internal clock, the latency of each shape is an
+estimate. It counts one internal driver of 25 ps and a spine from the clock pin to the far corner of
+the array at 0.5 ps a micron, which gives 45 ps for the 128x64 register file (40.1 um), 42 ps for
+the 64x64 (34.0 um) and 35 ps for the 64x28 SRAM (20.5 um). The 50 ps hold window of the views at a
+macro input is met by the launching flop's clock-to-output (about 42 ps at FF) and the hold repair.
+
+The spread of arrivals over the flops and the SRAM clock pins, with the modelled latency added, must
+stay within 80 ps, and the insertion delay must be at most 350 ps, at each corner in both modes.
+Sign-off also limits the clock slew at a flop to 60 ps at TT. Run 15 read 100.6 ps of slew routed
+where the previous tree reads 66.5 ps on placement parasitics, so the routed leaf nets are taken to
+be about 1.5 times as slow, and the tree aims at 40 ps of slew on placement parasitics. A flop lies
+six cells below the pin (five ``BUFx24`` and its gate or leaf buffer), at about 40 ps each at SS.
+That gives about 240 ps of the insertion, and the driver of the port and the wires along the strip
+give the rest.
+
+.. list-table:: Clock tree on placement parasitics, without OCV derates
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Insertion (ps)
+     - Spread (ps)
+     - Worst flop slew (ps)
+   * - SS
+     - 312.9
+     - 53.3
+     -
+   * - TT
+     - 245.5
+     - 45.9
+     - 33.5
+   * - FF
+     - 215.0
+     - 48.2
+     -
+
+The figures come from the tree stage on the repaired placement of the frozen netlist, with clock
+wires estimated as the mean of M5 and M6 (run records, Clock tree by script). The SRAM part of each
+figure is an estimate. At SS the tree leaves 37.1 ps of the insertion limit and 26.7 ps of the
+spread limit to routing, and the SLVT levels took 22.7 ps off the insertion. The SRAM clock pins end
+14 ps early to 19 ps late against the flops' mean arrival at SS. The tree holds 561 clock buffers,
+counting the leaf buffers, and 769 ``ICGx8DC`` gates. The project's clock report, which estimates
+clock wires on M5 alone and adds 50 ps at each SRAM clock pin, reads 326.9 ps of insertion and
+58.6 ps of spread at SS on the same database.
+
+The tree is not routed yet, and the routed figures will come from the next full run. At the slew
+ratio of run 15 the worst routed leaf slew would come near 50 ps at TT.
 
 Reset
 =====
@@ -324,8 +367,9 @@ integrated gating cells with their test enable on ``scan_en``, so every gate is 
 Cell choice and hold
 ====================
 
-Logic is mapped to LVT and RVT cells, with flops and clock gates in RVT and clock buffers in LVT.
-SLVT cells are used only by timing repair, mostly on the regular-bin loop, and must stay within 28%
+Logic is mapped to LVT and RVT cells, with flops and clock gates in RVT and clock buffers in LVT,
+apart from the seven SLVT buffers at the top of the tree. Other SLVT cells come only from timing
+repair, mostly on the regular-bin loop, and all SLVT cells together must stay within 28%
 of all cells (about 26,500 cells at 95,000).
 
 Hold buffers must stay under 10% of the standard-cell area, which is about 1,400 um2 at 14,200 um2,
@@ -336,45 +380,137 @@ need small. Hold is checked at SS and FF. The buffer area is not measured yet.
 Power
 =====
 
-Rails are on M1 and M2. Straps on M5 reach the rails and the SRAM pins on M4, and the distribution
-mesh is on M8 (horizontal) and M9 (vertical), with stacked vias from M5 to M8. The M9 straps are
-the block's supply pins, and the SoC feeds them at points every 30 um along each strap. The M5
-straps are 5.4 um apart and the M9 straps 30 um apart, halved to 2.7 um and 15 um over the central
-column.
-
-The static drop must stay within 3% of the supply on each rail. At the SS supply of 0.63 V that is
-18.9 mV on VDD and 18.9 mV on VSS, and at the nominal 0.7 V it is 21 mV. The block is a single
-level, so the whole 3% is its own, counted from the M9 feed points. The macros are taken at the
-statement of work's figures.
+The grid has rails on M1 and M2 along the rows and straps on M5 to M9 in alternating directions.
+From M5 up, each via joins two straps of adjacent layers where they cross. The M9 straps are the
+block's supply pins, and the SoC feeds them at points no more than 30 um apart along each strap.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 30
+   :widths: 12 16 14 28 30
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of each net (um)
+     - Pitch over the SRAMs (um)
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54 (rows)
+     - none
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - 2.16
+   * - M6
+     - horizontal
+     - 0.288
+     - 21.6
+     - 5.4
+   * - M7
+     - vertical
+     - 0.288
+     - 21.6
+     - 4.32
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.4
+     - 5.4
+   * - M9
+     - vertical
+     - 1.6
+     - 15
+     - 15
+
+The VDD and VSS straps of M5 stand in pairs 0.072 um apart. On the other layers the two nets
+alternate at half the pitch. Outside the SRAMs the M2 rails join M5, and over the SRAMs the M4
+supply pins join M5.
+
+Run 16's grid joined M5 to M8 with stacked vias. Each stack left an M6 pad 1.54 um tall, nearly the
+height of the M8 strap, against the deck's 0.64 um limit for a horizontal M6 shape, and enclosed its
+V7 on one pair of sides only. Sign-off of run 16 counted 329 M6.W.2 and 21 V7.M7.EN.1 markers there
+(run records, First full pass). The M6 and M7 straps take the place of the stacks. They are 0.288 um
+wide, which takes the kit's bar vias to M5 and between M6 and M7, and 21.6 um apart to leave most
+signal tracks free. The V6 and V7 cuts are laid at a pitch of 0.078 um and the V8 cuts at 0.114 um,
+because the deck asks for 45 nm between V6 or V7 cuts and 57 nm between V8 cuts.
+
+M8 and M9 carry no signals and are laid dense. The M8 straps of each net are 5.4 um apart, less than
+the 6.0 um height of the smallest SRAM. Straps of both nets therefore cross each macro and join its
+M7 straps directly. The M9 straps of each net are 15 um apart over the whole width. In run 16, M8
+was at 10.8 um and M9 at 30 um, and only the central column had M9 at 15 um and M5 at 2.7 um.
+
+The supply pins of an SRAM are M4 stripes across the macro. In run 16 a single core M5 VDD strap
+crossed the pins of the substream SRAM of engine 0 (52.3, 70.7 um), joined to them by single V4
+cuts, and carried 8.8 mA between them and M8. Sign-off found the worst VDD drop there. Each SRAM now
+has a separate grid. Its M5 straps are 2.16 um apart, which puts three or four of each net across an
+8.36 um wide register file where the core pitch gives one or two, and they keep at least 0.55 um
+from the pin edge. Vias join M4 to M5 and each layer above up to the core's M8 straps. The halo of
+the SRAM grid is 0.6 um above and below the macro, more than the rows' 0.27 um, so that the halos of
+the two snapshot banks stacked in the central column meet. With a narrower halo, pdngen trims a core
+M6 strap in the gap between them to a sliver.
+
+The static drop must stay within 3% of the supply on each rail. At the SS supply of 0.63 V that is
+18.9 mV, and at the nominal 0.7 V it is 21 mV. Sign-off gives the drop as a share of 0.7 V (run 16
+reported 24.1 mV as 3.44%). The block is a single level, so the whole 3% is its own, counted from
+the M9 feed points. The macros are taken at the statement of work's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 14 26
 
    * - Macro
      - Count
      - mW each
+     - mA each at 0.63 V
      - mW
    * - ``fakeregfile_128x64``
      - 8
      - 2.0
+     - 3.2
      - 16.0
    * - ``fakeregfile_64x64``
      - 6
      - 1.2
+     - 1.9
      - 7.2
    * - ``fakeram7_64x28``
      - 3
      - 0.5
+     - 0.8
      - 1.5
    * - Total
      -
      -
+     -
      - 24.7
 
-The macros draw 39.2 mA at 0.63 V, and 17 mW of it (27 mA) lies in the central column with the
-line-buffer banks and snapshot banks 0 and 2, which is why the mesh is denser there. The power of
-the logic comes from the workload run's activity and is not measured yet.
+The macros draw 39.2 mA at 0.63 V. The whole block drew 119.7 mW on the workload in run 16's
+sign-off, an estimate because the macro power is the statement of work's.
+
+The block has not been rebuilt with the present grid. Its drop was estimated by a probe that rebuilt
+the grid on run 16's routed placement, at the workload power of run 16 (119.7 mW). On the old grid
+the same probe reproduced run 16's 3.44% on VDD.
+
+.. list-table:: Static drop from the probe on run 16's placement (estimate)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Grid
+     - VDD
+     - VSS
+   * - Run 16
+     - 3.44% (24.1 mV)
+     - 2.80%
+   * - Present
+     - 1.52% (10.6 mV)
+     - 1.35% (9.4 mV)
+
+The worst drop of the present grid, 10.6 mV on VDD, is about half of the budget. On the pdn stage
+alone the sign-off deck finds no M6.W.2 or V7.M7.EN.1 marker, and the kit's deck run on M4 to M9 by
+the grid DRC check finds none either. On the same stage the grid takes 7.5% of the signal tracks on
+M5, 3.2% on M6 and 4.9% on M7. The routed drop and DRC will come from the next full run.
 
 Budgets
 =======
@@ -403,13 +539,13 @@ Budgets
      - 3 cycles out, 5 + S cycles back
    * - Clock spread
      - 80 ps over flops and SRAM pins
-     - whole tree built from the root
+     - 53.3 ps at SS on the placed design (Clock)
    * - Clock insertion
      - 350 ps
-     - 374 ps at SS on the placed design, not met
+     - 312.9 ps at SS on the placed design (Clock)
    * - SLVT cells
      - at most 28% of cells
-     - repair only
+     - repair and the top of the tree
    * - Hold buffers
      - under 10% of cell area
      - about 1,400 um2
