@@ -553,4 +553,6 @@ Budgets
      - 3% on each rail
      - 18.9 mV at 0.63 V
 
-None of these figures is measured yet. The runs that measure them are listed in the design review.
+The plan column gives planned values, and placement figures where it names a section. The routed
+figures are in the README's targets table, and the runs that measure them are listed in the design
+review.
