@@ -215,9 +215,12 @@ handoff: $(VIEW_FILES) $(GDS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(VIEW_FILES) $(GDS) $(HANDOFF)/
 	cp $(CHECKS_OUT)/clock_report/clock_report.txt $(HANDOFF)/$(DESIGN)_clock_report.txt
-	cp $(CHECKS_OUT)/clock_report/arrivals.tsv $(HANDOFF)/$(DESIGN)_clock_arrivals.tsv
+	cp $(CHECKS_OUT)/clock_report/clock_sinks.tsv $(HANDOFF)/$(DESIGN)_clock_arrivals.tsv
+	cp $(CHECKS_OUT)/hold_share/hold_share.txt $(HANDOFF)/$(DESIGN)_hold_report.txt
 	cp $(CHECKS_OUT)/ir_map/ir_map.txt $(HANDOFF)/$(DESIGN)_ir_map.txt
-	cp $(CHECKS_OUT)/ir_map/ir_map.png $(HANDOFF)/$(DESIGN)_ir_map.png
+	for rail in VDD VSS; do for count in stated views; do \
+	  cp $(CHECKS_OUT)/ir_map/$${rail}_$${count}.png $(HANDOFF)/$(DESIGN)_ir_$${rail}_$${count}.png || exit 1; \
+	done; done
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 
 floorplan_check: $(PLACE)
@@ -254,12 +257,12 @@ signoff: $(GDS) views
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
-project_checks: $(FINAL) $(VIEWS)/$(DESIGN)_SS.spef $(VIEWS)/$(DESIGN).v
+project_checks: $(FINAL) $(VIEWS)/$(DESIGN)_SS.spef $(VIEWS)/$(DESIGN)_FF.spef $(VIEWS)/$(DESIGN).v
 	status=0; \
 	$(PYTHON) checks/outline $(FLOORPLAN) $(CHECKS_OUT)/outline --threads $(THREADS) || status=1; \
 	$(PYTHON) checks/cell_mix $(FINAL) $(CHECKS_OUT)/cell_mix --threads $(THREADS) || status=1; \
 	$(PYTHON) checks/clock_report $(FINAL) $(CHECKS_OUT)/clock_report --spef $(VIEWS)/$(DESIGN)_SS.spef --threads $(THREADS) || status=1; \
-	$(PYTHON) checks/hold_share $(FINAL) $(CHECKS_OUT)/hold_share --spef $(VIEWS)/$(DESIGN)_SS.spef --threads $(THREADS) || status=1; \
+	$(PYTHON) checks/hold_share $(FINAL) $(CHECKS_OUT)/hold_share --spef SS=$(VIEWS)/$(DESIGN)_SS.spef --spef FF=$(VIEWS)/$(DESIGN)_FF.spef --threads $(THREADS) || status=1; \
 	$(PYTHON) checks/ir_map $(FINAL) constraints/func.sdc $(CHECKS_OUT)/ir_map --spef $(VIEWS)/$(DESIGN)_SS.spef --threads $(THREADS) || status=1; \
 	$(PYTHON) checks/scan_shift $(VIEWS)/$(DESIGN).v $(CHECKS_OUT)/scan_shift --chains $(BUILD)/scan/reports/chains.txt || status=1; \
 	$(PYTHON) tb/xcheck/run.py --out $(CHECKS_OUT)/xcheck || status=1; \

@@ -158,13 +158,7 @@ def timing_tcl(database, tamper, liberty_files, sdc, spef=None):
     # The port budgets count from the built tree's mean arrival, as in the flow after the tree.
     lines.append("set ::clock_tree_built 1")
     lines.append(f"read_sdc {{{sdc}}}")
-    # OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so the gates'
-    # own SE pins are held at 0 and the registers behind them keep their clock in shift too.
-    lines.append("""set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
-if {[llength $gates]} {
-  set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-}
-set_propagated_clock [all_clocks]""")
+    lines.append("set_propagated_clock [all_clocks]")
     if spef:
         lines.append(f"read_spef {{{spef}}}")
     else:
