@@ -87,11 +87,16 @@ module cabac_decoder (
   logic        update_bin;
   logic        store_busy;
   logic        begin_decision;
+  logic        pending_valid;
+  logic [65:0] pending_select;
 
   context_store store (
     .clk                  (clk),
     .rst                  (rst),
     .lookup_index         (lookup_index),
+    .lookup_request       (request_context),
+    .lookup_held          (pending_valid),
+    .lookup_held_select   (pending_select),
     .lookup_take          (begin_decision),
     .lookup_mps           (lookup_mps),
     .lookup_probability   (lookup_probability),
@@ -119,7 +124,6 @@ module cabac_decoder (
   assign state = {position, offset, range};
 
   // request taken now or held until the engine is free
-  logic        pending_valid;
   logic [2:0]  pending_kind;
   logic [6:0]  pending_context;
   logic [4:0]  pending_length;
@@ -169,14 +173,17 @@ module cabac_decoder (
       pending_context     <= request_context;
       pending_length      <= request_length;
       pending_then_bypass <= request_then_bypass;
+      for (int k = 0; k < 66; k++)
+        pending_select[k] <= request_context == 7'(k);
     end
   end
 
-  // Cycle A: the LPS decision and the renormalisation shift are formed for all 32 probability
-  // indices from the range and offset while the context is looked up, so the looked-up index only
-  // selects them. The new range and offset are formed from the registered half product in cycle B.
-  logic [8:0]  product;
+  // Cycle A: the half product, the LPS decision and the renormalisation shift are formed for all
+  // 32 probability indices from the range and offset while the context is looked up, so the
+  // looked-up index only selects them. The new range and offset are formed from the registered
+  // half product in cycle B.
   logic [7:0]  half;
+  logic [7:0]  half_by_index [32];
   logic [9:0]  gap;
   logic [31:0] lps_by_index;
   logic [2:0]  shift_by_index [32];
@@ -211,6 +218,7 @@ module cabac_decoder (
       logic [8:0] candidate_mps_range;
       candidate_product    = range[8:5] * 5'(k);
       candidate_half       = candidate_product[8:1];
+      half_by_index[k]     = candidate_half;
       candidate_difference = {2'b0, candidate_half} - gap;
       candidate_mps_range  = range - 9'd4 - {1'b0, candidate_half};
       lps_by_index[k]      = !candidate_difference[9];
@@ -218,8 +226,7 @@ module cabac_decoder (
     end
   end
 
-  assign product      = range[8:5] * lookup_probability;
-  assign half         = product[8:1];
+  assign half         = half_by_index[lookup_probability];
   assign is_lps       = lps_by_index[lookup_probability];
   assign decision_bin = lookup_mps ^ is_lps;
 

@@ -2,6 +2,9 @@ module context_store (
   input  logic        clk,
   input  logic        rst,
   input  logic [6:0]  lookup_index,
+  input  logic [6:0]  lookup_request,
+  input  logic        lookup_held,
+  input  logic [65:0] lookup_held_select,
   input  logic        lookup_take,
   output logic        lookup_mps,
   output logic [4:0]  lookup_probability,
@@ -47,14 +50,15 @@ module context_store (
 
   // cycle A lookup
   // The read multiplexers are written as one-hot AND-OR trees, which map to about half the
-  // cells of an indexed multiplexer in this library and are no deeper.
+  // cells of an indexed multiplexer in this library and are no deeper. A request held in the
+  // decoder comes with its select already decoded, so the hold flag only picks between selects.
   logic [COUNT-1:0] lookup_select;
 
   always_comb begin
     lookup_mps         = 1'b0;
     lookup_probability = 5'd0;
     for (int k = 0; k < COUNT; k++) begin
-      lookup_select[k]   = lookup_index == 7'(k);
+      lookup_select[k]   = lookup_held ? lookup_held_select[k] : lookup_request == 7'(k);
       lookup_mps         = lookup_mps | (mps[k] & lookup_select[k]);
       lookup_probability = lookup_probability | (probability[k] & {5{lookup_select[k]}});
     end
@@ -365,7 +369,7 @@ module context_store (
     read_state0 = 10'd0;
     read_state1 = 14'd0;
     for (int k = 0; k < COUNT; k++) begin
-      read_select[k] = (!save_active && lookup_index == 7'(k)) || (save_active && save_context == 7'(k));
+      read_select[k] = (!save_active && lookup_select[k]) || (save_active && save_context == 7'(k));
       read_state0    = read_state0 | (state0[k] & {10{read_select[k]}});
       read_state1    = read_state1 | (state1[k] & {14{read_select[k]}});
     end

@@ -267,10 +267,7 @@ module engine #(
   );
 
   // line buffer
-  logic         want_a;
-  logic [3:0]   want_a_index;
-  logic         want_b;
-  logic [3:0]   want_b_index;
+  logic [15:0]  want;
   logic         lb_write;
   logic [10:0]  lb_column;
   logic [5:0]   lb_count;
@@ -291,10 +288,7 @@ module engine #(
     .next_allowed      (next_allowed),
     .next_exists       (next_exists),
     .advance           (advance),
-    .want_a            (want_a),
-    .want_a_index      (want_a_index),
-    .want_b            (want_b),
-    .want_b_index      (want_b_index),
+    .want              (want),
     .write             (lb_write),
     .write_column      (lb_column),
     .write_count       (lb_count),
@@ -380,10 +374,7 @@ module engine #(
     .root_left           (root_left),
     .root_above          (root_above),
     .root_above_valid    (root_above_valid),
-    .want_a              (want_a),
-    .want_a_index        (want_a_index),
-    .want_b              (want_b),
-    .want_b_index        (want_b_index),
+    .want                (want),
     .lb_write            (lb_write),
     .lb_write_column     (lb_column),
     .lb_write_count      (lb_count),

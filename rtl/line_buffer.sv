@@ -148,8 +148,6 @@ module line_buffer #(
     logic        write_finished;
     logic        write_load;
     logic        write_source_valid;
-    logic [10:0] source_column;
-    logic [5:0]  source_count;
     logic [31:0] source_entry;
 
     always_comb begin
@@ -160,8 +158,6 @@ module line_buffer #(
 
     assign write_load = ~write_head_valid | write_finished;
     assign write_source_valid = write_tail_valid | write_in_valid;
-    assign source_column = write_tail_valid ? write_tail_column : write_in_column;
-    assign source_count = write_tail_valid ? write_tail_count : write_in_count;
     assign source_entry = write_tail_valid ? write_tail_entry : write_in_entry;
 
     always_ff @(posedge clk) begin
@@ -186,28 +182,52 @@ module line_buffer #(
         write_head_entry <= source_entry;
     end
 
-    // span split: words first_word .. first_word + span, word w in bank w mod 8
-    logic [9:0] first_word;
-    logic [4:0] span;
-    logic [2:0] last_bank;
-    logic       first_odd;
-    logic       last_even;
+    // Span split: words first_word .. first_word + span, word w in bank w mod 8. The split is
+    // formed for the tail and for the input register apart and selected afterwards, so the
+    // heavily loaded tail valid only drives the final multiplexers.
+    logic [9:0] first_word [2];
+    logic [4:0] span       [2];
+    logic [2:0] last_bank  [2];
+    logic       first_odd  [2];
+    logic       last_even  [2];
 
-    assign first_word = source_column[10:1];
-    assign first_odd = source_column[0];
-    assign span = 5'(({5'd0, first_odd} + source_count - 6'd1) >> 1);
-    assign last_bank = first_word[2:0] + span[2:0];
-    assign last_even = source_column[0] ^ source_count[0];
+    for (genvar s = 0; s < 2; s++) begin : g_split
+      logic [10:0] column;
+      logic [5:0]  count;
+
+      assign column = (s == 0) ? write_in_column : write_tail_column;
+      assign count = (s == 0) ? write_in_count : write_tail_count;
+      assign first_word[s] = column[10:1];
+      assign first_odd[s] = column[0];
+      assign span[s] = 5'(({5'd0, column[0]} + count - 6'd1) >> 1);
+      assign last_bank[s] = first_word[s][2:0] + span[s][2:0];
+      assign last_even[s] = column[0] ^ count[0];
+    end
 
     for (genvar b = 0; b < BANKS; b++) begin : g_write_bank
-      logic [2:0] offset;
+      logic [2:0] offset     [2];
+      logic [1:0] left_of    [2];
+      logic [6:0] index_of   [2];
+      logic       skip_low_of  [2];
+      logic       skip_high_of [2];
       logic [1:0] left;
       logic [6:0] index;
+      logic       skip_low;
+      logic       skip_high;
 
       // first word of the span in this bank: first_word + offset
-      assign offset = 3'(b) - first_word[2:0];
-      assign left = (5'(offset) > span) ? 2'd0 : 2'((span - 5'(offset)) >> 3) + 2'd1;
-      assign index = first_word[9:3] + 7'(offset > ~first_word[2:0]);
+      for (genvar s = 0; s < 2; s++) begin : g_source
+        assign offset[s] = 3'(b) - first_word[s][2:0];
+        assign left_of[s] = (5'(offset[s]) > span[s]) ? 2'd0 : 2'((span[s] - 5'(offset[s])) >> 3) + 2'd1;
+        assign index_of[s] = first_word[s][9:3] + 7'(offset[s] > ~first_word[s][2:0]);
+        assign skip_low_of[s] = first_odd[s] && first_word[s][2:0] == 3'(b);
+        assign skip_high_of[s] = last_even[s] && last_bank[s] == 3'(b);
+      end
+
+      assign left = write_tail_valid ? left_of[1] : left_of[0];
+      assign index = write_tail_valid ? index_of[1] : index_of[0];
+      assign skip_low = write_tail_valid ? skip_low_of[1] : skip_low_of[0];
+      assign skip_high = write_tail_valid ? skip_high_of[1] : skip_high_of[0];
 
       // the head registers of a bank are reset so that an empty head never requests
       always_ff @(posedge clk) begin
@@ -223,8 +243,8 @@ module line_buffer #(
       always_ff @(posedge clk) begin
         if (write_load && write_source_valid) begin
           write_head_index[b] <= index;
-          write_head_skip_low[b] <= first_odd && first_word[2:0] == 3'(b);
-          write_head_skip_high[b] <= last_even && last_bank == 3'(b);
+          write_head_skip_low[b] <= skip_low;
+          write_head_skip_high[b] <= skip_high;
         end else if (bank_write_grant[b][e]) begin
           write_head_index[b] <= write_head_index[b] + 7'd1;
           write_head_skip_low[b] <= 1'b0;

@@ -11,10 +11,7 @@ module line_buffer_client (
   input  logic        advance,
 
   // top-edge words wanted by new nodes
-  input  logic        want_a,
-  input  logic [3:0]  want_a_index,
-  input  logic        want_b,
-  input  logic [3:0]  want_b_index,
+  input  logic [15:0] want,
 
   // span writes
   input  logic        write,
@@ -122,13 +119,7 @@ module line_buffer_client (
 
   logic [15:0] want_mask;
 
-  always_comb begin
-    want_mask = '0;
-    if (want_a && above_available)
-      want_mask[want_a_index] = 1'b1;
-    if (want_b && above_available)
-      want_mask[want_b_index] = 1'b1;
-  end
+  assign want_mask = want & {16{above_available}};
 
   always_ff @(posedge clk) begin
     if (rst || row_start) begin

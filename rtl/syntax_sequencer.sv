@@ -67,10 +67,7 @@ module syntax_sequencer (
   input  logic         root_above_valid,
 
   // line buffer client
-  output logic         want_a,
-  output logic [3:0]   want_a_index,
-  output logic         want_b,
-  output logic [3:0]   want_b_index,
+  output logic [15:0]  want,
   output logic         lb_write,
   output logic [10:0]  lb_write_column,
   output logic [5:0]   lb_write_count,
@@ -581,6 +578,55 @@ module syntax_sequencer (
     affine_context = {5'b0, flag_terms(node_left, node_left_available, node_above, node_above_available, 8)};
   end
 
+  // Child rules for every split type, formed from the node alone. The split value, which the
+  // element decides late, only selects among them. The rules run as if the child were not inter,
+  // and an inter child then loses the binary and ternary splits that its area forbids.
+  localparam int SPLIT_TYPES = 6;
+
+  node_t      split_child       [SPLIT_TYPES];
+  logic [4:0] split_allow       [SPLIT_TYPES];
+  logic [4:0] split_inter_clear [SPLIT_TYPES];
+  logic       split_inside      [SPLIT_TYPES];
+  logic       split_exists      [SPLIT_TYPES];
+
+  for (genvar t = 0; t < SPLIT_TYPES; t++) begin : g_split
+    logic [4:0] area;
+
+    split_rules rules (
+      .parent_x            (node.x),
+      .parent_y            (node.y),
+      .parent_log2_width   (node.lw),
+      .parent_log2_height  (node.lh),
+      .parent_cqt_depth    (node.cqt),
+      .parent_mtt_depth    (node.mtt),
+      .parent_depth_offset (node.doff),
+      .split               (3'(t)),
+      .index               (2'd0),
+      .mode                (MODE_ALL),
+      .right_edge          (right_edge),
+      .bottom_edge         (bottom_edge),
+      .min_cb_log2         (min_cb_log2),
+      .min_qt_log2         (min_qt_log2),
+      .max_bt_log2         (max_bt_log2),
+      .max_tt_log2         (max_tt_log2),
+      .max_mtt_depth       (max_mtt_depth),
+      .child_x             (split_child[t].x),
+      .child_y             (split_child[t].y),
+      .child_log2_width    (split_child[t].lw),
+      .child_log2_height   (split_child[t].lh),
+      .child_cqt_depth     (split_child[t].cqt),
+      .child_mtt_depth     (split_child[t].mtt),
+      .child_depth_offset  (split_child[t].doff),
+      .allow               (split_allow[t]),
+      .in_picture          (split_inside[t]),
+      .exists              (split_exists[t])
+    );
+    assign split_child[t].mode = MODE_ALL;
+
+    assign area = {2'b0, split_child[t].lw} + {2'b0, split_child[t].lh};
+    assign split_inter_clear[t] = {1'b0, area == 5'd5, area == 5'd5, area == 5'd6, area == 5'd6};
+  end
+
   // child candidates for the two bin values (first child of the current node)
   logic [2:0] child_split [2];
   logic [1:0] child_mode [2];
@@ -591,36 +637,27 @@ module syntax_sequencer (
   step_t      child_step [2];
 
   for (genvar b = 0; b < 2; b++) begin : g_child
-    split_rules rules (
-      .parent_x            (node.x),
-      .parent_y            (node.y),
-      .parent_log2_width   (node.lw),
-      .parent_log2_height  (node.lh),
-      .parent_cqt_depth    (node.cqt),
-      .parent_mtt_depth    (node.mtt),
-      .parent_depth_offset (node.doff),
-      .split               (child_split[b]),
-      .index               (2'd0),
-      .mode                (child_mode[b]),
-      .right_edge          (right_edge),
-      .bottom_edge         (bottom_edge),
-      .min_cb_log2         (min_cb_log2),
-      .min_qt_log2         (min_qt_log2),
-      .max_bt_log2         (max_bt_log2),
-      .max_tt_log2         (max_tt_log2),
-      .max_mtt_depth       (max_mtt_depth),
-      .child_x             (child[b].x),
-      .child_y             (child[b].y),
-      .child_log2_width    (child[b].lw),
-      .child_log2_height   (child[b].lh),
-      .child_cqt_depth     (child[b].cqt),
-      .child_mtt_depth     (child[b].mtt),
-      .child_depth_offset  (child[b].doff),
-      .allow               (child_allow[b]),
-      .in_picture              (child_inside[b]),
-      .exists              (child_exists[b])
-    );
-    assign child[b].mode = child_mode[b];
+    // split codes above the ternary ones act as no split
+    always_comb begin
+      logic [4:0] clear;
+      child[b] = split_child[0];
+      child_allow[b] = split_allow[0];
+      child_inside[b] = split_inside[0];
+      child_exists[b] = split_exists[0];
+      clear = split_inter_clear[0];
+      for (int t = 1; t < SPLIT_TYPES; t++) begin
+        if (child_split[b] == 3'(t)) begin
+          child[b] = split_child[t];
+          child_allow[b] = split_allow[t];
+          child_inside[b] = split_inside[t];
+          child_exists[b] = split_exists[t];
+          clear = split_inter_clear[t];
+        end
+      end
+      child[b].mode = child_mode[b];
+      if (child_mode[b] == MODE_INTER)
+        child_allow[b] = child_allow[b] & ~clear;
+    end
 
     // first step inside the child, or E_NODE while its above entry is missing
     always_comb begin
@@ -1691,23 +1728,23 @@ module syntax_sequencer (
   end
 
   // top-edge words for the children of a split at the CTU's top edge
+  // The word masks come from the node alone, so the late split only picks among them.
   always_comb begin
-    logic [4:0] half;
-    logic [4:0] quarter;
+    logic [4:0]  half;
+    logic [4:0]  quarter;
+    logic [15:0] half_word;
+    logic [15:0] quarter_word;
+    logic [15:0] three_quarter_word;
     half = 5'(6'd1 << (node.lw - 3'd3));
     quarter = 5'(6'd1 << (node.lw - 3'd4));
-    want_a = 1'b0;
-    want_b = 1'b0;
-    want_a_index = 4'((node.x + half) >> 1);
-    want_b_index = 4'((node.x + 5'(3 * quarter)) >> 1);
+    half_word = 16'd1 << 4'((node.x + half) >> 1);
+    quarter_word = 16'd1 << 4'((node.x + quarter) >> 1);
+    three_quarter_word = 16'd1 << 4'((node.x + 5'(3 * quarter)) >> 1);
+    want = '0;
     if (take_step && chosen.enter_child && node.y == 5'd0) begin
       case (chosen.split)
-        SPLIT_QT, SPLIT_BT_VER: want_a = 1'b1;
-        SPLIT_TT_VER: begin
-          want_a = 1'b1;
-          want_a_index = 4'((node.x + quarter) >> 1);
-          want_b = 1'b1;
-        end
+        SPLIT_QT, SPLIT_BT_VER: want = half_word;
+        SPLIT_TT_VER: want = quarter_word | three_quarter_word;
         default: ;
       endcase
     end
@@ -1785,13 +1822,22 @@ module syntax_sequencer (
     enter_root_now = (take_step && chosen.enter_root) || (resume && next_step.enter_root);
   end
 
-  // stack entries, each enabled from the one-hot depth so the late push and advance only gate it
+  // Stack entries are written a cycle after a push or advance, from the top register, which then
+  // holds the new frame at the new depth. An entry is read only as the frame below the top, which
+  // takes a further push and a pop, so it is never read in the cycle of its late write.
+  logic stack_write;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      stack_write <= 1'b0;
+    else
+      stack_write <= push || (enter_next_now && !pop);
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 12; k++) begin
-      if (!rst && push && depth_onehot[k])
-        stack[k] <= push_frame;
-      else if (!rst && !push && enter_next_now && !pop && depth_onehot[k + 1])
-        stack[k] <= advanced_top;
+      if (!rst && stack_write && depth_onehot[k + 1])
+        stack[k] <= top;
     end
   end
 
