@@ -48,10 +48,20 @@ simplemap {*}$reset_registers
 setattr -set keep 1 {*}$reset_registers
 select -assert-count [expr {1 + $::env(ENGINES)}] {*}$reset_registers
 
+# register arrays
+# Arrays are mapped to flops ahead of the generic synthesis, whose memory passes drop constant
+# lanes, widen words and move address flops into read ports. The flops would then carry the names
+# of the reshaped array (write_queue[0][12] held bit 32 of the RTL word), and the RTL check pairs
+# registers by name.
+memory_collect
+memory_map
+
 # generic synthesis
 # The fine-grained mapping keeps ABC out and leaves adders to the later delay-driven ABC run,
 # because the platform's full-adder map costs about 150 ps on wide sums at this period.
-synth -top $top -flatten -noabc
+# State machines keep their RTL codes for the same reason. Recoded to one-hot, pending_beats[1]
+# was set in state 1 and no longer held bit 1 of the count.
+synth -top $top -flatten -noabc -nofsm
 opt_clean -purge
 
 # clock gates
