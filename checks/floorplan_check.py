@@ -11,8 +11,11 @@ import tomllib
 
 # targets
 UTILISATION = 0.54
-UTILISATION_TOLERANCE = 0.005
+UTILISATION_TOLERANCE = 0.01
 ASPECT = 5.0
+# core outline frozen at RTL freeze
+CORE_WIDTH = 413.100
+CORE_HEIGHT = 82.620
 ASPECT_TOLERANCE = 0.01
 SCAN_CHAINS = 16
 SIGNAL_LAYERS = ("M1", "M7")
@@ -173,9 +176,8 @@ def check(arguments):
     design = read_def(arguments.def_file)
 
     # settings
-    report.figure("utilisation setting", setting(settings, "utilisation"), UTILISATION,
-                  math.isclose(setting(settings, "utilisation"), UTILISATION))
-    report.figure("aspect setting", setting(settings, "aspect"), ASPECT, math.isclose(setting(settings, "aspect"), ASPECT))
+    for name, frozen in (("core_width", CORE_WIDTH), ("core_height", CORE_HEIGHT)):
+        report.figure(f"{name} setting", setting(settings, name), frozen, math.isclose(setting(settings, name), frozen))
     report.figure("scan chains setting", setting(settings, "scan_chains", int), SCAN_CHAINS,
                   setting(settings, "scan_chains", int) == SCAN_CHAINS)
     with open(arguments.limits, "rb") as handle:

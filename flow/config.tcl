@@ -10,8 +10,8 @@ set clock_layers {M5 M6}
 set supply_layers {M8 M9}
 
 # floorplan
-set utilisation 0.54
-set aspect 5.0
+set core_width 413.100
+set core_height 82.620
 set core_margin 2.16
 set bank_channel 15.12
 set row_min_width 14.0

@@ -21,17 +21,14 @@ repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 
 # core outline
-# The core is 5 times as wide as tall, and standard cells with scan flops plus the macros
-# fill the utilisation target. Height and width are whole rows and sites.
+# The outline was fixed at RTL freeze from the synthesised area then, 54.10% of the core for the
+# standard cells with scan flops plus the macros at 5 : 1, and it no longer follows the netlist.
 set cell_area [standard_cell_area]
 set macro_area 0.0
 foreach inst [block_instances] {
   set master [$inst getMaster]
   set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilisation %.2f%%" \
