@@ -70,10 +70,8 @@ $(STAMPS)/postcts: $(STAMPS)/scan FORCE
 $(STAMPS)/global_route: $(STAMPS)/postcts FORCE
 	@$(STAMP) $@ $< flow/global_route.tcl constraints/func.sdc $(FLOW_TCL)
 $(STAMPS)/route: $(STAMPS)/global_route FORCE
-	@$(STAMP) $@ $< flow/route.tcl $(FLOW_TCL)
-$(STAMPS)/eco: $(STAMPS)/route FORCE
-	@$(STAMP) $@ $< flow/eco.tcl $(SDC) $(FLOW_TCL)
-$(STAMPS)/final: $(STAMPS)/eco FORCE
+	@$(STAMP) $@ $< flow/route.tcl flow/eco.tcl $(SDC) $(FLOW_TCL)
+$(STAMPS)/final: $(STAMPS)/route FORCE
 	@$(STAMP) $@ $< flow/final.tcl $(FLOW_TCL)
 $(STAMPS)/gds: $(STAMPS)/final FORCE
 	@$(STAMP) $@ $< flow/gds.py
@@ -161,13 +159,10 @@ $(GLOBAL_ROUTE): $(STAMPS)/global_route | $(POSTCTS)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(@D)/global_route.log
 
-$(ROUTE): $(STAMPS)/route | $(GLOBAL_ROUTE)
-	mkdir -p $(@D)
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(@D)/route.log
-
-$(ECO): $(STAMPS)/eco | $(ROUTE)
-	mkdir -p $(@D)
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+# The eco on the routed block runs in the router's session and writes its own database.
+$(ROUTE) $(ECO) &: $(STAMPS)/route | $(GLOBAL_ROUTE)
+	mkdir -p $(BUILD)/route $(BUILD)/eco
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log
 
 $(FINAL): $(STAMPS)/final | $(ECO)
 	mkdir -p $(@D)

@@ -1,6 +1,3 @@
-source [file dirname [info script]]/common.tcl
-load_stage route $repair_corners
-set block [ord::get_db_block]
 set reports $build/eco/reports
 file mkdir $reports
 
@@ -66,11 +63,6 @@ foreach gate [get_cells -filter "ref_name =~ ICGx4_*" *] {
 }
 puts "eco: $gated clock gates swapped for ICGx8DC_ASAP7_75t_R"
 
-# global route of the routed block
-# The incremental reroute starts from the global router's own state and layers, which the
-# database does not keep, so the whole block is routed globally again first.
-set_route_layers
-global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $reports/congestion_before.rpt
 global_route -start_incremental
 
 # repair
@@ -152,7 +144,6 @@ foreach net [dict values $stale] {
 }
 puts "eco: [llength $moved] cells changed, [dict size $stale] nets to route again, $wires wires removed"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-write_db $build/eco/repaired.odb
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 check_antennas -report_file $reports/antennas.txt
 
