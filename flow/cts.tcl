@@ -63,6 +63,8 @@ proc equal_groups {sinks parts} {
     if {$sum >= $target} break
     incr cut
   }
+  # one heavy sink at the far end, such as an SRAM clock pin, must not leave the other part empty
+  set cut [expr {min($cut, [llength $sorted] - 1)}]
   return [concat [equal_groups [lrange $sorted 0 [expr {$cut - 1}]] $first] \
     [equal_groups [lrange $sorted $cut end] [expr {$parts - $first}]]]
 }
