@@ -80,7 +80,7 @@ foreach mode {func shift} {
   if {$mode eq "shift"} {
     read_constraints constraints/shift.sdc $reports/sdc_shift.log
   }
-  if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
+  if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 20 \
                 -max_utilization $repair_max_utilisation} message]} {
     if {![string match *RSZ-0060* $message]} {
       fail $message
