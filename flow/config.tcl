@@ -64,17 +64,12 @@ set repair_tns_after_tree 50
 set repair_iterations_after_tree 1500
 set repair_max_utilisation 75
 set slvt_share_max 28.0
-# The repair's budget counts hold buffers against all instances. The specification's limit of 10%
-# of the standard-cell area is held by the hold report, and the small hold buffers reach it only
-# at about three times this count.
-set hold_buffer_percent 20
+set hold_buffer_percent 10
 
-# Routing took 50 ps of setup and 23 ps of hold from the placed block (run 15). The repair after
-# the tree keeps the setup margin, and 10 ps of hold, since a margin of 25 ps put 16,341 scan and
-# data endpoints under it and spent the buffer budget on them (run 17). The eco on the extracted
-# block repairs the rest.
+# Routing took 50 ps of setup and 23 ps of hold from the placed block (run 15), so the repair
+# after the tree keeps those margins, and the eco on the extracted block a smaller one.
 set tree_setup_margin 40
-set tree_hold_margin 10
+set tree_hold_margin 25
 set eco_hold_margin 8
 
 # clock tree
