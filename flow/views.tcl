@@ -28,8 +28,13 @@ switch $view {
         foreach box [$pin getBoxes] {
           set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
           set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-          set edge [expr {[$box yMax] == [$die yMax] ? "north" : [$box yMin] == [$die yMin] ? "south" : [$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" : "inside"}]
-          set position [expr {$edge in {north south} ? $x : $y}]
+          # the supply pins are the top straps over the whole block
+          if {[$bterm getSigType] in {POWER GROUND}} {
+            set edge area
+          } else {
+            set edge [expr {[$box yMax] == [$die yMax] ? "north" : [$box yMin] == [$die yMin] ? "south" : [$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" : "inside"}]
+          }
+          set position [expr {$edge in {north south area} ? $x : $y}]
           lappend rows [list $edge $position [$bterm getName] [string tolower [$bterm getIoType]] [[$box getTechLayer] getName] $x $y]
         }
       }
