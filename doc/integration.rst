@@ -321,9 +321,9 @@ Hand-off views
 ==============
 
 ``make views`` writes the views of the final database to ``build/views``. ``make handoff`` copies
-them with the GDS, the clock report and the IR map into ``build/handoff``, named after the design
-and the corner or mode, and writes their SHA256 digests to ``SHA256SUMS``. The clock report and
-the IR map are those of the last ``make project_checks`` on the same final database, whatever their
+them with the GDS, the clock report, the hold report and the IR maps into ``build/handoff``, named
+after the design and the corner or mode, and writes their SHA256 digests to ``SHA256SUMS``. The
+reports are those of the last ``make project_checks`` on the same final database, whatever their
 verdict, and a missing file stops the target. Each Liberty and SPEF file is written in its own
 session for its corner. The kit has one set of extraction rules, so the three SPEF files differ
 only in the corner name.
@@ -359,11 +359,17 @@ only in the corner name.
        pin of the port budgets named
      - Flat timing of the block, and the port budgets
    * - ``goppingen_msd_pins.tsv``
-     - Edge, name, direction, layer and centre of every pin
+     - Edge, name, direction, layer and centre of every pin, with the supply straps as area pins
      - Pin order and places in the parent's floorplan
    * - ``goppingen_msd_clock_report.txt``, ``goppingen_msd_clock_arrivals.tsv``
      - Insertion delay and spread for each mode and corner, and the arrival at every sink
      - Balancing ``clk`` in the parent
-   * - ``goppingen_msd_ir_map.txt``, ``goppingen_msd_ir_map.png``
-     - Static drop of each rail from the M9 feed points
+   * - ``goppingen_msd_hold_report.txt``
+     - Worst hold slack and failing endpoints for each mode at SS and FF, and the hold buffers'
+       share of the standard-cell area
+     - Hold margin inside the block
+   * - ``goppingen_msd_ir_map.txt``, ``goppingen_msd_ir_VDD_stated.png`` and the three other maps
+     - Static drop of each rail from the M9 feed points on the workload's activity, with the SRAMs
+       at the statement of work's figures alone (``stated``) and with their views' power added
+       (``views``), all estimates
      - Feed points and the supply budget of the parent's grid
