@@ -36,6 +36,13 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, synchronised by two flops before any other use"
 
+# in shift, scan_en is free and the synchroniser's first stage samples rst_n whenever scan_en is low
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the same asynchronous reset pin and two-flop synchroniser, reached in shift between scans while scan_en is low"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
