@@ -6,11 +6,14 @@ Goppingen-MSD is one flat hard block in ASAP7 with one clock, ``clk`` at 900 MHz
 ``rst_n``. It sits in a strip between the bitstream front end to the north and the motion-vector
 derivation and residual decoder to the south. The die is a rectangle five times as wide as it is
 tall, 417.420 by 86.940 um, fixed at RTL freeze. The block holds three engines, 17 SRAM macros and
-97,673 standard cells after synthesis (run records, RTL freeze). Signals are routed on M2 to M7,
-and M8 and M9 carry the supply.
+98,184 standard cells after synthesis in run 17, against 97,673 at RTL freeze (run records, RTL
+freeze and Closure). Signals are routed on M2 to M7, and M8 and M9 carry the supply.
 
-The block is not signed off yet. The routed figures in these notes are those of run 16, which took
-the route of run 15 through the final stage again (run records, First full pass).
+The block is not signed off. The routed figures in these notes are those of run 17, a rebuild from
+a clean checkout (run records, Closure). In run 17 the setup slack is -23.7 ps at SS on 39
+endpoints and the hold slack -3.0 ps at FF on one scan input. The clock slew reaches 81.4 ps at TT
+on 9 of the 20,845 flop clock pins against a limit of 60 ps, and the DRC deck finds one V1.S.2
+marker.
 
 Pins
 ====
@@ -65,40 +68,28 @@ without OCV derates, and an SRAM clock pin counts with the modelled internal lat
 (see Macros). The insertion delay must be at most 350 ps and the spread at most 80 ps at each corner
 in both modes. The parent balances its registers against the block's mean arrival, because the port
 budgets count from it. The clock report in the hand-off gives the earliest, latest and mean arrival
-for each mode and corner, and the arrival at every sink. It still adds 50 ps at each SRAM clock pin,
-against 35 to 45 ps in the present model, and lists the arrival at the pin and the added latency
-apart.
+for each mode and corner, and the arrival at every sink.
 
-.. list-table:: Clock tree of run 16 (routed) and the present tree (placement parasitics)
+.. list-table:: Clock tree of run 17, routed
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 20 40 40
 
    * - Corner
-     - Run 16 insertion (ps)
-     - Run 16 spread (ps)
-     - Present insertion (ps)
-     - Present spread (ps)
+     - Insertion (ps)
+     - Spread (ps)
    * - SS
-     - 373.1
-     - 105.6
-     - 312.9
-     - 53.3
+     - 309.9
+     - 56.6
    * - TT
-     - 277.4
-     - 78.1
-     - 245.5
-     - 45.9
+     - 245.0
+     - 48.5
    * - FF
-     - 230.8
-     - 68.7
-     - 215.0
-     - 48.2
+     - 217.7
+     - 52.2
 
-Run 16 was routed with the previous tree, built by the tree builder, and misses both limits at SS.
-Its tree and clock report took 50 ps as the internal latency of every SRAM shape. The present tree
-has not been routed. Its figures come from the tree stage on the repaired placement of the frozen
-netlist, with the modelled latency of each shape (run records, Clock tree by script), and its worst
-clock slew at a flop is 33.5 ps at TT. The routed figures will come from the next full run.
+These figures come from the project's clock report on the routed block of run 17 with its extracted
+parasitics, and they are the same in both modes. The SRAM clock pins count with the modelled
+latency of their macros, so the figures are in part estimates.
 
 Reset
 =====
@@ -111,7 +102,10 @@ for at least four cycles with ``clk`` running (the interface specification, Rese
 
 Only the path from the pin to the first synchroniser stage is timed. It is limited to 55% of the
 period inside the block, counted without clock latency (611 ps in ``func``, 5,500 ps in
-``shift``), which leaves 45% to the parent. It has no hold check.
+``shift``), which leaves 45% to the parent. It has no hold check. In ``shift`` the first stage
+also samples ``rst_n`` whenever ``scan_en`` is low, and sign-off lists the reset crossing in both
+modes. Run 17's sign-off listed it in ``func`` alone and failed its crossing check, which passed on
+run 17's database once the entry for ``shift`` was added.
 
 Modes and constraints
 =====================
@@ -138,8 +132,9 @@ In ``shift`` the functional ports keep their paths with the same 45% budget. Bot
 35 ps of setup and 10 ps of hold uncertainty and 5% OCV on cells and nets. The SRAM macros are
 derated by 10% because their views are typical-only. Sign-off times both modes at SS, TT and FF.
 
-Run 16 still held ``scan_en`` at 1 in ``shift``, so the timing of ``scan_en`` in that mode has not
-been measured.
+Run 17 times ``scan_en`` in ``shift``, and sign-off's exception, constraint and SDC checks pass on
+it. Its tree in run 17 has 1,092 buffers over 22,688 pins, and sign-off's electrical check passes.
+Run 16 read up to 851 ps of slew on it.
 
 Port budgets
 ============
@@ -230,45 +225,33 @@ The LEF gives the straps as built.
 
 The block's static drop budget is 3% of the supply on each rail (18.9 mV at 0.63 V, 21 mV at 0.7 V),
 counted from the feed points, so any drop in the parent's grid up to them is outside it. Sign-off
-and the probe below give the drop as a share of 0.7 V. All figures below are estimates, because the
-SRAM power is the statement of work's.
+and the project's IR map give the drop as a share of 0.7 V. Every figure below is an estimate,
+because it rests on the SRAM power.
 
-.. list-table:: Static drop
+.. list-table:: Static drop on the workload's activity
    :header-rows: 1
-   :widths: 34 12 14 20 20
+   :widths: 60 20 20
 
    * - Analysis
-     - Grid
-     - Power
      - VDD
      - VSS
-   * - Run 16 sign-off, workload activity
-     - run 16
-     - 119.7 mW
+   * - Run 17 sign-off
+     - 1.51% (10.6 mV)
+     - 1.72% (12.0 mV)
+   * - Run 17 IR map, SRAMs at their views' power plus the statement of work's figures (128.0 mW
+       analysed)
+     - 1.93% (13.5 mV)
+     - 2.40% (16.8 mV)
+   * - Run 17 IR map, SRAMs at the statement of work's figures alone (50.6 mW analysed)
+     - 1.93% (13.5 mV)
+     - 2.40% (16.8 mV)
+   * - Run 16 sign-off on the previous grid, for comparison (119.7 mW analysed)
      - 3.44% (24.1 mV)
      - not recorded
-   * - Run 16 IR map, toggle rate 0.1
-     - run 16
-     - 66.3 mW
-     - 1.48%
-     - 2.19%
-   * - Probe on run 16's placement
-     - run 16
-     - 119.7 mW
-     - 3.44%
-     - 2.80%
-   * - Probe on run 16's placement
-     - present
-     - 119.7 mW
-     - 1.52% (10.6 mV)
-     - 1.35% (9.4 mV)
 
-In run 16 the worst VDD drop, over the budget, lay at the substream SRAM of engine 0 (52.3,
-70.7 um), where a single M5 VDD strap fed the macro's pins and the M9 straps were 30 um apart. The
-probe rebuilt the grid on run 16's routed placement and applied run 16's workload power, before the
-block itself is rebuilt. The present grid has not been routed, and the routed figures will come from
-the next full run. The IR map in the hand-off gives the drop across the block with the feed points
-marked.
+The IR map of run 17 takes 25.9 mW of logic power from the workload's activity. Its worst VDD point
+lies at (10.31, 2.97) um and its worst VSS point at (46.76, 80.46) um. The IR map in the hand-off
+gives the drop across the block with the feed points marked.
 
 Macros
 ======
@@ -312,10 +295,11 @@ Every flop is a scan flop. The block has 16 scan chains, each in a horizontal ba
 returns at the west edge, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Shift runs at
 100 MHz with ``scan_en`` at 1, which also opens every clock gate through its test enable.
 
-In run 16 the scan shift check traced 16 chains of 1,291 flops each (20,656 in all) on the final
-netlist and shifted 257 bits through each chain with none wrong. Every chain inverts, so
-``scan_out[i]`` gives the complement of the bit shifted in. A full load takes 1,291 shift cycles,
-12.91 us at 100 MHz.
+In run 17 the chains hold 1,302 to 1,303 flops, 20,845 in all (three of 1,302 and thirteen of
+1,303). The scan shift check traced them on the final netlist, in agreement with the scan stage's
+report, and shifted 257 or 258 bits through each chain with none wrong. Chains 0, 5 and 10 keep
+the bit shifted in, and the other 13 invert it, so their ``scan_out[i]`` gives its complement. A
+full load takes 1,303 shift cycles, 13.03 us at 100 MHz.
 
 Hand-off views
 ==============
