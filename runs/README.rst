@@ -168,6 +168,15 @@ routed.
      - 0 (28.2% of tracks used)
      - 0 routing, 350 deck markers in 76 windows
      - 20,286 after the tree
+   * - 17
+     - a5c9385
+     - GDS, views and sign-off, eco in the router's session
+     - -23.7
+     - -0.30
+     - -3.0
+     - 0 (28.6% of tracks used)
+     - 0 routing, 1 deck marker in 76 windows
+     - 20,723 after the tree
 
 Area is that of every placed instance with the macros, as ``report_design_area`` gives it. The
 records of the deciding runs are these.
@@ -185,6 +194,10 @@ records of the deciding runs are these.
   tree's present settings (run 13).
 * First full pass gives the clean build to GDS, the sign-off verdicts and their causes (runs 15
   and 16), and the two stopped tries of the ECO stage.
+* Closure gives the cause and fix of each miss of the first full pass, the probes that judged the
+  fixes, the eco's move into the router's session and the rebuild from a clean checkout (run 17).
+* Clock tree by script gives the tree's tries on placement parasitics, and Register names and the
+  RTL the cause of the ``rtl`` check's mismatch.
 
 RTL freeze
 ==========

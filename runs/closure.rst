@@ -1,0 +1,335 @@
+=======
+Closure
+=======
+
+The first full pass (runs 15 and 16) left setup at -133.3 ps at SS and hold at -18.0 ps at FF,
+the clock 23 ps over its insertion limit and 26 ps over its spread at SS, 303 flop clock pins over
+the clock slew limit, 622 slew misses led by ``scan_en``, 3.44% of drop on VDD, 350 DRC markers on
+the grid's via stacks, the ``rtl`` check's mismatch and 25 of 30 mutants. This record gives the
+cause and the fix of each, the probes that judged the fixes before the rebuild, and run 17, the
+rebuild from a clean checkout with all of them.
+
+Causes and fixes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Miss
+     - Cause
+     - Fix
+   * - Setup
+     - Paths of 20 to 24 logic levels in the engines where sizing and Vt had nothing left
+       (Timing repair at three engines), and high-fan-out control flops such as
+       ``write_tail_valid`` and ``pending_valid``
+     - RTL changes after the freeze, listed below, with the repair record as their reason
+   * - Clock
+     - The tree builder put eight ``BUFx12`` stages above the flops and long leaf nets below
+       clock gates whose flops lay far apart
+     - A tree built level by level from the north-centre pin (Clock tree by script)
+   * - ``scan_en``
+     - The clock-gate clones of the tree stage hung on their original gate's enable branch,
+       far from it, and the enable was held by case analysis in both modes
+     - Its buffers are taken out and its tree is built again by location in the scan stage
+       (1,095 buffers out, 1,092 in over 22,412 pins on run 15's tree, worst SE slew 94 ps at
+       SS on placement parasitics). In shift it is now a timed input with the 45% budget.
+   * - Grid DRC and IR
+     - pdngen's stacked vias from the M5 to the M8 straps, and one M5 VDD strap over the pins of
+       the 64x64 register file of engine 0
+     - M6 and M7 straps so that every via joins adjacent straps, M8 at 5.4 um and M9 at 15 um
+       everywhere, and a grid of its own over each SRAM (plan, Power)
+   * - ``rtl``
+     - Yosys's memory and FSM passes reshape register arrays and recode two state machines while
+       the flops keep their RTL names (Register names and the RTL)
+     - Arrays are mapped to flops ahead of the generic synthesis, which runs with ``-nofsm``
+   * - Hold
+     - The repair after the tree kept 5 ps, and routing took 23 ps
+     - 25 ps of hold margin and 40 ps of setup margin after the tree, and the eco on the routed
+       block
+   * - Own IR map
+     - A fixed toggle rate of 0.1 and the SRAMs at the statement of work's figures alone
+     - The workload's activity and both SRAM power counts (Project checks on development inputs)
+   * - Mutants
+     - The reader's position bit 24 was never set by any test
+     - The ``far_return`` testbench run (Supported syntax, Cases)
+
+RTL path shortening
+===================
+
+Each change keeps the ports, the testbench's results and the bin rate (``bin_rate_ratio``
+0.9934 on the workload, 6,806 cycles, unchanged).
+
+* The line-buffer span split is formed apart for the tail and for the input register and chosen
+  at the end, so ``write_tail_valid`` only drives the last multiplexers.
+* A held decoder request keeps a registered one-hot select of its context, and the held half
+  product is picked from the 32 that cycle A forms.
+* A stack entry is written one cycle late from the top entry. An entry is read only as the frame
+  below the top, which needs a further push and a pop, so it is never read in the cycle it is
+  written.
+* Six split-rule instances, one for each split code, work from the node alone, and the late
+  split only selects among them.
+* The sequencer sends a 16-bit top-edge mask built from the node in place of the want and index
+  pairs.
+* The bypass decoder carries the accumulator minus one beside it, so the Exp-Golomb value needs
+  no subtractor after the bins.
+
+Logic levels on the synthesised netlists at SS without wires, frozen against changed RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - From
+     - Frozen (levels, slack)
+     - Changed (levels, slack)
+   * - ``write_tail_valid``
+     - 16, +305.8 ps
+     - 9, +623.8 ps
+   * - ``pending_valid``
+     - 22, +80.4 ps
+     - 21, +169.5 ps
+   * - ``element`` to ``request_context``
+     - 23, +106.6 ps
+     - 18, +185.2 ps
+   * - node geometry
+     - 24, +125.7 ps
+     - 21, +152.2 ps
+   * - ``range`` to ``response_value``
+     - 21, +134.1 ps
+     - 19, +211.2 ps
+   * - ``node_allow``
+     - 23, +106.0 ps
+     - 20, +200.5 ps
+
+In a build to the repair stage of its own at four threads, the changed RTL gave -26.8 ps of setup
+at SS after placement and repair (run 11: -63.7 ps), 4.7 ns of negative slack and 739 failing
+endpoints, most of them context-store writes that fan out to all 66 contexts. Two further
+rewrites (the table initialisation one context ahead, and the reader's refill) passed every test
+but repaired to -64.8 ps and were not kept. The mapping swings by tens of picoseconds from one
+synthesis to the next, so the gain is partly a single-run figure.
+
+Mutants
+=======
+
+On the changed RTL with ``far_return`` the draw catches 26 of 30 (bar 26) and 14 of 20 in control
+(bar 14), with coverage at 98.8% of lines and 96.5% of branches, in a function-only sign-off run at
+commit a5c9385 that every bench run passed. The survivors are these, none reached by a legal input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no test catches it
+   * - 0, ``split_rules.sv:71``, bit 2 of a child's quad-tree depth stuck at 0
+     - The adder feeds only the first child of a quad split. It matters only when an 8x8 node splits
+       into 4x4 (depth 4 in a 128x128 CTU, legal with MinQtSizeY = MinCbSizeY = 4). The wrong depth
+       is read only by the ``split_qt_flag`` context of the left and above neighbours, which are
+       its 4x4 siblings and code no split flag (H.266 clause 6.4.1), and a top-left 4x4 never
+       reaches the CTU bottom, since picture heights are multiples of 8. A probe picture with 12
+       such splits on engine 2 passed with the mutant in and failed with an engine-2 decoder mutant.
+   * - 3, ``line_buffer.sv:257``, the high-half skip lost for a span ending on an even column
+     - A span ending on an even column c also writes column c + 1 of the same word. Picture and CTU
+       widths are multiples of 8, so the CU covering c + 1 comes later in coding order from the same
+       engine, whose writes complete in order, and overwrites it before the CTU retires (interface
+       specification, Row order and Where requests meet).
+   * - 5, ``syntax_sequencer.sv:1921``, ``child_inside[1]`` stuck at 0
+     - ``node_inside`` is read only in the node state, which a child entered with bin 1 reaches only
+       while its above entry is not ready. Its parent shares its top-left corner and had that entry
+       ready before its first split bin was requested. This is a property of the sequencer rather
+       than of the syntax.
+   * - 31, ``line_buffer.sv:176``, ``write_tail_valid`` inverted in the tail capture
+     - The inversion matters only when a write arrives while the head finishes and the tail is full,
+       three writes at once, and the client issues writes against two credits only.
+
+Grid probe
+==========
+
+The new grid was judged before the rebuild on its own and on run 16's routed placement. Sign-off's
+DRC on a GDS of the grid stage alone found 327 M6.W.2 and 29 V7.M7.EN.1 markers on the old grid
+and none on the new one, and the kit's deck on M4 to M9 (``checks/grid_drc.py``) found 1,470 and
+none. With the grid rebuilt under run 16's placement and the instance power of run 16's workload
+(119.7 mW, SRAM figures estimates), the static drop was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Grid
+     - VDD
+     - VSS
+     - Worst point
+   * - Old, as run 16
+     - 24.08 mV, 3.44%
+     - 19.61 mV, 2.80%
+     - engine 0's 64x64 register file (52.3, 70.7 um)
+   * - New
+     - 10.62 mV, 1.52%
+     - 9.44 mV, 1.35%
+     - a leaf clock buffer (VDD), engine 0's snapshot SRAM (VSS)
+
+The grid takes 7.5% of the M5 tracks (8.2% before), 3.2% of M6 (0.4%) and 4.9% of M7 (0.9%)
+(``checks/grid_tracks.py``).
+
+ECO on the routed block
+=======================
+
+The eco stage of the first full pass loaded the routed database in a new session, repaired it and
+routed the changed nets again. Two tries in the first full pass diverged (327,947 violations at
+60% of the first iteration, and 1,140,737 at 40% with the unchanged cells locked). A third try on
+run 16's route ran a full global route in the session first and set the routing layers before it.
+Its repair reached -32.4 ps of setup at SS on the extracted block (from -133.3 ps), put in 1,573
+hold buffers and changed 2,417 cells and 5,235 nets. The router's first iteration then read no
+violation up to 20% and 1,135,120 at 30%, at 36.6 GB with four threads, and the try was stopped.
+About 90% of the router's marker warnings named fan-out nets that carried their buffers' names
+in that database.
+
+The eco now runs in the router's own session after the first detailed route, as the kit flow
+does with its antenna repairs, so that the second detailed route is incremental. The database of
+the first route is kept as the route stage and the repaired one as the eco stage.
+
+Run 17
+======
+
+Run 17 ran ``make signoff`` at eight threads in a fresh clone with an empty build folder. It
+started from commit 5045949 at 03:50 and was stopped three times, each time going on in the same
+build folder from the stage that changed, with the commits pulled into the clone:
+
+* after synthesis, for the core outline of the RTL freeze, which the floorplan had sized from the
+  netlist (4aa06ec). Synthesis was kept, since its inputs did not change.
+* at the tree, which stopped on an empty group in its equal-load cuts (62f29c7), and again for the
+  eco in the router's session (0477baf), pulled before the route began.
+* in the repair after the tree, whose hold margin of 25 ps put 16,341 endpoints under it and spent
+  the buffer budget of 10% of the instances with 10,539 buffers, leaving -48.7 ps at FF
+  (``RSZ-0060``). The stage now keeps 10 ps with a budget of 20% (b188e78).
+
+The views stage took the pin order's area pins (bec08fe), and the sign-off step took the pending
+list without run 16's rows (d431918). The sign-off configuration's entry for the reset crossing in
+shift (4d9da58) came after the run. No later commit changes a file that a stage reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Result
+   * - Synthesis
+     - 98,184 cells, 17,476.3 um2 with the macros (frozen RTL: 97,673)
+   * - Floorplan
+     - the frozen core of 413.100 x 82.620 um at 54.49% utilisation
+   * - Repair after placement
+     - setup -51.2 ps at SS (``RSZ-0062``, 1,647 endpoints), SLVT 2.9%, 19,664 um2
+   * - Clock tree
+     - 1,843 gate copies (810 of them ``ICGx8DC``), 271 leaf buffers, 1, 2, 4, 32 and 256 tree
+       buffers; every SRAM clock pin within 21 ps of its target
+   * - Scan
+     - 16 chains of 1,302 to 1,303 flops; ``scan_en`` tree of 1,092 buffers over 22,688 pins
+   * - Repair after the tree
+     - setup -19.7 ps at SS, 2,171 hold buffers with no hold miss left at 10 ps of margin, SLVT
+       6.0%, 20,723 um2 and 61% of the core
+   * - Global route
+     - no overflow after 6 extra iterations, 946,882 um; setup -121.0 ps and hold +22.1 ps with
+       global-route parasitics; no antenna violation
+   * - Detailed route
+     - 48 minutes, 22.0 GB at its peak, no violation after the eighth iteration
+       (34,162, 4,165, 2,538, 67, 8, 6, 19, 0)
+   * - Eco
+     - extracted before repair: setup -129.6 ps, hold -27.5 ps; 22 gates to ``ICGx8DC``, 142 slew
+       buffers, 312 cells resized and 73 pin swaps to +0.02 ps (estimate for the changed nets),
+       257 hold buffers to 8 ps of margin, SLVT 6.3%; 491 cells and 1,138 nets changed, routed
+       again in 20 minutes with no violation after the seventh iteration (11,768, 764, 368, 14, 1,
+       1, 0); 39 minutes in all
+   * - Final
+     - 736,337 um of wire and 1,194,322 vias, no net renamed
+
+Sign-off of run 17
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Verdict
+     - Measured
+   * - lock, design, bench, size, structure, coverage, equiv, gatesim, mutants
+     - pass
+     - 26 of 30 mutants and 14 of 20 in control caught; ``bin_rate_ratio`` 0.9934
+   * - lvs, grid, placement, macros, routing, corners, parasitics, power
+     - pass
+     - the grid's DRC markers of run 16 are gone
+   * - electrical
+     - pass
+     - the 622 slew misses of run 16, led by ``scan_en`` at 851 ps, are gone
+   * - ir
+     - pass
+     - VDD 1.51% (10.6 mV), VSS 1.72% (12.0 mV) on the workload, an estimate (run 16: 3.44% on
+       VDD)
+   * - exceptions, constrained, sdc
+     - pass
+     - ``scan_en`` timed in shift
+   * - crossings
+     - fail
+     - the reset pin reaches the synchroniser in shift too, now that ``scan_en`` is free there,
+       and the configuration listed the crossing for ``func`` only. The entry for shift was added
+       after the run, and ``signoff run --only crossings`` on run 17's database then passed.
+   * - slack
+     - fail
+     - setup -23.7 ps at SS, 39 of 44,941 endpoints and 0.30 ns in all, from ``pending_valid`` to
+       the context store's held decay registers; hold -3.0 ps at FF on one scan input,
+       ``probability[12][2]_reg/SI``, in both modes (run 16: -133.3 ps and -18.0 ps)
+   * - clocks
+     - fail
+     - clock slew 81.4 ps at TT on 9 of 20,845 flop clock pins (run 16: 100.6 ps on 303)
+   * - drc
+     - fail
+     - one V1.S.2 marker (corner spacing of two V1 cuts) at (354.30, 47.89) um, which the router
+       did not report, in 76 of 378 windows
+
+.. list-table:: Project checks on run 17's final database
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Verdict
+     - Measured
+   * - outline
+     - pass
+     - 54.49% of the frozen core, 5.0000 : 1
+   * - cell_mix
+     - pass
+     - SLVT 6.28%, 6,472 of 103,136 cells
+   * - clock_report
+     - pass
+     - spread 56.6 ps and insertion 309.9 ps at SS, 48.5 and 245.0 ps at TT, 52.2 and 217.7 ps at
+       FF, alike in both modes; SRAM pins with their modelled latency (estimate)
+   * - hold_share
+     - fail
+     - -3.0 ps at FF on one endpoint in both modes, +27.2 ps at SS; 2,428 hold buffers, 1.06% of
+       the standard-cell area
+   * - scan_shift
+     - pass
+     - 16 chains of 1,302 to 1,303 flops, 257 or 258 bits a chain, none wrong
+   * - ir_map
+     - pass
+     - VDD 1.93%, VSS 2.40% with the SRAMs at their views' power plus the statement of work's
+       figures, the same with the stated figures alone; 25.9 mW of logic on the workload's
+       activity; estimates
+
+The project's checks above ran on run 17's database from a separate checkout while the sign-off
+step ran, writing to a folder of their own. Before that, a ``make project_checks`` in that
+checkout with the build folder of run 17 rewrote the stage stamps with absolute paths and started
+the floorplan again before it was stopped. The floorplan database was written again from the same
+inputs (the same 54.49% in its log), the stamps were written back from the run's own checkout and
+the later stage databases were marked newer than them, so the run's own project checks take the
+stages as built.
+
+Not checked
+===========
+
+No case drives an 8x8 quad split, so the quad-tree depth of 4 is covered by no testbench run,
+although the supported syntax allows it. The eco's setup and hold figures rest on estimates for
+the changed nets until the final extraction, which read -23.7 ps and -3.0 ps where the eco read
++0.02 ps and +8 ps. The DRC deck ran on 76 of 378 windows. The SRAM power and every IR figure are
+estimates.
