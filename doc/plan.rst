@@ -336,8 +336,11 @@ counting the leaf buffers, and 769 ``ICGx8DC`` gates. The project's clock report
 clock wires on M5 alone and adds 50 ps at each SRAM clock pin, reads 326.9 ps of insertion and
 58.6 ps of spread at SS on the same database.
 
-The tree is not routed yet, and the routed figures will come from the next full run. At the slew
-ratio of run 15 the worst routed leaf slew would come near 50 ps at TT.
+Routed in run 17, the tree gives 309.9 ps of insertion and 56.6 ps of spread at SS (245.0 and 48.5
+ps at TT, 217.7 and 52.2 ps at FF), and the worst clock slew at a flop is 81.4 ps at TT, over the
+limit on 9 of 20,845 pins (run records, Closure). The tree's tries on run 15's placement read at
+most 33.5 ps with placement parasitics (Clock tree by script), so routing added more to the worst
+leaf slews than the 1.5 times assumed from run 15.
 
 Reset
 =====
@@ -510,7 +513,8 @@ the same probe reproduced run 16's 3.44% on VDD.
 The worst drop of the present grid, 10.6 mV on VDD, is about half of the budget. On the pdn stage
 alone the sign-off deck finds no M6.W.2 or V7.M7.EN.1 marker, and the kit's deck run on M4 to M9 by
 the grid DRC check finds none either. On the same stage the grid takes 7.5% of the signal tracks on
-M5, 3.2% on M6 and 4.9% on M7. The routed drop and DRC will come from the next full run.
+M5, 3.2% on M6 and 4.9% on M7. Routed in run 17, the block drops 1.51% on VDD and 1.72% on VSS on
+the workload in sign-off, an estimate, and the deck finds no marker on the grid.
 
 Budgets
 =======
