@@ -246,6 +246,9 @@ shift (4d9da58) came after the run. No later commit changes a file that a stage 
 Sign-off of run 17
 ==================
 
+``signoff run --record`` took 4,057 s, most of it in the ``rtl`` check, and ended ``SIGNOFF
+FAIL`` with 24 checks passed and crossings, drc, slack and clocks failed (``runs/signoff.csv``).
+
 .. list-table::
    :header-rows: 1
    :widths: 18 12 70
@@ -253,12 +256,17 @@ Sign-off of run 17
    * - Check
      - Verdict
      - Measured
-   * - lock, design, bench, size, structure, coverage, equiv, gatesim, mutants
+   * - lock, design, bench, size, structure, coverage, equiv, gatesim, mutants, goals
      - pass
-     - 26 of 30 mutants and 14 of 20 in control caught; ``bin_rate_ratio`` 0.9934
+     - 98.8% of lines and 96.3% of branches; 26 of 30 mutants and 14 of 20 in control caught;
+       ``bin_rate_ratio`` 0.9934; die 36,290.5 um2
+   * - rtl
+     - pass
+     - every register and macro input matches the RTL, 37 of 65,536 compare points on 20,000
+       random cycles rather than a proof (run 16: 4,678 registers and 945 macro inputs differed)
    * - lvs, grid, placement, macros, routing, corners, parasitics, power
      - pass
-     - the grid's DRC markers of run 16 are gone
+     - 121.4 mW on the workload, 101.9 mW of it in the SRAMs (estimate)
    * - electrical
      - pass
      - the 622 slew misses of run 16, led by ``scan_en`` at 851 ps, are gone

@@ -82,6 +82,13 @@ which fails as the final netlist does.
      - not finished
      - 20,593
      - 17,316.6
+   * - Run 17, final (changed RTL)
+     - none
+     - none (item passes)
+     - not read
+     - not read
+     - 20,845
+     - 20,623.2
 
 The area includes the macros. The last netlist has 97,488 cells against 97,673 at the RTL freeze.
 With the arrays mapped first, the 57 registers still different are those of the two recoded
@@ -90,7 +97,10 @@ state machines and the registers that read them (``pending_beats``, ``record_las
 each slice). The RTL registers without a partner are then ``pending_beats[0]`` and
 ``inflight_kind[0]`` of each slice. Synthesis removes ``inflight_kind[0]`` because the kind is
 only compared where bit 0 does not matter. The check on the last netlist had not finished after
-40 minutes, against 19 minutes for the one before it.
+40 minutes, against 19 minutes for the one before it. In run 17, on the changed RTL with both
+fixes, the check passed all seven items in 68 minutes, with 37 of 65,536 compare points (the
+bypass decoders' ``held_length[4]`` among them) resting on 20,000 random cycles rather than a
+proof (run records, Closure).
 
 Not checked
 ===========
