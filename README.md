@@ -57,8 +57,9 @@ the run and `signoff run --only crossings` on run 17's database passes. The `rtl
 
 The project's outline, cell mix, clock report, IR map and scan shift checks pass on run 17's
 database, and the hold report fails with the same hold miss. `signoff/pending` lists each open
-item with its figure and the tries behind it. CI (`.ci/run`) passed on a clean clone of `8d44bfa`
-with an empty HOME in 19.4 minutes at three threads, while run 17 routed beside it.
+item with its figure and the tries behind it. CI (`.ci/run`) passed on a clean clone of `8bd4f4d`
+with an empty HOME in 19.6 minutes, while run 17's project checks ran beside it (later commits
+change only the README, the run records and `runs/signoff.csv`).
 
 The outline is that of the RTL freeze (`d4dd985`), a die of 417.420 x 86.940 um and core of
 413.100 x 82.620 um, with the pin order of the integration notes. The RTL was changed after the
