@@ -325,7 +325,11 @@ FAIL`` with 24 checks passed and crossings, drc, slack and clocks failed (``runs
        figures, the same with the stated figures alone; 25.9 mW of logic on the workload's
        activity; estimates
 
-The project's checks above ran on run 17's database from a separate checkout while the sign-off
+The run's own ``make project_checks`` then gave the same verdicts in ``build/checks``, the
+four-state check passed, and ``make handoff`` collected the GDS, LEF, Liberty and SPEF at SS, TT
+and FF, the netlist, both SDC files, the pin order, the clock arrivals, the hold report and the IR
+maps with their digests. ``make signoff`` ended with an error, as the sign-off verdict and the hold
+report require. The figures in the table above were first taken from a separate checkout while the sign-off
 step ran, writing to a folder of their own. Before that, a ``make project_checks`` in that
 checkout with the build folder of run 17 rewrote the stage stamps with absolute paths and started
 the floorplan again before it was stopped. The floorplan database was written again from the same
