@@ -327,7 +327,8 @@ is the same on every run. ``python3 model/selftest.py`` checks the context table
 coder, the configuration packet and every case: it decodes each row back from its bits and compares
 records, hand-off states and bin counts with the generator, reads the case files back and requires
 them to be identical to a fresh generation, and requires that single bit errors in a substream are
-detected. It prints one line per check and ends with the count of passed and failed checks.
+detected. It also requires at least eight 8x8 quad splits per engine in ``contexts_all``, with 4x4 CUs
+on the left and above. It prints one line per check and ends with the count of passed and failed checks.
 
 =============== ========================================================================================
 Case            Content
@@ -350,7 +351,9 @@ slices_pictures two pictures of 34 rows of 64 x 32 samples with four slices each
                 picture starts on engine 2, then a picture with 128x128 CTUs and a partial bottom row
 contexts_all    rows 1 and 2 use every context except ``inter_pred_idc`` ctxInc 0 within CTU 0, and
                 rows 3 and 4 use that one in CTU 0 (it needs a CU of 128x64 or larger, which cannot
-                share a CTU with ``split_qt_flag`` at cqtDepth 2)
+                share a CTU with ``split_qt_flag`` at cqtDepth 2). Two pictures with MinQtSizeY of 4
+                follow, in chroma formats 1 and 3, whose 8x8 nodes split into four 4x4 CUs at
+                cqtDepth 4, next to other 4x4 CUs on the left and above.
 slow_above      a dense CTU in rows 0 and 2 above rows of 64x64 skip CTUs
 bank_conflicts  eight rows of sixteen identical 64x64 CTUs, so all the engines decode at once and read
                 and write the same line-buffer banks

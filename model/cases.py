@@ -230,7 +230,30 @@ def contexts_all(seed):
         sequence.add_row(0, config.copy(ctu_row=row, slice_start=0),
                          LargeAmvpPolicy(seed * 100 + row, south_max=6),
                          lambda coder: INTER_PRED_IDC_0 in coder.ctu0_used, attempts=100)
+
+    # 8x8 nodes split into 4x4 CUs at cqtDepth 5, with a local dual tree in 4:2:0 and without in 4:4:4
+    fine = base.copy(pic_width=256, pic_height=384, min_qt_log2=2)
+    deep = {128: 1.0, 64: 0.9, 32: 0.8, 16: 0.7, 8: 0.6}
+    quad_heavy = {"qt": 6, "bt_hor": 1, "bt_ver": 1, "tt_hor": 1, "tt_ver": 1}
+    for picture, chroma_format in ((1, 1), (2, 3)):
+        add_slice(sequence, picture, slice_config(fine, SLICE_B, chroma_format=chroma_format), 0, 3,
+                  lambda r, p=picture: Policy(seed * 100 + 10 * p + r, split_weight=deep, split_kinds=quad_heavy,
+                                              south_max=6),
+                  lambda coder: min(small_quad_splits(coder)) >= 4)
     return sequence
+
+
+def small_quad_splits(coder):
+    """Quad splits of 8x8 nodes in a row, those whose first 4x4 CU has 4x4 CUs of other nodes on its
+    left and above, and the split_qt_flag bins with a 4x4 CU on the left or above."""
+    nodes = [(x0, y0) for x0, y0, width, _ in coder.quad_splits if width == 8]
+
+    def small(info):
+        return info is not None and info.log2_width == info.log2_height == 2
+
+    enclosed = sum(small(coder.left(x0, y0)) and small(coder.above(x0, y0)) for x0, y0 in nodes)
+    flags = sum(small(left) or small(above) for _, left, above in coder.qt_flag_neighbours)
+    return len(nodes), enclosed, flags
 
 
 # dense CTU above a run of fast CTUs

@@ -7,7 +7,7 @@ import tempfile
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cabac import Context, Decoder, Encoder, StreamError, unpack_state
-from cases import CASES, flushed_length
+from cases import CASES, flushed_length, small_quad_splits
 from config import ENGINES, RowConfig, SLICE_B
 from contexts import BASE, CONTEXTS, CONTEXT_COUNT, init_context, init_type
 from generate import handoff_bins, write_case
@@ -258,6 +258,20 @@ def case_content():
     return "long ref_idx and bcw_idx, QP 0 and 63, 16 CTUs per row of bank_conflicts, row ends 0 to 16 bits before a word"
 
 
+def small_quad_coverage(rows):
+    totals = [[0, 0, 0] for _ in range(ENGINES)]
+    for row, coder in zip(rows, decode(rows)):
+        if row.config.ctu_size != 128:
+            continue
+        assert all(depth == 4 for _, _, width, depth in coder.quad_splits if width == 8)
+        totals[row.engine] = [total + count for total, count in zip(totals[row.engine], small_quad_splits(coder))]
+    for engine, (splits, enclosed, flags) in enumerate(totals):
+        assert splits >= 8 and enclosed >= 8 and flags >= 8, (engine, splits, enclosed, flags)
+    columns = tuple("/".join(str(total[index]) for total in totals) for index in range(3))
+    return ("contexts_all per engine: %s 8x8 quad splits, %s of them with 4x4 CUs left and above, "
+            "%s split_qt_flag bins next to a 4x4 CU" % columns)
+
+
 if __name__ == "__main__":
     check("context table", context_table)
     check("arithmetic coder round trip", arithmetic_round_trip)
@@ -271,6 +285,7 @@ if __name__ == "__main__":
     check("hand-off bit phases", handoff_phase_coverage)
     check("workload shape", workload_shape)
     check("case content", case_content)
+    check("8x8 quad splits", lambda: small_quad_coverage(BUILT["contexts_all"].rows))
     failed = 0
     for name, passed, detail in results:
         failed += not passed

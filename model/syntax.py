@@ -110,6 +110,8 @@ class RowCoder:
         self.record_counts = []
         self.snapshot = None
         self.used = set()
+        self.quad_splits = []
+        self.qt_flag_neighbours = []
         self.ctu_x = 0
 
     # bins
@@ -362,6 +364,7 @@ class RowCoder:
 
         if qt_flag:
             split = QT
+            self.quad_splits.append((x0, y0, width, cqt_depth))
         else:
             if (allow[BT_HOR] or allow[TT_HOR]) and (allow[BT_VER] or allow[TT_VER]):
                 vertical = self.regular(self.vertical_context(x0, y0, width, height, allow),
@@ -430,6 +433,7 @@ class RowCoder:
 
     def split_qt_context(self, x0, y0, cqt_depth):
         left, above = self.left(x0, y0), self.above(x0, y0)
+        self.qt_flag_neighbours.append((cqt_depth, left, above))
         increment = int(left is not None and left.cqt_depth > cqt_depth)
         increment += int(above is not None and above.cqt_depth > cqt_depth)
         return BASE["split_qt_flag"] + increment + 3 * int(cqt_depth >= 2)
