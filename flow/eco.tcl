@@ -18,10 +18,14 @@ set eco_setup_margin 10.0
 # slow edges of run 17 read 95.4 ps at SS for 81.4 ps at TT, so 60 ps at SS leaves margin.
 set clock_sink_slew 60.0
 
+# The repair estimates each net that it changes from the estimate source in force, and with none
+# it takes the nets as wire-free (EST-0027). So every net is first estimated from its global route,
+# and the extraction then replaces the estimate on every routed net.
 proc extract_round {round} {
   global platform reports repair_corners
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $reports/routed_$round.spef
+  estimate_parasitics -global_routing
   foreach corner $repair_corners {
     read_spef -corner $corner $reports/routed_$round.spef
   }
