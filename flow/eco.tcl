@@ -6,12 +6,14 @@ set_parasitic_estimates
 
 # rounds
 # A round extracts the routed wires, repairs what misses and routes the changed nets again in
-# this session. In run 17 one round read +0.02 ps of setup and +8 ps of hold on its estimate of the
-# changed nets and -23.7 ps and -3.0 ps once extracted, so a second round repairs what the routing
-# of the first took back. The rounds stop once the extracted block meets timing and the clock slew
-# limit.
+# this session. Nets that a repair changes are estimated from their global routes until the next
+# extraction, and in run 17 one round ended at +0.02 ps of setup and +8 ps of hold in that
+# estimate and at -23.7 ps and -3.0 ps once extracted. A second round repairs what the routing
+# of the first took back, on the extraction of the first round's wires. The setup margin of
+# 10 ps covers part of that loss, and the rounds stop once the extracted block meets timing and
+# the clock slew limit.
 set eco_rounds 2
-
+set eco_setup_margin 10.0
 # The specification's clock slew limit is 60 ps at TT. Only SS and FF are loaded here, and the
 # slow edges of run 17 read 95.4 ps at SS for 81.4 ps at TT, so 60 ps at SS leaves margin.
 set clock_sink_slew 60.0
@@ -179,7 +181,7 @@ for {set round 1} {1} {incr round} {
     if {$mode eq "shift"} {
       read_clocked_constraints_file constraints/shift.sdc $reports/sdc_shift_repair_$round.log
     }
-    if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
+    if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 20 \
                   -max_utilization $repair_max_utilisation} message]} {
       if {![string match *RSZ-0060* $message]} {
         fail $message
