@@ -19,16 +19,22 @@ set eco_setup_margin 10.0
 set clock_sink_slew 60.0
 
 # The repair estimates each net that it changes from the estimate source in force, and with none
-# it takes the nets as wire-free (EST-0027). So every net is first estimated from its global route,
-# and the extraction then replaces the estimate on every routed net.
-proc extract_round {round} {
-  global platform reports repair_corners
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $reports/routed_$round.spef
-  estimate_parasitics -global_routing
+# it takes the nets as wire-free (EST-0027). So every net is first estimated from its placement,
+# and the extraction then replaces the estimate on every routed net. An edit outside the repair
+# leaves the estimate stale, which stops the next repair (EST-0104), so it is read again after one.
+proc read_round {round} {
+  global reports repair_corners
+  estimate_parasitics -placement
   foreach corner $repair_corners {
     read_spef -corner $corner $reports/routed_$round.spef
   }
+}
+
+proc extract_round {round} {
+  global platform reports
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $reports/routed_$round.spef
+  read_round $round
 }
 
 # worst setup slack of func and worst hold slack of both modes, in ps; func is read again last
@@ -144,6 +150,8 @@ for {set round 1} {1} {incr round} {
     dict set cells_before [$inst getName] [cell_state $inst]
   }
 
+  global_route -start_incremental
+
   # clock gates
   # A gate whose flops see a slow edge is first swapped for the kit's strongest gate of the same
   # function and pins (ICGx8DC). One that is already the strongest is split in two by location.
@@ -163,8 +171,9 @@ for {set round 1} {1} {incr round} {
     }
   }
   puts "eco round $round: $gated clock gates swapped for ICGx8DC_ASAP7_75t_R, $split split by location"
-
-  global_route -start_incremental
+  if {$gated + $split > 0} {
+    read_round $round
+  }
 
   # repair
   # Slew and capacitance first, then setup at the slow corner with sizing, Vt and pin swaps only,
