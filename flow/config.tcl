@@ -64,12 +64,16 @@ set repair_tns_after_tree 50
 set repair_iterations_after_tree 1500
 set repair_max_utilisation 75
 set slvt_share_max 28.0
-set hold_buffer_percent 10
 
-# Routing took 50 ps of setup and 23 ps of hold from the placed block (run 15), so the repair
-# after the tree keeps those margins, and the eco on the extracted block a smaller one.
+# Routing took 50 ps of setup from the placed block (run 15), so the repair after the tree keeps
+# 40 ps. Its hold margin of 25 ps put 16,341 scan and data endpoints under it and spent a buffer
+# budget of 10% of the instances (run 17), so it keeps 10 ps with a budget of 20%. The budget counts
+# instances, and the specification's limit of 10% of the standard-cell area, which the hold report
+# judges, is reached only at about three times as many small buffers. The eco on the extracted
+# block keeps a smaller hold margin.
 set tree_setup_margin 40
-set tree_hold_margin 25
+set tree_hold_margin 10
+set hold_buffer_percent 20
 set eco_hold_margin 8
 
 # clock tree

@@ -9,16 +9,10 @@ set_parasitic_estimates
 estimate_parasitics -placement
 
 # The hold repair stops with RSZ-0060 once its buffer budget is spent. The flow goes on with the
-# misses that are left, which the timing reports and sign-off then show.
-# The configuration's margin of 25 ps put 16,341 scan and data endpoints under it and spent the
-# budget of 10% of the instances on them (run 17), so this repair keeps 10 ps with a budget of 20%.
-# The specification's limit of 10% of the standard-cell area is held by the hold report, and the
-# small hold buffers reach it only at about three times this count. The eco repairs the rest.
-set hold_margin_after_tree 10
-set hold_budget_after_tree 20
+# misses that are left, which the timing reports and sign-off then show, and the eco repairs them.
 proc repair_hold {} {
-  global hold_margin_after_tree hold_budget_after_tree repair_max_utilisation
-  if {[catch {repair_timing -hold -hold_margin $hold_margin_after_tree -max_buffer_percent $hold_budget_after_tree \
+  global tree_hold_margin hold_buffer_percent repair_max_utilisation
+  if {[catch {repair_timing -hold -hold_margin $tree_hold_margin -max_buffer_percent $hold_buffer_percent \
                 -max_utilization $repair_max_utilisation} message]} {
     if {![string match *RSZ-0060* $message]} {
       fail $message
