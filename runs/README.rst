@@ -177,6 +177,15 @@ routed.
      - 0 (28.6% of tracks used)
      - 0 routing, 1 deck marker in 76 windows
      - 20,723 after the tree
+   * - 18
+     - a5c9385
+     - detailed route as run 17, then eco rounds that stopped (one try) or crashed the router (two)
+     - -129.6 before the eco
+     - -3.73
+     - -27.5
+     - 0
+     - 0 after the first route
+     - as run 17
 
 Area is that of every placed instance with the macros, as ``report_design_area`` gives it. The
 records of the deciding runs are these.
@@ -195,7 +204,8 @@ records of the deciding runs are these.
 * First full pass gives the clean build to GDS, the sign-off verdicts and their causes (runs 15
   and 16), and the two stopped tries of the ECO stage.
 * Closure gives the cause and fix of each miss of the first full pass, the probes that judged the
-  fixes, the eco's move into the router's session and the rebuild from a clean checkout (run 17).
+  fixes, the eco's move into the router's session, the rebuild from a clean checkout (run 17), the
+  cause of the eco's optimistic figures and the eco rounds that failed (run 18).
 * Clock tree by script gives the tree's tries on placement parasitics, and Register names and the
   RTL the cause of the ``rtl`` check's mismatch.
 

@@ -143,6 +143,15 @@ commit a5c9385 that every bench run passed. The survivors are these, none reache
      - The inversion matters only when a write arrives while the head finishes and the tail is full,
        three writes at once, and the client issues writes against two credits only.
 
+``contexts_all`` now ends with two pictures whose MinQtSizeY is 4, with 70, 55 and 74 quad splits of
+8x8 nodes on engines 0, 1 and 2. A function-only sign-off run with them (bench, coverage and
+mutants, commit fcdce5f) passed every bench run and caught 26 of 30 and 15 of 20 in control, with
+coverage at 98.8% of lines and 96.3% of branches. Mutant 0 survives although its quad splits are
+now driven, as its reason above expects. In a scratch copy of the RTL, the depth of every split's
+child held below 4 (line 71 in every instance) failed the ``contexts`` run in the old rows already,
+and the first child's depth alone held below 4 failed it only in the new pictures, where an 8x8
+node codes its own ``split_qt_flag``.
+
 Grid probe
 ==========
 
@@ -337,11 +346,74 @@ inputs (the same 54.49% in its log), the stamps were written back from the run's
 the later stage databases were marked newer than them, so the run's own project checks take the
 stages as built.
 
+Eco rounds
+==========
+
+Run 17's eco read +0.02 ps of setup and +8 ps of hold on its own figures, and sign-off read
+-23.7 ps and -3.0 ps on the same block. The flow's extraction is not the cause. On run 17's final
+database it writes the same parasitics as sign-off (the two SPEF files differ only in their date
+line), and the flow's timer then reads -23.7 ps and -3.0 ps as sign-off does. The cause is the
+repair's estimate. The eco sets no estimate source, so each net that the repair changes is taken
+as wire-free (``EST-0027``, seen when the eco's repair was replayed on run 17's database with the
+router left out). Estimating every net from its placement and then reading the extraction over it
+leaves the unchanged nets as extracted (the same -23.7 ps and -3.0 ps on run 17's database) and
+gives the changed nets their wires. The flow does not do this yet, since the eco that carried it
+crashed the router in run 18.
+
+The nine pins over the clock slew limit in run 17 lie behind ``ICGx8DC`` gates, the kit's largest
+gate, whose 8 to 15 flops lie far apart. ``_092416_`` drives 15 flops over 22 x 38 um, the farthest
+through 36 um of M3, at 95.4 ps at SS and 81.4 ps at TT.
+
+A probe showed that reading the shift constraints over the functional ones keeps the clock
+propagated, so the shift-mode hold repairs after the tree and in the eco saw the built tree.
+
+Run 18
+======
+
+Run 18 was to carry the eco as up to two rounds in the router's session, each extracting the
+block, repairing with 10 ps of setup margin and routing the changed nets again, with the estimate
+above, and with a slow ``ICGx8DC`` gate split in two by location. It went on from run 17's build
+folder at the route stage, since no earlier stage changed. The detailed route repeats exactly at
+eight threads (34,162, 4,165, 2,538, 67, 8, 6, 19 and 0 violations, as in run 17), and every try
+failed in the eco:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Commit
+     - Eco
+     - Result
+   * - d5d3322
+     - estimate from the global routes, then 22 gate swaps and 19 splits
+     - the repair stopped with ``EST-0104`` (inconsistent parasitics state), since the splits were
+       made outside the repair and left the estimate stale
+   * - 72f5db1
+     - estimate from the placement, read again after the gate edits, incremental global route
+       started ahead of them
+     - extracted before repair -129.6 ps and -27.5 ps (as run 17); the repair ran, then the
+       router crashed (signal 11) at the end of the incremental global route, in the pin access of
+       the changed cells (``FlexPA::updateDirtyInsts``)
+   * - b5d3c51
+     - as 72f5db1 without the splits, gate swaps ahead of the incremental global route as in run 17
+     - 22 gate swaps, 149 slew buffers, 382 cells resized and 103 pin swaps to +10.0 ps in the
+       estimate, 255 hold buffers, SLVT 6.3%; 520 cells and 1,278 nets changed; the same crash
+
+Run 17's eco, which routed clean, differs from the last try in the estimate and the second reading
+of the extraction, in the 10 ps of setup margin, in the timing reports of both modes and in the
+loop around the round. Which of these brings the crash is not known, and the eco is back to run
+17's single round.
+Each failed try lost the route database, which make removes together with the eco's on an
+error. Before the first try, a ``make -n signoff`` in the run's clone ran the sign-off recipe,
+because the recipe calls make, and emptied run 17's sign-off folder before it was stopped a minute
+later. Run 17's figures had been recorded already.
+
 Not checked
 ===========
 
-No case drives an 8x8 quad split, so the quad-tree depth of 4 is covered by no testbench run,
-although the supported syntax allows it. The eco's setup and hold figures rest on estimates for
-the changed nets until the final extraction, which read -23.7 ps and -3.0 ps where the eco read
-+0.02 ps and +8 ps. The DRC deck ran on 76 of 378 windows. The SRAM power and every IR figure are
+The eco's setup and hold figures take the changed nets as wire-free until the final extraction,
+which read -23.7 ps and -3.0 ps where the eco read +0.02 ps and +8 ps. The DRC deck ran on 76 of 378
+windows. The kit's deck on V1 and the M2 around it over the whole die of run 17 did not finish
+within an hour on two cores, in two tries (the whole of M2, then M2 within 60 nm of a cut), so
+the V1 markers outside sign-off's windows are not known. The SRAM power and every IR figure are
 estimates.

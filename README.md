@@ -28,7 +28,7 @@ SRAM power are estimates.
 | SRAM macros | 20 at four engines | 17 at three engines | synthesis |
 | Outline | frozen at RTL freeze | 417.420 x 86.940 um die, core 413.100 x 82.620 um, 54.49% used | `checks/outline`, sign-off `goals` |
 | Line and branch coverage | 90% | 98.8% and 96.3% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 in control; the four survivors are reached by no legal input (run records, Closure) | sign-off `mutants` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 in control; the four survivors are reached by no legal input (run records, Closure). With the 8x8 quad splits added to `contexts_all`, 26 of 30 and 15 of 20 (function-only run at `fcdce5f`) | sign-off `mutants` |
 | SLVT cells | at most 28% | 6.28% (6,472 of 103,136 cells) | `checks/cell_mix` |
 | Clock spread | 80 ps | 56.6 ps at SS, 48.5 ps at TT, 52.2 ps at FF, both modes; SRAM pins with their modelled latency (estimate) | `checks/clock_report` |
 | Clock insertion | 350 ps | 309.9 ps at SS, 245.0 ps at TT, 217.7 ps at FF | `checks/clock_report` |
@@ -57,9 +57,17 @@ the run and `signoff run --only crossings` on run 17's database passes. The `rtl
 
 The project's outline, cell mix, clock report, IR map and scan shift checks pass on run 17's
 database, and the hold report fails with the same hold miss. `signoff/pending` lists each open
-item with its figure and the tries behind it. CI (`.ci/run`) passed on a clean clone of `8bd4f4d`
-with an empty HOME in 19.6 minutes, while run 17's project checks ran beside it (later commits
-change only the README, the run records and `runs/signoff.csv`).
+item with its figure and the tries behind it.
+
+Run 18 tried to close setup, hold and clock slew with eco rounds on the extracted block, and each
+of its three tries failed in the eco: one stopped on a stale parasitic estimate and two crashed the
+router at the end of the incremental global route (run records, Closure). The eco is back to run
+17's single round, so the figures above are still run 17's. Run 18 found why run 17's eco read
++0.02 ps where sign-off reads -23.7 ps: the eco's repair takes the nets that it changes as
+wire-free, while its extraction equals sign-off's. Since run 17, `contexts_all` drives 8x8 quad
+splits into 4x4 CUs on every engine, and the hold margin and budget after the tree moved into the
+configuration, which changes every stage's inputs, so the next `make signoff` builds from the
+floorplan.
 
 The outline is that of the RTL freeze (`d4dd985`), a die of 417.420 x 86.940 um and core of
 413.100 x 82.620 um, with the pin order of the integration notes. The RTL was changed after the
