@@ -5,8 +5,11 @@ read_clocked_constraints func $reports/sdc_func.log
 set_parasitic_estimates
 
 # parasitics of the routed wires
-# The extraction is written once and read back for each corner. Nets that the repair changes
-# are estimated from their global routes until the next extraction.
+# The extraction is written once and read back for each corner. No estimate source is set, so
+# the nets that the repair changes count as wire-free (EST-0027) until the final extraction, and
+# the repair's slack is optimistic on them. An estimate from the placement ahead of the extraction
+# would cover them, but the eco that carried one crashed the router at the end of its incremental
+# global route (run 18).
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $reports/routed.spef
 foreach corner $repair_corners {
