@@ -356,6 +356,20 @@ proc check_slvt_share {} {
   }
 }
 
+# hold repair
+# The repair stops with RSZ-0060 once its buffer budget is spent. The flow goes on with the
+# misses that are left, which the timing reports and sign-off then show.
+proc repair_hold {margin} {
+  global hold_buffer_percent repair_max_utilisation
+  if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent \
+                -max_utilization $repair_max_utilisation} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      fail $message
+    }
+    puts "FLOW-WARNING: hold repair stopped at its buffer budget, worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+  }
+}
+
 # clocks after the tree
 # The constraints are read with the tree built, so that the port budgets follow its mean arrival.
 proc read_clocked_constraints {mode log} {

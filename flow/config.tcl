@@ -70,10 +70,13 @@ set slvt_share_max 28.0
 # budget of 10% of the instances (run 17), so it keeps 10 ps with a budget of 20%. The budget counts
 # instances, and the specification's limit of 10% of the standard-cell area, which the hold report
 # judges, is reached only at about three times as many small buffers. The eco on the extracted
-# block keeps a smaller hold margin.
+# block keeps a smaller hold margin. The repair on the global routes keeps 10 ps of setup, about
+# what the extraction took from them in run 17.
 set tree_setup_margin 40
 set tree_hold_margin 10
 set hold_buffer_percent 20
+set route_setup_margin 10
+set route_hold_margin 10
 set eco_hold_margin 8
 
 # clock tree
@@ -83,8 +86,10 @@ set eco_hold_margin 8
 # 40.1 um for the 128x64 register file, 34.0 um for the 64x64 and 20.5 um for the 64x28 SRAM.
 set macro_clock_latency {fakeregfile_128x64 45.0 fakeregfile_64x64 42.0 fakeram7_64x28 35.0}
 set clock_gate ICGx4_ASAP7_75t_R
-set clock_gate_flops 24
-set clock_gate_span 24.0
+# In run 17 the nine flop clock pins over the slew limit lay behind gates of 8 to 15 flops spread
+# over up to 22 x 38 um, so a gate copy now drives at most 16 flops within 16 um.
+set clock_gate_flops 16
+set clock_gate_span 16.0
 set clock_gate_large ICGx8DC_ASAP7_75t_R
 set clock_leaf_buffer BUFx4f_ASAP7_75t_L
 set clock_leaf_flops 24

@@ -245,6 +245,31 @@ puts "tree buffers per level: $branch_count"
 detailed_placement
 estimate_parasitics -placement
 
+# extent of each gate copy with its flops after legalisation, widest first
+set extents {}
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs [um $x]
+    lappend ys [um $y]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  lappend extents [list [$gate getName] [[$gate getMaster] getName] [expr {[llength $xs] - 1}] $width $height \
+    [expr {max($width, $height)}]]
+}
+set extents [lsort -real -decreasing -index 5 $extents]
+set report [open $reports/clock_gates.txt w]
+puts $report [format "%-50s %-22s %6s %9s %9s" gate cell flops width_um height_um]
+foreach extent [lrange $extents 0 29] {
+  puts $report [format "%-50s %-22s %6d %9.1f %9.1f" {*}[lrange $extent 0 4]]
+}
+close $report
+
 # constraints with the tree
 # The port budgets are counted from the mean arrival of the built tree, so the constraints are
 # read again.

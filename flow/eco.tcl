@@ -77,19 +77,11 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_after_tree -max_utilization $repair_max_utilisation \
   -skip_buffering -skip_gate_cloning -max_iterations $repair_iterations_after_tree -verbose
 
-# The hold repair stops with RSZ-0060 once its buffer budget is spent, and the flow goes on with
-# the misses that are left.
 foreach mode {func shift} {
   if {$mode eq "shift"} {
     read_constraints constraints/shift.sdc $reports/sdc_shift.log
   }
-  if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
-                -max_utilization $repair_max_utilisation} message]} {
-    if {![string match *RSZ-0060* $message]} {
-      fail $message
-    }
-    puts "FLOW-WARNING: $mode hold repair stopped at its buffer budget"
-  }
+  repair_hold $eco_hold_margin
 }
 check_slvt_share
 

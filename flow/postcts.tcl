@@ -8,19 +8,6 @@ read_clocked_constraints func $reports/sdc_func.log
 set_parasitic_estimates
 estimate_parasitics -placement
 
-# The hold repair stops with RSZ-0060 once its buffer budget is spent. The flow goes on with the
-# misses that are left, which the timing reports and sign-off then show, and the eco repairs them.
-proc repair_hold {} {
-  global tree_hold_margin hold_buffer_percent repair_max_utilisation
-  if {[catch {repair_timing -hold -hold_margin $tree_hold_margin -max_buffer_percent $hold_buffer_percent \
-                -max_utilization $repair_max_utilisation} message]} {
-    if {![string match *RSZ-0060* $message]} {
-      fail $message
-    }
-    puts "FLOW-WARNING: hold repair stopped at its buffer budget, worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
-  }
-}
-
 # setup at the slow corner, hold at both
 # With the tree in place a single buffering move on a clock-gate enable ran for minutes, so
 # the setup repair here only sizes, swaps Vt and swaps pins, within a bounded number of moves.
@@ -30,13 +17,13 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $tree_setup_margin -repair_tns $repair_tns_after_tree -max_utilization $repair_max_utilisation \
   -skip_buffering -skip_gate_cloning -max_iterations $repair_iterations_after_tree -verbose
-repair_hold
+repair_hold $tree_hold_margin
 
 # hold in shift
 # Case analysis turns the scan paths off in the functional mode, so their hold is repaired
 # with the shift constraints read over it.
 read_constraints constraints/shift.sdc $reports/sdc_shift.log
-repair_hold
+repair_hold $tree_hold_margin
 check_slvt_share
 
 # legalise

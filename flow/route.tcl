@@ -6,7 +6,7 @@ file mkdir $reports
 
 # global route again
 # The eco below reroutes incrementally in this session, which needs the global router's own
-# state. The same placement and settings give the same routes as the global-route stage.
+# state, so the repaired placement is routed globally again here.
 set_route_layers
 global_route -congestion_iterations $route_congestion_iterations
 
