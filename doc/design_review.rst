@@ -91,9 +91,10 @@ second reading of the corrected plan. Testbench runs are named by their ``+test`
        (84 ps of skew with 72 gates), and the gate stage takes insertion to about 345 ps of the
        350 ps allowed in RVT.
      - medium
-     - The tree builder builds the whole tree from the root with LVT ``BUFx12`` buffers, with
-       each clock gate cloned to at most 24 flops within 24 um and taken as one sink. SRAM clock
-       pins are joined afterwards, early by their modelled latency. The clock report lists gated
+     - The tree stage builds the tree by script from the north-centre pin. Each clock gate is
+       cloned to at most 16 flops within 16 um and taken as one leaf, and five levels of
+       ``BUFx24`` above the leaves are cut into groups of equal load. SRAM clock pins join the
+       bottom level, early by their modelled latency (plan, Clock). The clock report lists gated
        and free sinks apart at each corner.
      - The clock-tree run and clock report
    * - R11

@@ -275,7 +275,10 @@ gates, the leaf buffers of the free flops and the 17 SRAM clock pins.
 
 Synthesis gives each register bank with one enable a clock gate, 699 in the frozen RTL, some of them
 driving several hundred flops. Each gate becomes an ``ICGx4_ASAP7_75t_R`` and is cloned until each
-copy drives at most 24 flops within 24 um, placed at the centre of its flops. A copy drives its
+copy drives at most 16 flops within 16 um, placed at the centre of its flops. Run 17 cloned to 24
+flops within 24 um, and its nine flop clock pins over the slew limit lay behind copies whose flops
+had spread over up to 22 x 38 um by the time they were routed. The tree stage lists the widest
+copies after legalisation. A copy drives its
 flops without buffers, so a gated flop lies one gate delay below the bottom of the tree. The free
 flops are grouped the same way behind LVT ``BUFx4f`` leaf buffers. A gate or leaf buffer whose net
 (pins and estimated wire) is over 10 fF is replaced by ``ICGx8DC_ASAP7_75t_R`` or ``BUFx6f``. The
@@ -336,11 +339,10 @@ counting the leaf buffers, and 769 ``ICGx8DC`` gates. The project's clock report
 clock wires on M5 alone and adds 50 ps at each SRAM clock pin, reads 326.9 ps of insertion and
 58.6 ps of spread at SS on the same database.
 
-Routed in run 17, the tree gives 309.9 ps of insertion and 56.6 ps of spread at SS (245.0 and 48.5
-ps at TT, 217.7 and 52.2 ps at FF), and the worst clock slew at a flop is 81.4 ps at TT, over the
-limit on 9 of 20,845 pins (run records, Closure). The tree's tries on run 15's placement read at
-most 33.5 ps with placement parasitics (Clock tree by script), so routing added more to the worst
-leaf slews than the 1.5 times assumed from run 15.
+Routed in run 19, with gate copies of at most 16 flops within 16 um, the tree gives 319.2 ps of
+insertion and 70.2 ps of spread at SS (254.4 and 60.3 ps at TT, 227.0 and 62.6 ps at FF), and every
+flop's clock slew is within the limit (run records, Closure). Run 17, with copies of 24 flops within
+24 um, read 81.4 ps of slew at TT on 9 of 20,845 pins.
 
 Reset
 =====
@@ -378,7 +380,45 @@ of all cells (about 26,500 cells at 95,000).
 Hold buffers must stay under 10% of the standard-cell area, which is about 1,400 um2 at 14,200 um2,
 room for about 19,000 of the smallest buffer in use (``BUFx2_ASAP7_75t_R``, 0.073 um2). The early SRAM clocks, the port
 budgets counted from the mean clock arrival and the short scan connections within a band keep the
-need small. Hold is checked at SS and FF. The buffer area is not measured yet.
+need small. Hold is checked at SS and FF.
+
+Timing repair
+=============
+
+Timing is repaired four times, each time on the best parasitics the stage has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Stage
+     - Parasitics
+     - Setup
+     - Hold
+   * - After placement
+     - placement estimate
+     - buffering, sizing, Vt and pin swaps, cloning, no margin
+     -
+   * - After the tree
+     - placement estimate, built tree
+     - sizing, Vt and pin swaps, 40 ps margin
+     - SS and FF, both modes, 10 ps margin
+   * - After global routing
+     - global routes
+     - sizing, Vt and pin swaps, 10 ps margin
+     - SS and FF, both modes, 10 ps margin
+   * - Eco on the routed block
+     - extraction
+     - sizing, Vt and pin swaps, no margin
+     - SS and FF, both modes, 8 ps margin
+
+The repair after the tree moves only existing cells, since a buffering move on a clock-gate enable
+ran for minutes there. The placement estimate is optimistic on this block. In run 17 it read
+-19.7 ps of setup after the tree where the extraction read -129.6 ps, while the global routes read
+-121.0 ps, so the repair on the global routes is the one that closes setup. Every repair after the
+tree stops its hold buffers at 20% of the instances, and the eco reroutes the nets that it changes
+in the router's own session. The eco's timer takes those nets as wire-free until the final
+extraction.
 
 Power
 =====

@@ -186,6 +186,15 @@ routed.
      - 0
      - 0 after the first route
      - as run 17
+   * - 19
+     - a5c9385
+     - GDS, views and sign-off, repair on the global routes
+     - +2.4
+     - 0
+     - +2.7
+     - 0 (27.3% of tracks used)
+     - 0 routing, 0 deck markers in 76 windows
+     - 20,882 after the tree
 
 Area is that of every placed instance with the macros, as ``report_design_area`` gives it. The
 records of the deciding runs are these.
@@ -205,7 +214,8 @@ records of the deciding runs are these.
   and 16), and the two stopped tries of the ECO stage.
 * Closure gives the cause and fix of each miss of the first full pass, the probes that judged the
   fixes, the eco's move into the router's session, the rebuild from a clean checkout (run 17), the
-  cause of the eco's optimistic figures and the eco rounds that failed (run 18).
+  cause of the eco's optimistic figures, the eco rounds that failed (run 18) and the repair on the
+  global routes that closed setup and hold (run 19).
 * Clock tree by script gives the tree's tries on placement parasitics, and Register names and the
   RTL the cause of the ``rtl`` check's mismatch.
 

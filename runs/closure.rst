@@ -408,12 +408,139 @@ error. Before the first try, a ``make -n signoff`` in the run's clone ran the si
 because the recipe calls make, and emptied run 17's sign-off folder before it was stopped a minute
 later. Run 17's figures had been recorded already.
 
+Run 19
+======
+
+Run 18 showed that the eco could not carry the whole of the routing's loss, and run 17's own
+stages showed where that loss came from. The placement estimate read -19.7 ps of setup after the
+tree, the global routes -121.0 ps and the extraction -129.6 ps, so the repairs after the tree aimed
+at a block that routing then slowed by about 110 ps. Run 19 (4991be9) repairs setup and hold again
+in the global-route stage on the global routes' parasitics, at SS and FF and in both modes, with
+10 ps of setup and hold margin, and routes the changed nets again incrementally before the
+detailed route. The clock gate copies drive at most 16 flops within 16 um (24 and 24 before), and
+the tree stage lists the widest copies after legalisation. The eco is run 17's.
+
+Run 19 ran ``make signoff`` at eight threads in a fresh clone with an empty build folder, without a
+stop, from 13:26 to 17:26 for the stages. The sign-off step was started by hand with ``--record``
+as soon as the GDS was written, with make's own sign-off run stopped, so that the new figures
+are recorded in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Result
+   * - Synthesis to repair after placement
+     - as run 17: 98,184 cells, setup -51.2 ps at SS (``RSZ-0062``), SLVT 2.9%
+   * - Clock tree
+     - 2,906 gate copies (242 of them ``ICGx8DC``), 271 leaf buffers (84 ``BUFx6f``), 1, 2, 4, 32
+       and 256 tree buffers; the widest copy spans 16.5 x 9.2 um after legalisation; SRAM clock
+       pins 6.9 ps early to 25.8 ps late against their target
+   * - Repair after the tree
+     - setup -20.1 ps at SS on the placement estimate, 2,542 hold buffers with no hold miss left at
+       10 ps of margin, SLVT 6.5%, 20,882 um2 and 61% of the core
+   * - Global route and its repair
+     - no overflow after the extra iterations, 914,269 um, 27.3% of the tracks. Before repair
+       setup -62.6 ps and hold -2.0 ps on the global routes; 137 slew buffers, 1,626 cells resized
+       (266 up, 1,360 in Vt), 206 pin swaps and 8 buffers removed to setup -3.8 ps (4.8 ps in
+       all), 413 hold buffers in the functional mode and none needed in shift, SLVT 7.7%; no
+       antenna violation; 41 minutes
+   * - Detailed route
+     - 47 minutes, 21.9 GB at its peak, no violation after the seventh iteration (33,181, 4,216,
+       2,516, 42, 6, 6, 0)
+   * - Eco
+     - extracted before repair: setup +1.9 ps, hold -2.9 ps; no clock gate over 60 ps of slew at
+       SS, 42 slew buffers on 30 nets, 2 cells resized, 74 hold buffers to 8 ps of margin, SLVT
+       7.7%; 118 cells and 221 nets changed, routed again with no violation after the seventh
+       iteration (2,334, 169, 40, 14, 2, 4, 0); 56 minutes
+   * - Final
+     - 718,561 um of wire and 1,209,307 vias, no net renamed
+
+Sign-off of run 19
+==================
+
+The recorded sign-off run failed slack, clocks and drc for one reason only: nothing failed under
+their rows of the pending list, which therefore had to be removed (``fail pending/*: nothing fails
+under the pending row``). The rows came off in b4219e1, and ``signoff run --only
+slack,clocks,drc`` on run 19's database at that commit was started at 18:49 and had not finished when this record was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Verdict
+     - Measured
+   * - design, bench, size, structure, coverage, placement, equiv, crossings, lvs, grid
+     - pass
+     - the locked limits were not compared in the run's clone, which had no copy of them
+       (``lock`` not applicable); ``signoff run --only lock`` in the working checkout passed
+   * - electrical, parasitics, corners, gatesim, power, exceptions, constrained, sdc, macros
+     - pass
+     -
+   * - mutants
+     - pass
+     - 26 of 30 and 15 of 20 in control, the same survivors as before
+   * - ir
+     - pass
+     - VDD 1.64% (11.5 mV), VSS 2.08% (14.6 mV) on the workload, an estimate
+   * - slack
+     - pass but for the pending row
+     - setup +2.4 ps at SS, +231.3 ps at TT and +324.8 ps at FF; hold +35.4 ps at SS, +16.2 ps at
+       TT and +2.7 ps at FF, alike in both modes
+   * - clocks
+     - pass but for the pending row
+     - no flop clock pin over 60 ps of slew at TT
+   * - drc
+     - pass but for the pending row
+     - no marker in 76 of 378 windows
+   * - rtl, routing, levels, goals, faults, record
+     - not finished
+     - still running when this record was written, 93 minutes into the run
+
+.. list-table:: Project checks on run 19's final database
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Verdict
+     - Measured
+   * - outline
+     - pass
+     - the frozen die and core
+   * - cell_mix
+     - pass
+     - SLVT 7.66%, 8,048 of 105,090 cells
+   * - clock_report
+     - pass
+     - spread 70.2 ps and insertion 319.2 ps at SS, 60.3 and 254.4 ps at TT, 62.6 and 227.0 ps at
+       FF, alike in both modes; SRAM pins with their modelled latency (estimate)
+   * - hold_share
+     - pass
+     - +2.7 ps at FF and +35.4 ps at SS in both modes; 3,029 hold buffers, 1.31% of the
+       standard-cell area
+   * - scan_shift
+     - pass
+     - 16 chains of 1,302 to 1,303 flops, none wrong
+   * - ir_map
+     - pass
+     - VDD 1.93%, VSS 2.37% with both SRAM power counts; 26.3 mW of logic on the workload's
+       activity; estimates
+   * - four-state check
+     - pass
+     - the ``handoff_phases`` case, 1,362 cycles with no unknown on a judged output
+
+``make signoff`` ended with an error, since its own sign-off step was stopped. Its project checks
+and ``make handoff`` ran as usual.
+
 Not checked
 ===========
 
 The eco's setup and hold figures take the changed nets as wire-free until the final extraction,
-which read -23.7 ps and -3.0 ps where the eco read +0.02 ps and +8 ps. The DRC deck ran on 76 of 378
-windows. The kit's deck on V1 and the M2 around it over the whole die of run 17 did not finish
+which read -23.7 ps and -3.0 ps in run 17 where the eco read +0.02 ps and +8 ps. In run 19 the eco
+changed 221 nets and only sign-off's extraction judged them. Which change to the eco crashed the
+router in run 18 is still not known. The DRC deck ran on 76 of 378 windows in every run. The kit's deck on V1 and the M2 around it over the whole die of run 17 did not finish
 within an hour on two cores, in two tries (the whole of M2, then M2 within 60 nm of a cut), so
 the V1 markers outside sign-off's windows are not known. The SRAM power and every IR figure are
 estimates.
