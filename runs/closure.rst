@@ -463,7 +463,8 @@ Sign-off of run 19
 The recorded sign-off run failed slack, clocks and drc for one reason only: nothing failed under
 their rows of the pending list, which therefore had to be removed (``fail pending/*: nothing fails
 under the pending row``). The rows came off in b4219e1, and ``signoff run --only
-slack,clocks,drc`` on run 19's database at that commit was started at 18:49 and had not finished when this record was written.
+slack,clocks,drc`` on run 19's database at that commit, started at 18:49, passed slack (36 of 36 items) and had not finished clocks and
+drc when this record was written.
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +477,8 @@ slack,clocks,drc`` on run 19's database at that commit was started at 18:49 and 
      - pass
      - the locked limits were not compared in the run's clone, which had no copy of them
        (``lock`` not applicable); ``signoff run --only lock`` in the working checkout passed
-   * - electrical, parasitics, corners, gatesim, power, exceptions, constrained, sdc, macros
+   * - electrical, parasitics, corners, gatesim, power, exceptions, constrained, sdc, macros,
+       routing
      - pass
      -
    * - mutants
@@ -495,9 +497,9 @@ slack,clocks,drc`` on run 19's database at that commit was started at 18:49 and 
    * - drc
      - pass but for the pending row
      - no marker in 76 of 378 windows
-   * - rtl, routing, levels, goals, faults, record
+   * - rtl, levels, goals, faults, record
      - not finished
-     - still running when this record was written, 93 minutes into the run
+     - still running when this record was written, 105 minutes into the run
 
 .. list-table:: Project checks on run 19's final database
    :header-rows: 1

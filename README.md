@@ -53,8 +53,9 @@ setup +2.4 ps at SS, hold +2.7 ps at FF, the clock slew limit, no DRC marker in 
 windows, LVS and the rest. The recorded
 sign-off run still ended `SIGNOFF FAIL`, because the pending list named slack, clocks and drc, and
 sign-off fails a pending row under which nothing fails. Those rows are off the list since
-`b4219e1`. A whole `make signoff` with the shorter list, which must end `SIGNOFF PASS`, has not been
-run yet. The recorded run's last checks (rtl, routing, levels, goals, faults and record) had not
+`b4219e1`, and `signoff run --only slack,clocks,drc` on run 19's database at that commit passed
+slack (its clocks and drc had not finished when this was written). A whole `make signoff` with the shorter list, which must end `SIGNOFF PASS`, has not been
+run yet. The recorded run's last checks (rtl, levels, goals, faults and record) had not
 finished when these figures were written, so the power and RTL rows below are still run 17's, and
 `runs/signoff.csv` still holds run 17's figures.
 
