@@ -460,11 +460,14 @@ are recorded in ``runs/signoff.csv``.
 Sign-off of run 19
 ==================
 
-The recorded sign-off run failed slack, clocks and drc for one reason only: nothing failed under
-their rows of the pending list, which therefore had to be removed (``fail pending/*: nothing fails
-under the pending row``). The rows came off in b4219e1, and ``signoff run --only
-slack,clocks,drc`` on run 19's database at that commit, started at 18:49, passed slack (36 of 36 items) and had not finished clocks and
-drc when this record was written.
+The first sign-off run on run 19's database, started by hand at 4991be9, failed slack, clocks and
+drc for one reason only: nothing failed under their rows of the pending list, which therefore had
+to be removed (``fail pending/*: nothing fails under the pending row``). The rows came off in
+b4219e1. The recorded run was then repeated on the same database in a checkout at bc18919, whose
+flow inputs are those of 4991be9, with the locked limits beside it (``signoff run
+signoff/goppingen_msd.toml -j 7 --record``, 19:55 to 21:49). It ended ``SIGNOFF PASS goppingen_msd:
+28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, and its figures are
+the ones in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -473,33 +476,39 @@ drc when this record was written.
    * - Check
      - Verdict
      - Measured
-   * - design, bench, size, structure, coverage, placement, equiv, crossings, lvs, grid
-     - pass
-     - the locked limits were not compared in the run's clone, which had no copy of them
-       (``lock`` not applicable); ``signoff run --only lock`` in the working checkout passed
-   * - electrical, parasitics, corners, gatesim, power, exceptions, constrained, sdc, macros,
-       routing
+   * - lock, design, bench, size, structure, coverage, placement, equiv, crossings, lvs, grid,
+       electrical, parasitics, corners, gatesim, exceptions, constrained, sdc, macros, routing,
+       goals
      - pass
      -
    * - mutants
      - pass
      - 26 of 30 and 15 of 20 in control, the same survivors as before
-   * - ir
-     - pass
-     - VDD 1.64% (11.5 mV), VSS 2.08% (14.6 mV) on the workload, an estimate
    * - slack
-     - pass but for the pending row
+     - pass
      - setup +2.4 ps at SS, +231.3 ps at TT and +324.8 ps at FF; hold +35.4 ps at SS, +16.2 ps at
        TT and +2.7 ps at FF, alike in both modes
    * - clocks
-     - pass but for the pending row
+     - pass
      - no flop clock pin over 60 ps of slew at TT
    * - drc
-     - pass but for the pending row
+     - pass
      - no marker in 76 of 378 windows
-   * - rtl, levels, goals, faults, record
-     - not finished
-     - still running when this record was written, 105 minutes into the run
+   * - power
+     - pass
+     - 121.8 mW on the workload, 101.9 mW of it in the SRAMs (estimate)
+   * - ir
+     - pass
+     - VDD 1.64% (11.5 mV), VSS 2.08% (14.6 mV) on the workload, an estimate
+   * - rtl
+     - pass
+     - compared with ``scan_en`` at 0 and without the scan outputs; 37 of 65,536 compare points
+       (``bypass.held_length[4]`` of each engine and 34 more) rest on 20,000 random cycles, not a
+       full proof
+   * - levels, faults, record
+     - not applicable
+     - a flat block with no fault of its own listed; the run wrote the figures instead of
+       comparing them
 
 .. list-table:: Project checks on run 19's final database
    :header-rows: 1
@@ -533,8 +542,8 @@ drc when this record was written.
      - pass
      - the ``handoff_phases`` case, 1,362 cycles with no unknown on a judged output
 
-``make signoff`` ended with an error, since its own sign-off step was stopped. Its project checks
-and ``make handoff`` ran as usual.
+Run 19's ``make signoff`` ended with an error, since its own sign-off step was stopped. Its
+project checks and ``make handoff`` ran as usual.
 
 Not checked
 ===========

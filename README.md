@@ -14,9 +14,9 @@ The routed block of run 19, drawn by `flow/routed_image.py` from its GDS: M3 gre
 ## Targets
 
 The figures come from run 19 of the run records (Closure), a `make signoff` from a clean checkout
-at eight threads at commit `4991be9`, whose sign-off step was run by hand with `--record` at the
-same commit. Figures that rest on the SRAM macros' typical-only views or on the statement of work's
-SRAM power are estimates.
+at eight threads at commit `4991be9`. Its recorded sign-off run, on the same database in a checkout
+at `bc18919` (the same flow inputs with a shorter pending list), ended `SIGNOFF PASS`. Figures that
+rest on the SRAM macros' typical-only views or on the statement of work's SRAM power are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -38,26 +38,22 @@ SRAM power are estimates.
 | DRC | none | no marker in 76 of 378 windows; the rest of the die is not checked by the deck | sign-off `drc` |
 | LVS and routing | clean | clean | sign-off `lvs`, `routing` |
 | Equivalence, final against synthesised netlist | proved | proved | sign-off `equiv` |
-| Final netlist against the RTL | matches | run 17: matches; 37 of 65,536 compare points rest on 20,000 random cycles, not a full proof | sign-off `rtl` |
+| Final netlist against the RTL | matches | matches; 37 of 65,536 compare points rest on 20,000 random cycles, not a full proof | sign-off `rtl` |
 | Scan shift through 16 chains | no wrong bit | 16 chains of 1,302 to 1,303 flops, 257 or 258 bits a chain, none wrong | `checks/scan_shift` |
-| Power on the workload | reported | run 17: 121.4 mW, 101.9 mW of it in the SRAMs (estimate) | sign-off `power` |
+| Power on the workload | reported | 121.8 mW, 101.9 mW of it in the SRAMs (estimate) | sign-off `power` |
 | Slew, capacitance and fan-out | Liberty and SDC limits | met | sign-off `electrical` |
 
 ## Status
 
-Run 19 rebuilt the block from a clean checkout at `4991be9` and closed the misses that run 17 left.
-Setup and hold are now repaired again on the global routes before detailed routing, since the
-placement estimate had read about 110 ps more setup slack than the routed block, and the clock gate
-copies are smaller (run records, Closure). Every sign-off check that measures the block passes:
-setup +2.4 ps at SS, hold +2.7 ps at FF, the clock slew limit, no DRC marker in the deck's
-windows, LVS and the rest. The recorded
-sign-off run still ended `SIGNOFF FAIL`, because the pending list named slack, clocks and drc, and
-sign-off fails a pending row under which nothing fails. Those rows are off the list since
-`b4219e1`, and `signoff run --only slack,clocks,drc` on run 19's database at that commit passed
-slack (its clocks and drc had not finished when this was written). A whole `make signoff` with the shorter list, which must end `SIGNOFF PASS`, has not been
-run yet. The recorded run's last checks (rtl, levels, goals, faults and record) had not
-finished when these figures were written, so the power and RTL rows below are still run 17's, and
-`runs/signoff.csv` still holds run 17's figures.
+The block is signed off on run 19's database. Run 19 rebuilt the block from a clean checkout at
+`4991be9` and closed the misses that run 17 left. Setup and hold are now repaired again on the
+global routes before detailed routing, since the placement estimate had read about 110 ps more
+setup slack than the routed block, and the clock gate copies are smaller (run records, Closure).
+Its first sign-off run failed only because the pending list still named slack, clocks and drc,
+which it met. With those rows removed (`b4219e1`), the recorded sign-off run on the same database
+at `bc18919` ended `SIGNOFF PASS` with 28 checks passed, and `runs/signoff.csv` holds its figures
+since `85928fc`. An uninterrupted `make signoff` of a clean checkout with the empty pending list
+(run 20) was still running when this was written.
 
 The project's outline, cell mix, clock report, hold report, IR map, scan shift and four-state
 checks pass on run 19's database.
@@ -72,10 +68,11 @@ off, and its misses are run 17's: setup -23.7 ps at SS, hold -3.0 ps at FF, cloc
 nine pins at TT and one DRC marker. Run 17 was stopped and resumed three times on its
 way (run records, Closure), so no uninterrupted `make signoff` of the tagged commit has been run.
 
-CI (`.ci/run`, which calls `make ci`) passed on `4991be9` in 40 minutes and on `73dd886` in 31
-minutes, each on the same machine as run 19 and beside it. Beside run 18 and pinned to six cores it took
-23 minutes (`72f5db1`). The mutant check alone takes 13 minutes of it, so
-the aim of about 20 minutes is not shown.
+CI (`.ci/run`, which calls `make ci`) passed on `bc18919` in 28 minutes (1,677 s) with an empty
+home folder, on the same machine as run 20 and beside its global and detailed route. Synthesis
+takes 18 minutes of it (resource sharing and ABC about 700 s together), the flow after it and the
+early sign-off run 10 minutes, and the function checks (mutants 13 minutes) run beside synthesis.
+The aim of about 20 minutes is therefore not met, and only a faster synthesis would shorten it.
 
 ## Use
 
