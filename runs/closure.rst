@@ -545,12 +545,133 @@ the ones in ``runs/signoff.csv``.
 Run 19's ``make signoff`` ended with an error, since its own sign-off step was stopped. Its
 project checks and ``make handoff`` ran as usual.
 
+Run 20
+======
+
+Run 20 is the sign-off run of record. It ran ``make signoff`` at eight threads in a fresh clone of
+bc18919 with an empty build folder, from 19:55, without a stop. Its GDS was written at 23:09 and its sign-off step ended at 01:39. While its detailed route
+ran, the checkout was moved on to 85928fc, which changes only ``runs/signoff.csv`` (run 19's
+recorded figures). No stage reads that file, and the sign-off step, which compares the figures
+against it, started afterwards.
+
+Run 20 is not an exact copy of run 19, although the flow inputs and the thread count are the same.
+Synthesis, floorplan, grid and placement gave identical files, but the mirroring step of the
+detailed placement after repair turned one instance more (``DPL-0020 Mirrored 30092 instances``
+against 30,091), and every later stage differs by a little from there on. Such a run therefore
+reproduces the figures of another only to within a few picoseconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Result
+   * - Synthesis to the tree and its repair
+     - as run 19: 98,184 cells, 2,542 hold buffers after the tree, SLVT 6.5% and 20,882 um2 after
+       its repair
+   * - Global route and its repair
+     - no overflow, 914,302 um. Before repair setup -62.6 ps and hold -1.9 ps; 137 slew buffers,
+       1,602 cells resized (264 up, 1,338 in Vt), 200 pin swaps to setup -4.0 ps, 414 hold
+       buffers, SLVT 7.7%
+   * - Detailed route
+     - no violation after the seventh iteration (33,162, 3,773, 2,435, 44, 2, 2, 0), 721,572 um
+       after the first
+   * - Eco
+     - extracted before repair: setup -4.8 ps on three endpoints, hold -4.5 ps; 37 slew buffers on
+       29 nets, three cells moved to a faster Vt to setup +1.0 ps, 131 hold buffers to 8 ps of
+       margin, SLVT 7.7%; 170 cells changed and 330 nets routed again with no violation after the
+       sixth iteration (2,712, 133, 43, 3, 3, 0); 43 minutes
+   * - Final
+     - 718,049 um of wire and 1,209,259 vias, no net renamed, GDS at 23:09
+
+Sign-off of run 20
+==================
+
+The sign-off step of ``make signoff`` started at 23:30 and ended ``SIGNOFF PASS goppingen_msd: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`` after 2 hours 9 minutes, most of it in
+the ``rtl`` check. The figures lie
+within 2% of run 19's recorded ones, so the ``record`` check passed without a new recording.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Verdict
+     - Measured
+   * - lock, design, bench, size, structure, coverage, placement, equiv, crossings, lvs, grid,
+       electrical, parasitics, corners, gatesim, exceptions, constrained, sdc, macros, routing,
+       goals, record
+     - pass
+     -
+   * - mutants
+     - pass
+     - 26 of 30 and 15 of 20 in control, the same survivors as before
+   * - slack
+     - pass
+     - setup +2.2 ps at SS, +217.8 ps at TT and +314.2 ps at FF; hold +36.1 ps at SS, +19.8 ps at
+       TT and +6.2 ps at FF, alike in both modes
+   * - clocks
+     - pass
+     - no flop clock pin over 60 ps of slew at TT
+   * - drc
+     - pass
+     - no marker in 76 of 378 windows
+   * - power
+     - pass
+     - 121.8 mW on the workload, 101.9 mW of it in the SRAMs (estimate)
+   * - ir
+     - pass
+     - VDD 1.64% (11.5 mV), VSS 2.08% (14.6 mV) on the workload, an estimate
+   * - rtl
+     - pass
+     - as in run 19, 37 of 65,536 compare points rest on 20,000 random cycles
+   * - levels, faults
+     - not applicable
+     - a flat block with no fault of its own listed
+
+.. list-table:: Project checks on run 20's final database
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Verdict
+     - Measured
+   * - outline
+     - pass
+     - the frozen die and core
+   * - cell_mix
+     - pass
+     - SLVT 7.63%, 8,025 of 105,143 cells
+   * - clock_report
+     - pass
+     - spread 60.8 ps and insertion 318.7 ps at SS, 52.0 and 254.2 ps at TT, 55.3 and 226.7 ps at
+       FF, alike in both modes; SRAM pins with their modelled latency (estimate)
+   * - hold_share
+     - pass
+     - +6.2 ps at FF and +36.1 ps at SS in both modes; 3,087 hold buffers, 1.33% of the
+       standard-cell area
+   * - scan_shift
+     - pass
+     - 16 chains of 1,302 to 1,303 flops, none wrong
+   * - ir_map
+     - pass
+     - VDD 1.92%, VSS 2.37% with both SRAM power counts; 26.3 mW of logic on the workload's
+       activity; estimates
+   * - four-state check
+     - not run on this database
+     - the check simulates the RTL, which run 19's check passed
+
+The project checks above were run with the commands of ``make project_checks``, at four threads,
+on run 20's database beside its sign-off step. ``make signoff`` runs them again after sign-off,
+and that pass had not finished when this record was written.
+
 Not checked
 ===========
 
 The eco's setup and hold figures take the changed nets as wire-free until the final extraction,
 which read -23.7 ps and -3.0 ps in run 17 where the eco read +0.02 ps and +8 ps. In run 19 the eco
-changed 221 nets and only sign-off's extraction judged them. Which change to the eco crashed the
+changed 221 nets and in run 20 it changed 330, and only sign-off's extraction judged them. Which change to the eco crashed the
 router in run 18 is still not known. The DRC deck ran on 76 of 378 windows in every run. The kit's deck on V1 and the M2 around it over the whole die of run 17 did not finish
 within an hour on two cores, in two tries (the whole of M2, then M2 within 60 nm of a cut), so
 the V1 markers outside sign-off's windows are not known. The SRAM power and every IR figure are

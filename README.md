@@ -9,19 +9,19 @@ ASAP7 at 900 MHz with 17 SRAM macros, in a strip five times as wide as it is tal
 
 ![Routed layout](doc/images/routed.png)
 
-The routed block of run 19, drawn by `flow/routed_image.py` from its GDS: M3 green, M4 orange, M5 violet, M6 yellow, M7 cyan, the SRAM macros in black.
+The routed block of run 20, drawn by `flow/routed_image.py` from its GDS: M3 green, M4 orange, M5 violet, M6 yellow, M7 cyan, the SRAM macros in black.
 
 ## Targets
 
-The figures come from run 19 of the run records (Closure), a `make signoff` from a clean checkout
-at eight threads at commit `4991be9`. Its recorded sign-off run, on the same database in a checkout
-at `bc18919` (the same flow inputs with a shorter pending list), ended `SIGNOFF PASS`. Figures that
-rest on the SRAM macros' typical-only views or on the statement of work's SRAM power are estimates.
+The figures come from run 20 of the run records (Closure), an uninterrupted `make signoff` from a
+clean checkout at eight threads, whose stages ran from `bc18919` and whose sign-off step ran at
+`85928fc`, which changes only `runs/signoff.csv`. It ended `SIGNOFF PASS`. Figures that rest on
+the SRAM macros' typical-only views or on the statement of work's SRAM power are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 | +2.4 ps at SS, +231.3 ps at TT, +324.8 ps at FF; paths through the SRAMs are estimates | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | slack 0 | +2.7 ps at FF, +16.2 ps at TT, +35.4 ps at SS | sign-off `slack`, `checks/hold_share` |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 | +2.2 ps at SS, +217.8 ps at TT, +314.2 ps at FF; paths through the SRAMs are estimates | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | slack 0 | +6.2 ps at FF, +19.8 ps at TT, +36.1 ps at SS | sign-off `slack`, `checks/hold_share` |
 | `bin_rate_ratio` (workload) | at most 1.0 | 0.9934 | sign-off `goals` |
 | Hand-off turnaround, fixed part | 7 cycles (interface specification) | 7 | sign-off `bench` |
 | Standard cells | about 52,000 (statement of work) | 98,184 at `ENGINES` = 3 after synthesis, accepted as measured (plan, Units) | synthesis |
@@ -29,12 +29,12 @@ rest on the SRAM macros' typical-only views or on the statement of work's SRAM p
 | Outline | frozen at RTL freeze | 417.420 x 86.940 um die, core 413.100 x 82.620 um, 54.49% used | `checks/outline`, sign-off `goals` |
 | Line and branch coverage | 90% | 98.8% and 96.3% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 in control; the four survivors of the full draw are reached by no legal input (run records, Closure) | sign-off `mutants` |
-| SLVT cells | at most 28% | 7.66% (8,048 of 105,090 cells) | `checks/cell_mix` |
-| Clock spread | 80 ps | 70.2 ps at SS, 60.3 ps at TT, 62.6 ps at FF, both modes; SRAM pins with their modelled latency (estimate) | `checks/clock_report` |
-| Clock insertion | 350 ps | 319.2 ps at SS, 254.4 ps at TT, 227.0 ps at FF | `checks/clock_report` |
+| SLVT cells | at most 28% | 7.63% (8,025 of 105,143 cells) | `checks/cell_mix` |
+| Clock spread | 80 ps | 60.8 ps at SS, 52.0 ps at TT, 55.3 ps at FF, both modes; SRAM pins with their modelled latency (estimate) | `checks/clock_report` |
+| Clock insertion | 350 ps | 318.7 ps at SS, 254.2 ps at TT, 226.7 ps at FF | `checks/clock_report` |
 | Clock slew at flops | 60 ps at TT | met | sign-off `clocks` |
-| Hold buffers | under 10% of cell area | 1.31% (3,029 buffers, 220.8 of 16,889.6 um2) | `checks/hold_share` |
-| Static IR drop | 3% per rail | VDD 1.64%, VSS 2.08% on the workload (sign-off); VDD 1.93%, VSS 2.37% with both SRAM power counts (own map); estimates | sign-off `ir`, `checks/ir_map` |
+| Hold buffers | under 10% of cell area | 1.33% (3,087 buffers, 225.0 of 16,893.6 um2) | `checks/hold_share` |
+| Static IR drop | 3% per rail | VDD 1.64%, VSS 2.08% on the workload (sign-off); VDD 1.92%, VSS 2.37% with both SRAM power counts (own map); estimates | sign-off `ir`, `checks/ir_map` |
 | DRC | none | no marker in 76 of 378 windows; the rest of the die is not checked by the deck | sign-off `drc` |
 | LVS and routing | clean | clean | sign-off `lvs`, `routing` |
 | Equivalence, final against synthesised netlist | proved | proved | sign-off `equiv` |
@@ -45,25 +45,24 @@ rest on the SRAM macros' typical-only views or on the statement of work's SRAM p
 
 ## Status
 
-The block is signed off on run 19's database. Run 19 rebuilt the block from a clean checkout at
-`4991be9` and closed the misses that run 17 left. Setup and hold are now repaired again on the
-global routes before detailed routing, since the placement estimate had read about 110 ps more
-setup slack than the routed block, and the clock gate copies are smaller (run records, Closure).
-Its first sign-off run failed only because the pending list still named slack, clocks and drc,
-which it met. With those rows removed (`b4219e1`), the recorded sign-off run on the same database
-at `bc18919` ended `SIGNOFF PASS` with 28 checks passed, and `runs/signoff.csv` holds its figures
-since `85928fc`. An uninterrupted `make signoff` of a clean checkout with the empty pending list
-(run 20) was still running when this was written.
+The block is signed off. Run 20, an uninterrupted `make signoff` of a clean checkout at eight
+threads with an empty pending list, ended `SIGNOFF PASS` with 29 checks passed, and the
+project's outline, cell mix, clock report, hold report, IR map and scan shift checks pass on its
+database, run with the commands of `make project_checks` beside the sign-off step. Run 19, built from the same flow inputs, passed its recorded sign-off run too,
+and `runs/signoff.csv` holds its figures. The two runs differ by a few picoseconds, because the
+detailed placement after repair mirrored one instance more in run 20 (run records, Closure).
 
-The project's outline, cell mix, clock report, hold report, IR map, scan shift and four-state
-checks pass on run 19's database.
+The run records (Closure) give the cause and fix of each miss of the first full pass. The last two
+fixes were a second repair of setup and hold on the global routes before detailed routing, and
+clock gate copies of at most 16 flops within 16 um. Nothing is left in `signoff/pending`.
 
 The outline is that of the RTL freeze (`d4dd985`), a die of 417.420 x 86.940 um and core of
 413.100 x 82.620 um, with the pin order of the integration notes. The RTL was changed after the
 freeze to shorten the worst paths, with the repair record as the reason, and the design's size is
 taken as measured (plan, Units): `ENGINES` = 3, 98,184 cells and 17 macros.
 
-Release 1.0 is the commit tagged `v1.0`, whose flow inputs are those of run 17. It is not signed
+Release 1.1 is the commit tagged `v1.1`. Its flow inputs are those of runs 19 and 20, so it is the
+signed-off block. Release 1.0 is the commit tagged `v1.0`, whose flow inputs are those of run 17. It is not signed
 off, and its misses are run 17's: setup -23.7 ps at SS, hold -3.0 ps at FF, clock slew 81.4 ps on
 nine pins at TT and one DRC marker. Run 17 was stopped and resumed three times on its
 way (run records, Closure), so no uninterrupted `make signoff` of the tagged commit has been run.
