@@ -659,12 +659,11 @@ within 2% of run 19's recorded ones, so the ``record`` check passed without a ne
      - VDD 1.92%, VSS 2.37% with both SRAM power counts; 26.3 mW of logic on the workload's
        activity; estimates
    * - four-state check
-     - not run on this database
-     - the check simulates the RTL, which run 19's check passed
+     - pass
+     - the ``handoff_phases`` case with no unknown on a judged output
 
-The project checks above were run with the commands of ``make project_checks``, at four threads,
-on run 20's database beside its sign-off step. ``make signoff`` runs them again after sign-off,
-and that pass had not finished when this record was written.
+``make signoff`` ran these checks after its sign-off step, every one passed with the figures above,
+and it ended with ``make handoff`` and exit status 0 at 02:09.
 
 Not checked
 ===========

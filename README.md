@@ -47,8 +47,8 @@ the SRAM macros' typical-only views or on the statement of work's SRAM power are
 
 The block is signed off. Run 20, an uninterrupted `make signoff` of a clean checkout at eight
 threads with an empty pending list, ended `SIGNOFF PASS` with 29 checks passed, and the
-project's outline, cell mix, clock report, hold report, IR map and scan shift checks pass on its
-database, run with the commands of `make project_checks` beside the sign-off step. Run 19, built from the same flow inputs, passed its recorded sign-off run too,
+project's outline, cell mix, clock report, hold report, IR map, scan shift and four-state checks,
+which the same `make signoff` ran after it, pass on its database. Run 19, built from the same flow inputs, passed its recorded sign-off run too,
 and `runs/signoff.csv` holds its figures. The two runs differ by a few picoseconds, because the
 detailed placement after repair mirrored one instance more in run 20 (run records, Closure).
 
