@@ -107,9 +107,12 @@ stage_timing: $(foreach stage,repair postcts final,$(BUILD)/$(stage)/reports/tim
 image: $(IMAGE)
 routed_image: $(ROUTED_IMAGE)
 
+# Yosys runs about a fifth faster on jemalloc and writes the same netlist, byte for byte.
+JEMALLOC := $(firstword $(wildcard /usr/lib/*/libjemalloc.so.2))
 $(SYNTH): $(STAMPS)/synth
 	mkdir -p $(@D)
-	SYNTH_DIR=$(@D) yosys -c flow/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(if $(JEMALLOC),,@echo "note: no libjemalloc.so.2, so synthesis runs on the C library's allocator")
+	SYNTH_DIR=$(@D) LD_PRELOAD=$(JEMALLOC) yosys -c flow/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E "cells$$|Chip area|sequential" $(@D)/cells.txt
 
 $(FLOORPLAN): $(STAMPS)/floorplan | $(SYNTH)
@@ -127,11 +130,11 @@ endef
 $(eval $(call constraints_check,floorplan))
 $(eval $(call constraints_check,global_place))
 
-$(PDN): $(STAMPS)/pdn | $(FLOORPLAN) $(BUILD)/floorplan/reports/constraints_func.txt
+$(PDN): $(STAMPS)/pdn | $(FLOORPLAN)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(@D)/pdn.log
 
-$(GLOBAL_PLACE): $(STAMPS)/global_place | $(PDN)
+$(GLOBAL_PLACE): $(STAMPS)/global_place | $(PDN) $(BUILD)/floorplan/reports/constraints_func.txt
 	mkdir -p $(@D)
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(@D)/global_place.log
 
@@ -276,7 +279,7 @@ bench:
 xcheck:
 	$(PYTHON) tb/xcheck/run.py --out $(BUILD)/xcheck
 
-early: flow_ci
+early: $(GLOBAL_PLACE)
 	$(SIGNOFF) --early $(BUILD)/global_place/$(DESIGN).odb --out $(BUILD)/signoff/early
 
-ci: model bench xcheck early
+ci: flow_ci early bench model xcheck
