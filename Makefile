@@ -134,11 +134,11 @@ $(PDN): $(STAMPS)/pdn | $(FLOORPLAN)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(@D)/pdn.log
 
-$(GLOBAL_PLACE): $(STAMPS)/global_place | $(PDN) $(BUILD)/floorplan/reports/constraints_func.txt
+$(GLOBAL_PLACE): $(STAMPS)/global_place | $(PDN)
 	mkdir -p $(@D)
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(@D)/global_place.log
 
-$(PLACE): $(STAMPS)/place | $(GLOBAL_PLACE)
+$(PLACE): $(STAMPS)/place | $(GLOBAL_PLACE) $(BUILD)/floorplan/reports/constraints_func.txt
 	mkdir -p $(@D)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(@D)/place.log
 
@@ -234,7 +234,7 @@ $(ROUTED_IMAGE): $(STAMPS)/routed_image | $(GDS)
 	$(KLAYOUT_PYTHON) flow/routed_image.py $(GDS) $@ --design $(DESIGN) --def $(BUILD)/final/$(DESIGN).def --width 1200
 
 # checks up to global placement
-flow_ci: $(GLOBAL_PLACE) $(BUILD)/global_place/reports/constraints_func.txt $(BUILD)/global_place/reports/constraints_shift.txt
+flow_ci: $(GLOBAL_PLACE) $(foreach stage,floorplan global_place,$(BUILD)/$(stage)/reports/constraints_func.txt)
 	$(PYTHON) checks/floorplan_check.py --def $(BUILD)/global_place/$(DESIGN).def --floorplan-def $(BUILD)/floorplan/$(DESIGN).def \
 	  --config flow/config.tcl --engines $(ENGINES)
 
