@@ -107,7 +107,7 @@ stage_timing: $(foreach stage,repair postcts final,$(BUILD)/$(stage)/reports/tim
 image: $(IMAGE)
 routed_image: $(ROUTED_IMAGE)
 
-# Yosys runs about a fifth faster on jemalloc and writes the same netlist, byte for byte.
+# Yosys runs some minutes faster on jemalloc and writes the same netlist, byte for byte.
 JEMALLOC := $(firstword $(wildcard /usr/lib/*/libjemalloc.so.2))
 $(SYNTH): $(STAMPS)/synth
 	mkdir -p $(@D)

@@ -228,6 +228,7 @@ records of the deciding runs are these.
   PASS`` (run 20).
 * Clock tree by script gives the tree's tries on placement parasitics, and Register names and the
   RTL the cause of the ``rtl`` check's mismatch.
+* Synthesis and CI time gives the faster synthesis with an unchanged netlist and the CI times.
 
 RTL freeze
 ==========

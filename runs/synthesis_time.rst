@@ -1,0 +1,132 @@
+=====================
+Synthesis and CI time
+=====================
+
+CI passed at ``bc18919`` in 1,677 s, and at the next landing in 1,937 s, against an aim of
+about 20 minutes. Synthesis was the longest step at 18 minutes, and Yosys's own summary put two
+passes at the top of it.
+
+.. code-block:: text
+
+   End of script. Logfile hash: 8eb0110969, time: 1091.86s, user: 873.59s, system: 7.73s, MEM: 3096.05 MB peak
+   Time spent: 33% 1x share (396 sec), 25% 1x abc (302 sec), ...
+
+Every stage after synthesis reads the netlist, so a faster synthesis is worth having only if it
+writes the same netlist. Otherwise the signed-off block of runs 19 and 20 would have to be built
+and closed again. Each variant below was run once with ``flow/synth.tcl``'s inputs of ``c054f38``
+(the flow inputs of runs 19 and 20), and its netlist was compared by MD5 digest with that of run
+20 (``fdc22336ab2e99db8b53aeb03c491ef3``). Pass times are from ``yosys --perffile``.
+
+Allocator
+=========
+
+Under ``LD_PRELOAD``, the jemalloc allocator ran 3.6 minutes faster than the C library's
+allocator and oneTBB's allocator 2.7 minutes faster, and both wrote the same netlist. The run on
+the C library's allocator also wrote a time stamp on each log line, which costs a little, so the
+gain is somewhat overstated. The
+Makefile now runs Yosys on jemalloc when ``libjemalloc.so.2`` is installed, and ``.ci/run``
+installs it (Debian package ``libjemalloc2``).
+
+Resource sharing
+================
+
+The ``share`` pass inside ``synth`` builds one SAT problem for each pair of candidate cells, with
+up to 88,294 variables, from the full control logic of the flat design. Its ``-fast`` option
+gives the solver only the simple part of the control logic. On this design the fast mode reaches
+the same verdicts (753 pairs that cannot be shared, the same 45 cells removed) and the same
+netlist, in 28 s instead of 261 s. ``synth`` has no option for the fast mode, so the script runs
+``synth`` up to its coarse label, then the coarse steps written out with ``share -fast``, then
+``synth`` from its fine label on. The written-out steps alone gave the same netlist too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 11 11 22
+
+   * - Variant
+     - Wall time
+     - ``share``
+     - ``abc``
+     - Netlist
+   * - C library allocator, log time stamps on
+     - 19:21
+     - 400 s
+     - 323 s
+     - same as run 20
+   * - jemalloc
+     - 15:43
+     - 294 s
+     - 336 s
+     - same
+   * - oneTBB allocator
+     - 16:41
+     - 357 s
+     - 315 s
+     - same
+   * - jemalloc, coarse steps written out, ``share``
+     - 13:37
+     - 261 s
+     - 271 s
+     - same
+   * - jemalloc, coarse steps written out, ``share -fast``
+     - 10:25
+     - 28 s
+     - 316 s
+     - same
+
+The first three ran side by side, and the last two side by side with CI 12, so wall times move
+by a minute or two with the load. The ``share`` figure is the one that decides, and it fell
+ninefold.
+
+Flow order
+==========
+
+Two waits in ``make ci`` were removed. The power grid no longer waits for the constraint check
+on the floorplan, which now runs beside it and must pass before detailed placement and in CI.
+The early sign-off run starts as soon as global placement has saved its database, beside the
+constraint check and floorplan check on the same database. A CI run at twelve threads instead of
+six (CI 11) gave a byte-identical placement and was no faster, so CI stays at six.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 50 24
+
+   * - CI run
+     - Commit
+     - Change
+     - Time
+   * - 9
+     - ``bc18919``
+     - none, beside run 20's routing
+     - 1,677 s
+   * - 10
+     - ``26b09d1``
+     - jemalloc, flow order
+     - 1,441 s
+   * - 11
+     - ``8a60d1f``
+     - twelve threads, global placement beside the floorplan's constraint check
+     - 1,468 s
+   * - 12
+     - ``8d94bd4``
+     - six threads again, beside two synthesis runs
+     - 1,255 s
+   * - 13
+     - ``2bb62f5``
+     - ``share -fast``
+     - 912 s
+
+Every run in the table ran ``.ci/run`` on a fresh clone with an empty home folder on the
+15-core machine and passed, and each synthesised netlist had the digest of run 20. In CI 13,
+alone on the machine, synthesis took 8.6 minutes, the floorplan, power grid and global placement
+4.1 minutes and the early sign-off run 2.5 minutes. The function checks ran beside them and
+ended after 12 minutes, the mutants taking 717 s of it, so they are now close to the longest
+path.
+
+Not checked
+===========
+
+No ``make signoff`` was run at these commits. The netlist is byte-identical to that of runs 19
+and 20, and every later stage reads the same scripts, so the layout of a new build can differ
+from run 20 only as runs 19 and 20 differ from each other. The fast sharing mode matches the full
+analysis for this RTL only. After an RTL change it may miss a merge, which would show as a larger
+cell count in synthesis and needs a full build anyway.

@@ -67,24 +67,28 @@ off, and its misses are run 17's: setup -23.7 ps at SS, hold -3.0 ps at FF, cloc
 nine pins at TT and one DRC marker. Run 17 was stopped and resumed three times on its
 way (run records, Closure), so no uninterrupted `make signoff` of the tagged commit has been run.
 
-CI (`.ci/run`, which calls `make ci`) passed on `bc18919` in 28 minutes (1,677 s) with an empty
-home folder, on the same machine as run 20 and beside its global and detailed route. Synthesis
-takes 18 minutes of it (resource sharing and ABC about 700 s together), the flow after it and the
-early sign-off run 10 minutes, and the function checks (mutants 13 minutes) run beside synthesis.
-The aim of about 20 minutes is therefore not met, and only a faster synthesis would shorten it.
+CI (`.ci/run`, which calls `make ci`) passed on `2bb62f5` in 15 minutes (912 s) with an empty
+home folder, on an otherwise idle machine. Synthesis takes 8.6 minutes of it, and the flow after it with the early sign-off run 6.6 minutes.
+The function checks run beside them and end after 12 minutes, nearly all of it in the mutants. Synthesis
+became faster without any change to its netlist, by running Yosys on jemalloc and resource sharing
+in its fast mode (run records, Synthesis and CI time). The synthesised netlist of every commit since
+`v1.1` is byte-identical to that of runs 19 and 20, and no script after synthesis has changed (only the order in which `make` starts the checks), so run
+20's database is still the block. No `make signoff` has been run at these commits.
 
 ## Use
 
 Required tools: `signoff` (the sign-off command; the project's sign-off), Yosys with `read_slang`,
 OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3, with the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`.
+OpenROAD-flow-scripts in `$FLOW_HOME`. Synthesis runs on jemalloc (Debian package `libjemalloc2`)
+when it is installed, and on the C library's allocator otherwise, which is slower but writes the
+same netlist.
 
 | Command | Does |
 |---|---|
 | `make ci` | The test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, the flow through global placement with its checks, and `signoff run --early` on the placed database. `.ci/run` calls it. |
 | `make place timing` | Synthesis, floorplan, power grid, placement and the timing report by path class |
 | `make floorplan_check` | Holds the placed design to the floorplan and scan targets |
-| `make signoff` | Builds every stage from the sources to the routed, repaired and filled block, its GDS and hand-off views (`build/views`), then runs `signoff run signoff/goppingen_msd.toml` in both modes at every corner (`build/signoff/full`), the project's own checks (`build/checks`) and `make handoff`. It takes about four hours at eight threads and needs about 36 GB of memory during detailed routing, so it stays out of CI. |
+| `make signoff` | Builds every stage from the sources to the routed, repaired and filled block, its GDS and hand-off views (`build/views`), then runs `signoff run signoff/goppingen_msd.toml` in both modes at every corner (`build/signoff/full`), the project's own checks (`build/checks`) and `make handoff`. Run 20 took 6 hours 16 minutes at eight threads, 2 hours 9 minutes of it in the sign-off run, and needed about 36 GB of memory during detailed routing, so it stays out of CI. |
 | `make handoff` | Collects the GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, the pin order, the clock and hold reports and the IR maps of the last build in `build/handoff` |
 | `make routed_image` | Draws `doc/images/routed.png` from the GDS |
 | `python3 model/generate.py` | Regenerates the cases in `tests/cases` |
