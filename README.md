@@ -42,6 +42,7 @@ the SRAM macros' typical-only views or on the statement of work's SRAM power are
 | Scan shift through 16 chains | no wrong bit | 16 chains of 1,302 to 1,303 flops, 257 or 258 bits a chain, none wrong | `checks/scan_shift` |
 | Power on the workload | reported | 121.8 mW, 101.9 mW of it in the SRAMs (estimate) | sign-off `power` |
 | Slew, capacitance and fan-out | Liberty and SDC limits | met | sign-off `electrical` |
+| CI time | about 20 minutes | 15 minutes (912 s) at `2bb62f5`, alone on the machine | `.ci/run` (run records, Synthesis and CI time) |
 
 ## Status
 
