@@ -23,9 +23,8 @@ Allocator
 Under ``LD_PRELOAD``, the jemalloc allocator ran 3.6 minutes faster than the C library's
 allocator and oneTBB's allocator 2.7 minutes faster, and both wrote the same netlist. The run on
 the C library's allocator also wrote a time stamp on each log line, which costs a little, so the
-gain is somewhat overstated. The
-Makefile now runs Yosys on jemalloc when ``libjemalloc.so.2`` is installed, and ``.ci/run``
-installs it (Debian package ``libjemalloc2``).
+gain is somewhat overstated. The Makefile now runs Yosys on jemalloc when ``libjemalloc.so.2``
+is installed, and ``.ci/run`` installs it (Debian package ``libjemalloc2``).
 
 Resource sharing
 ================
