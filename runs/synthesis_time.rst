@@ -121,11 +121,46 @@ alone on the machine, synthesis took 8.6 minutes, the floorplan, power grid and 
 ended after 12 minutes, the mutants taking 717 s of it, so they are now close to the longest
 path.
 
+Rebuild to global route
+=======================
+
+A clean clone of ``6f4ff73`` was built at eight threads with ``make repair`` and then ``make
+global_route`` (1,794 s and 3,169 s). The netlist and the DEF of the floorplan, power grid,
+global placement, detailed placement, timing repair, clock tree and scan stitching are
+byte-identical to those of run 20. The repair after the tree differs in the orientation of two
+cells, which its last detailed placement mirrored the other way, as between runs 19 and 20.
+
+.. code-block:: text
+
+   rebuild  [INFO DPL-0022] HPWL after           589543.0 u
+   run 20   [INFO DPL-0022] HPWL after           589542.5 u
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Global route
+     - Rebuild
+     - Run 20
+   * - Wire (``GRT-0018``)
+     - 914,312 um
+     - 914,302 um
+   * - Setup and hold slack before its repair
+     - -62.6 and -1.9 ps
+     - -62.6 and -1.9 ps
+   * - Instances resized by the repair
+     - 1,604
+     - 1,602
+   * - Setup slack, TNS and hold slack after it
+     - -4.0 ps, -5.0 ps, +10.0 ps
+     - -4.0 ps, -5.0 ps, +10.0 ps
+
 Not checked
 ===========
 
-No ``make signoff`` was run at these commits. The netlist is byte-identical to that of runs 19
-and 20, and every later stage reads the same scripts, so the layout of a new build can differ
+No ``make signoff`` was run at these commits, and the rebuild stopped at the global route, so
+its detailed route, eco and sign-off were not run. The netlist is byte-identical to that of runs
+19 and 20, and every later stage reads the same scripts, so the layout of a new build can differ
 from run 20 only as runs 19 and 20 differ from each other. The fast sharing mode matches the full
 analysis for this RTL only. After an RTL change it may miss a merge, which would show as a larger
 cell count in synthesis and needs a full build anyway.

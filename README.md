@@ -74,7 +74,10 @@ The function checks run beside them and end after 12 minutes, nearly all of it i
 became faster without any change to its netlist, by running Yosys on jemalloc and resource sharing
 in its fast mode (run records, Synthesis and CI time). The synthesised netlist of every commit since
 `v1.1` is byte-identical to that of runs 19 and 20, and no script after synthesis has changed (only the order in which `make` starts the checks), so run
-20's database is still the block. No `make signoff` has been run at these commits.
+20's database is still the block. No `make signoff` has been run at these commits. A rebuild of
+`6f4ff73` to the global route matched run 20 byte for byte up to the tree and scan stitching, and
+its global route ended with run 20's slack (-4.0 ps setup, +10.0 ps hold) after two cells were
+mirrored the other way.
 
 ## Use
 
