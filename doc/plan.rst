@@ -344,7 +344,8 @@ insertion and 70.2 ps of spread at SS (254.4 and 60.3 ps at TT, 227.0 and 62.6 p
 flop's clock slew is within the limit (run records, Closure). Run 20, built from the same inputs,
 reads 318.7 ps and 60.8 ps at SS (254.2 and 52.0 ps at TT, 226.7 and 55.3 ps at FF), because its
 detailed placement mirrored one instance more and the tree was built on slightly different
-places. Run 17, with copies of 24 flops within 24 um, read 81.4 ps of slew at TT on 9 of 20,845
+places. Run 21 reads 317.3 ps and 59.0 ps at SS (253.0 and 50.2 ps at TT, 225.7 and
+54.0 ps at FF). Run 17, with copies of 24 flops within 24 um, read 81.4 ps of slew at TT on 9 of 20,845
 pins.
 
 Reset

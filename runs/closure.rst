@@ -665,12 +665,140 @@ within 2% of run 19's recorded ones, so the ``record`` check passed without a ne
 ``make signoff`` ran these checks after its sign-off step, every one passed with the figures above,
 and it ended with ``make handoff`` and exit status 0 at 02:09.
 
+Run 21
+======
+
+Run 21 ran ``make signoff`` at eight threads in ``/work/main`` at 1bf11d4, with an empty build
+folder on a newly set-up machine, from 09:46 to 12:14 without a stop (8,859 s, exit status 0). Its
+synthesised netlist is byte-identical to that of runs 19 and 20 (MD5 ``fdc22336``), and 1bf11d4
+changes no script after synthesis against run 20's bc18919, only the Makefile's order of
+synthesis and checks and the synthesis script's split into steps. The stages took 1 hour 28
+minutes and the sign-off step about 50 minutes (its longest check, ``rtl``, ended after 2,968 s), against 4 hours 7 minutes and 2 hours 9 minutes in run
+20 on the earlier machine. The detailed route peaked at 19.4 GB against about 36 GB.
+
+Up to the global route it gave the figures of the rebuild of 6f4ff73 (Synthesis and CI time),
+whose last detailed placement after the tree mirrored two cells the other way from run 20: the
+same HPWL after that placement, 914,312 um of global route against run 20's 914,302 um, and run
+20's slack after the repair on the global routes (-4.0 ps setup, 5.0 ps TNS, +10.0 ps hold). The
+rebuild's own files were lost with the earlier machine, so run 21 was compared with it by these
+logged figures only, not file by file. From the detailed route on it differs from run 20 by a
+few picoseconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Result
+   * - Global route and its repair
+     - no overflow, 914,312 um; before repair setup -62.6 ps and hold -1.9 ps, after it setup
+       -4.0 ps (5.0 ps TNS) and hold +10.0 ps
+   * - Detailed route
+     - no violation after the seventh iteration (33,479, 3,946, 2,465, 35, 1, 1, 0), 721,632 um
+       after the first; 22 minutes 50 seconds
+   * - Eco
+     - extracted before repair: setup -6.6 ps (13.9 ps TNS), hold -5.3 ps; 36 slew buffers on
+       27 nets, two cells moved to a faster Vt and one pin swap to setup +0.27 ps, 146 hold
+       buffers to +8.0 ps; 184 cells changed and 359 nets routed again with no violation after
+       the sixth iteration (2,573, 130, 95, 9, 3, 0)
+   * - Final
+     - 718,125 um of wire and 1,209,001 vias, no net renamed
+
+Sign-off of run 21
+==================
+
+The sign-off step started at 11:14 and ended ``SIGNOFF PASS goppingen_msd: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``. The ``record`` check compared the figures
+with run 19's recorded ones and passed without a new recording.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Verdict
+     - Measured
+   * - lock, design, bench, size, structure, coverage, placement, equiv, crossings, lvs, grid,
+       electrical, parasitics, corners, gatesim, exceptions, constrained, sdc, macros, routing,
+       goals, record
+     - pass
+     -
+   * - slack
+     - pass
+     - setup +0.03 ps at SS (``save_context[4]`` to ``held_decay1[9]`` in engine 0's context
+       store), +214.9 ps at TT and +312.8 ps at FF; hold +35.5 ps at SS, +19.2 ps at TT and
+       +6.1 ps at FF, alike in both modes; paths through the SRAMs are estimates
+   * - mutants
+     - pass
+     - 26 of 30 and 15 of 20 in control, the same survivors as before
+   * - coverage
+     - pass
+     - 98.8% of lines and 96.3% of branches
+   * - clocks
+     - pass
+     - worst flop clock pin 35.7 ps of slew at TT, none over 60 ps
+   * - drc
+     - pass
+     - no marker in 76 of 378 windows
+   * - power
+     - pass
+     - 121.8 mW on the workload, 101.9 mW of it in the SRAMs (estimate)
+   * - ir
+     - pass
+     - VDD 1.64% (11.5 mV), VSS 2.08% (14.6 mV) on the workload, an estimate
+   * - rtl
+     - pass
+     - as in runs 19 and 20, 37 of 65,536 compare points rest on 20,000 random cycles
+   * - levels, faults
+     - not applicable
+     - a flat block with no fault of its own listed
+
+.. list-table:: Project checks on run 21's final database
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Verdict
+     - Measured
+   * - outline
+     - pass
+     - the frozen die and core, 54.49% used
+   * - cell_mix
+     - pass
+     - SLVT 7.63%, 8,026 of 105,157 cells
+   * - clock_report
+     - pass
+     - spread 59.0 ps and insertion 317.3 ps at SS, 50.2 and 253.0 ps at TT, 54.0 and 225.7 ps at
+       FF, alike in both modes; SRAM pins with their modelled latency (estimate)
+   * - hold_share
+     - pass
+     - +6.1 ps at FF and +35.5 ps at SS in both modes; 3,102 hold buffers, 1.34% of the
+       standard-cell area
+   * - scan_shift
+     - pass
+     - 16 chains of 1,302 to 1,303 flops, 257 or 258 bits a chain, none wrong
+   * - ir_map
+     - pass
+     - VDD 1.93%, VSS 2.37% with both SRAM power counts; 26.3 mW of logic on the workload's
+       activity; estimates
+   * - four-state check
+     - pass
+     - the ``handoff_phases`` case with no unknown on a judged output
+
+``make signoff`` ran these checks after its sign-off step, every one passed, and it ended with
+``make handoff`` and exit status 0.
+
+Run 21's setup margin at SS is 0.03 ps, against 2.2 ps in run 20. Both come from the same flow
+inputs; the eco's own estimate of +0.27 ps, with the changed nets taken as wire-free, was met by
+sign-off's extraction only just. A rebuild that mirrors cells differently may end a few
+picoseconds either side of zero, so the margin is listed as a weakness, not as headroom.
+
 Not checked
 ===========
 
 The eco's setup and hold figures take the changed nets as wire-free until the final extraction,
 which read -23.7 ps and -3.0 ps in run 17 where the eco read +0.02 ps and +8 ps. In run 19 the eco
-changed 221 nets and in run 20 it changed 330, and only sign-off's extraction judged them. Which change to the eco crashed the
+changed 221 nets and in run 20 it changed 330 and in run 21 359, and only sign-off's extraction judged them. Which change to the eco crashed the
 router in run 18 is still not known. The DRC deck ran on 76 of 378 windows in every run. The kit's deck on V1 and the M2 around it over the whole die of run 17 did not finish
 within an hour on two cores, in two tries (the whole of M2, then M2 within 60 nm of a cut), so
 the V1 markers outside sign-off's windows are not known. The SRAM power and every IR figure are

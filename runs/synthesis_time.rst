@@ -113,9 +113,16 @@ six (CI 11) gave a byte-identical placement and was no faster, so CI stays at si
      - ``2bb62f5``
      - ``share -fast``
      - 912 s
+   * - 14
+     - ``1bf11d4``
+     - none (records only); a newly set-up machine, beside run 21's synthesis and first placement
+       stages
+     - 512 s
 
 Every run in the table ran ``.ci/run`` on a fresh clone with an empty home folder on the
-15-core machine and passed, and each synthesised netlist had the digest of run 20. In CI 13,
+15-core machine and passed, and each synthesised netlist had the digest of run 20. CI 14 ran on
+a newly set-up machine of the same size, where synthesis took 294 s, so its time is not
+comparable with the others. In CI 13,
 alone on the machine, synthesis took 8.6 minutes, the floorplan, power grid and global placement
 4.1 minutes and the early sign-off run 2.5 minutes. The function checks ran beside them and
 ended after 12 minutes, the mutants taking 717 s of it, so they are now close to the longest
@@ -158,9 +165,8 @@ cells, which its last detailed placement mirrored the other way, as between runs
 Not checked
 ===========
 
-No ``make signoff`` was run at these commits, and the rebuild stopped at the global route, so
-its detailed route, eco and sign-off were not run. The netlist is byte-identical to that of runs
-19 and 20, and every later stage reads the same scripts, so the layout of a new build can differ
-from run 20 only as runs 19 and 20 differ from each other. The fast sharing mode matches the full
+The rebuild stopped at the global route, so its detailed route, eco and sign-off were not run.
+Run 21 (Closure) later ran the whole ``make signoff`` at ``1bf11d4``, which has the flow inputs of
+these commits, and ended ``SIGNOFF PASS``. The fast sharing mode matches the full
 analysis for this RTL only. After an RTL change it may miss a merge, which would show as a larger
 cell count in synthesis and needs a full build anyway.

@@ -9,19 +9,19 @@ ASAP7 at 900 MHz with 17 SRAM macros, in a strip five times as wide as it is tal
 
 ![Routed layout](doc/images/routed.png)
 
-The routed block of run 20, drawn by `flow/routed_image.py` from its GDS: M3 green, M4 orange, M5 violet, M6 yellow, M7 cyan, the SRAM macros in black.
+The routed block of run 21, drawn by `flow/routed_image.py` from its GDS: M3 green, M4 orange, M5 violet, M6 yellow, M7 cyan, the SRAM macros in black.
 
 ## Targets
 
-The figures come from run 20 of the run records (Closure), an uninterrupted `make signoff` from a
-clean checkout at eight threads, whose stages ran from `bc18919` and whose sign-off step ran at
-`85928fc`, which changes only `runs/signoff.csv`. It ended `SIGNOFF PASS`. Figures that rest on
+The figures come from run 21 of the run records (Closure), an uninterrupted `make signoff` of a
+clean checkout of `1bf11d4` at eight threads, which ended `SIGNOFF PASS`, unless a row names
+another run. Figures that rest on
 the SRAM macros' typical-only views or on the statement of work's SRAM power are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 | +2.2 ps at SS, +217.8 ps at TT, +314.2 ps at FF; paths through the SRAMs are estimates | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | slack 0 | +6.2 ps at FF, +19.8 ps at TT, +36.1 ps at SS | sign-off `slack`, `checks/hold_share` |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 | +0.03 ps at SS (run 20: +2.2 ps), +214.9 ps at TT, +312.8 ps at FF; paths through the SRAMs are estimates | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | slack 0 | +6.1 ps at FF, +19.2 ps at TT, +35.5 ps at SS | sign-off `slack`, `checks/hold_share` |
 | `bin_rate_ratio` (workload) | at most 1.0 | 0.9934 | sign-off `goals` |
 | Hand-off turnaround, fixed part | 7 cycles (interface specification) | 7 | sign-off `bench` |
 | Standard cells | about 52,000 (statement of work) | 98,184 at `ENGINES` = 3 after synthesis, accepted as measured (plan, Units) | synthesis |
@@ -29,12 +29,12 @@ the SRAM macros' typical-only views or on the statement of work's SRAM power are
 | Outline | frozen at RTL freeze | 417.420 x 86.940 um die, core 413.100 x 82.620 um, 54.49% used | `checks/outline`, sign-off `goals` |
 | Line and branch coverage | 90% | 98.8% and 96.3% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 in control; the four survivors of the full draw are reached by no legal input (run records, Closure) | sign-off `mutants` |
-| SLVT cells | at most 28% | 7.63% (8,025 of 105,143 cells) | `checks/cell_mix` |
-| Clock spread | 80 ps | 60.8 ps at SS, 52.0 ps at TT, 55.3 ps at FF, both modes; SRAM pins with their modelled latency (estimate) | `checks/clock_report` |
-| Clock insertion | 350 ps | 318.7 ps at SS, 254.2 ps at TT, 226.7 ps at FF | `checks/clock_report` |
+| SLVT cells | at most 28% | 7.63% (8,026 of 105,157 cells) | `checks/cell_mix` |
+| Clock spread | 80 ps | 59.0 ps at SS, 50.2 ps at TT, 54.0 ps at FF, both modes; SRAM pins with their modelled latency (estimate) | `checks/clock_report` |
+| Clock insertion | 350 ps | 317.3 ps at SS, 253.0 ps at TT, 225.7 ps at FF | `checks/clock_report` |
 | Clock slew at flops | 60 ps at TT | met | sign-off `clocks` |
-| Hold buffers | under 10% of cell area | 1.33% (3,087 buffers, 225.0 of 16,893.6 um2) | `checks/hold_share` |
-| Static IR drop | 3% per rail | VDD 1.64%, VSS 2.08% on the workload (sign-off); VDD 1.92%, VSS 2.37% with both SRAM power counts (own map); estimates | sign-off `ir`, `checks/ir_map` |
+| Hold buffers | under 10% of cell area | 1.34% (3,102 buffers, 226.1 of 16,894.6 um2) | `checks/hold_share` |
+| Static IR drop | 3% per rail | VDD 1.64%, VSS 2.08% on the workload (sign-off); VDD 1.93%, VSS 2.37% with both SRAM power counts (own map); estimates | sign-off `ir`, `checks/ir_map` |
 | DRC | none | no marker in 76 of 378 windows; the rest of the die is not checked by the deck | sign-off `drc` |
 | LVS and routing | clean | clean | sign-off `lvs`, `routing` |
 | Equivalence, final against synthesised netlist | proved | proved | sign-off `equiv` |
@@ -42,16 +42,22 @@ the SRAM macros' typical-only views or on the statement of work's SRAM power are
 | Scan shift through 16 chains | no wrong bit | 16 chains of 1,302 to 1,303 flops, 257 or 258 bits a chain, none wrong | `checks/scan_shift` |
 | Power on the workload | reported | 121.8 mW, 101.9 mW of it in the SRAMs (estimate) | sign-off `power` |
 | Slew, capacitance and fan-out | Liberty and SDC limits | met | sign-off `electrical` |
-| CI time | about 20 minutes | 15 minutes (912 s) at `2bb62f5`, alone on the machine | `.ci/run` (run records, Synthesis and CI time) |
+| CI time | about 20 minutes | 15 minutes (912 s) at `2bb62f5` alone on the earlier machine; 8.5 minutes (512 s) at `1bf11d4` on the present one, beside the first minutes of run 21 | `.ci/run` (run records, Synthesis and CI time) |
 
 ## Status
 
-The block is signed off. Run 20, an uninterrupted `make signoff` of a clean checkout at eight
-threads with an empty pending list, ended `SIGNOFF PASS` with 29 checks passed, and the
-project's outline, cell mix, clock report, hold report, IR map, scan shift and four-state checks,
-which the same `make signoff` ran after it, pass on its database. Run 19, built from the same flow inputs, passed its recorded sign-off run too,
-and `runs/signoff.csv` holds its figures. The two runs differ by a few picoseconds, because the
-detailed placement after repair mirrored one instance more in run 20 (run records, Closure).
+The block is signed off. Run 21, an uninterrupted `make signoff` of a clean checkout of
+`1bf11d4` at eight threads with an empty pending list, ended `SIGNOFF PASS` with 29 checks passed,
+and the project's own checks, which the same `make signoff` ran after it, pass on its database.
+Its setup margin at SS is only 0.03 ps: the eco estimated +0.27 ps with the changed nets taken as
+wire-free, and sign-off's extraction met that only just. A rebuild that mirrors cells otherwise
+can land a few picoseconds either side of zero (run records, Closure).
+
+Run 20, the same `make signoff` of `bc18919` on the earlier machine, ended `SIGNOFF PASS` with
+29 checks and passed the project's checks as well, with setup +2.2 ps at SS. Run 19, built from
+the same flow inputs, passed its recorded sign-off run too, and `runs/signoff.csv` holds its
+figures. The three runs differ by a few picoseconds, because the detailed placements after repair
+and after the tree mirror one or two instances differently from run to run (run records, Closure).
 
 The run records (Closure) give the cause and fix of each miss of the first full pass. The last two
 fixes were a second repair of setup and hold on the global routes before detailed routing, and
@@ -62,22 +68,22 @@ The outline is that of the RTL freeze (`d4dd985`), a die of 417.420 x 86.940 um 
 freeze to shorten the worst paths, with the repair record as the reason, and the design's size is
 taken as measured (plan, Units): `ENGINES` = 3, 98,184 cells and 17 macros.
 
-Release 1.1 is the commit tagged `v1.1`. Its flow inputs are those of runs 19 and 20, so it is the
-signed-off block. Release 1.0 is the commit tagged `v1.0`, whose flow inputs are those of run 17. It is not signed
-off, and its misses are run 17's: setup -23.7 ps at SS, hold -3.0 ps at FF, clock slew 81.4 ps on
-nine pins at TT and one DRC marker. Run 17 was stopped and resumed three times on its
-way (run records, Closure), so no uninterrupted `make signoff` of the tagged commit has been run.
+Release 1.2 is the commit tagged `v1.2`, which records run 21; its flow inputs are those of
+`1bf11d4`, the commit that run 21 built and signed off. Release 1.1 is the commit tagged `v1.1`
+(`ff57569`), whose flow inputs are those of runs 19 and 20. Release 1.0 is the commit tagged
+`v1.0` (`eaf6f31`), whose flow inputs are those of run 17. It is not signed off, and its misses
+are run 17's: setup -23.7 ps at SS, hold -3.0 ps at FF, clock slew 81.4 ps on nine pins at TT and
+one DRC marker. Run 17 was stopped and resumed three times on its way (run records, Closure), so
+no uninterrupted `make signoff` of that commit has been run.
 
 CI (`.ci/run`, which calls `make ci`) passed on `2bb62f5` in 15 minutes (912 s) with an empty
-home folder, on an otherwise idle machine. Synthesis takes 8.6 minutes of it, and the flow after it with the early sign-off run 6.6 minutes.
-The function checks run beside them and end after 12 minutes, nearly all of it in the mutants. Synthesis
-became faster without any change to its netlist, by running Yosys on jemalloc and resource sharing
-in its fast mode (run records, Synthesis and CI time). The synthesised netlist of every commit since
-`v1.1` is byte-identical to that of runs 19 and 20, and no script after synthesis has changed (only the order in which `make` starts the checks), so run
-20's database is still the block. No `make signoff` has been run at these commits. A rebuild of
-`6f4ff73` to the global route matched run 20 byte for byte up to the tree and scan stitching, and
-its global route ended with run 20's slack (-4.0 ps setup, +10.0 ps hold) after two cells were
-mirrored the other way.
+home folder, alone on the earlier machine: synthesis 8.6 minutes, the flow after it with the early
+sign-off run 6.6 minutes, and the function checks beside them 12 minutes, nearly all of it in the
+mutants. It passed again on `1bf11d4` on the present machine in 8.5 minutes (512 s), synthesis
+taking 4.9 minutes, while run 21 ran its synthesis and first placement stages. Synthesis became
+faster without any change to its netlist, by running Yosys on jemalloc and resource sharing in its
+fast mode (run records, Synthesis and CI time). The synthesised netlist is byte-identical in runs
+19, 20 and 21 and in every CI run since `v1.1`.
 
 ## Use
 
@@ -92,7 +98,7 @@ same netlist.
 | `make ci` | The test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, the flow through global placement with its checks, and `signoff run --early` on the placed database. `.ci/run` calls it. |
 | `make place timing` | Synthesis, floorplan, power grid, placement and the timing report by path class |
 | `make floorplan_check` | Holds the placed design to the floorplan and scan targets |
-| `make signoff` | Builds every stage from the sources to the routed, repaired and filled block, its GDS and hand-off views (`build/views`), then runs `signoff run signoff/goppingen_msd.toml` in both modes at every corner (`build/signoff/full`), the project's own checks (`build/checks`) and `make handoff`. Run 20 took 6 hours 16 minutes at eight threads, 2 hours 9 minutes of it in the sign-off run, and needed about 36 GB of memory during detailed routing, so it stays out of CI. |
+| `make signoff` | Builds every stage from the sources to the routed, repaired and filled block, its GDS and hand-off views (`build/views`), then runs `signoff run signoff/goppingen_msd.toml` in both modes at every corner (`build/signoff/full`), the project's own checks (`build/checks`) and `make handoff`. Run 21 took 2 hours 28 minutes at eight threads, about 50 minutes of it in the sign-off run, and peaked at 19.4 GB during detailed routing (run 20, on the earlier machine: 6 hours 16 minutes and about 36 GB), so it stays out of CI. |
 | `make handoff` | Collects the GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, the pin order, the clock and hold reports and the IR maps of the last build in `build/handoff` |
 | `make routed_image` | Draws `doc/images/routed.png` from the GDS |
 | `python3 model/generate.py` | Regenerates the cases in `tests/cases` |
