@@ -118,11 +118,15 @@ six (CI 11) gave a byte-identical placement and was no faster, so CI stays at si
      - none (records only); a newly set-up machine, beside run 21's synthesis and first placement
        stages
      - 512 s
+   * - 15
+     - ``aa087c5``
+     - none (records only); alone on the new machine
+     - 426 s
 
 Every run in the table ran ``.ci/run`` on a fresh clone with an empty home folder on the
 15-core machine and passed, and each synthesised netlist had the digest of run 20. CI 14 ran on
 a newly set-up machine of the same size, where synthesis took 294 s, so its time is not
-comparable with the others. In CI 13,
+comparable with the others. CI 15 ran alone on that machine. In CI 13,
 alone on the machine, synthesis took 8.6 minutes, the floorplan, power grid and global placement
 4.1 minutes and the early sign-off run 2.5 minutes. The function checks ran beside them and
 ended after 12 minutes, the mutants taking 717 s of it, so they are now close to the longest

@@ -42,7 +42,7 @@ the SRAM macros' typical-only views or on the statement of work's SRAM power are
 | Scan shift through 16 chains | no wrong bit | 16 chains of 1,302 to 1,303 flops, 257 or 258 bits a chain, none wrong | `checks/scan_shift` |
 | Power on the workload | reported | 121.8 mW, 101.9 mW of it in the SRAMs (estimate) | sign-off `power` |
 | Slew, capacitance and fan-out | Liberty and SDC limits | met | sign-off `electrical` |
-| CI time | about 20 minutes | 15 minutes (912 s) at `2bb62f5` alone on the earlier machine; 8.5 minutes (512 s) at `1bf11d4` on the present one, beside the first minutes of run 21 | `.ci/run` (run records, Synthesis and CI time) |
+| CI time | about 20 minutes | 15 minutes (912 s) at `2bb62f5` alone on the earlier machine; 7.1 minutes (426 s) at `aa087c5` alone on the present one | `.ci/run` (run records, Synthesis and CI time) |
 
 ## Status
 
@@ -80,7 +80,8 @@ CI (`.ci/run`, which calls `make ci`) passed on `2bb62f5` in 15 minutes (912 s) 
 home folder, alone on the earlier machine: synthesis 8.6 minutes, the flow after it with the early
 sign-off run 6.6 minutes, and the function checks beside them 12 minutes, nearly all of it in the
 mutants. It passed again on `1bf11d4` on the present machine in 8.5 minutes (512 s), synthesis
-taking 4.9 minutes, while run 21 ran its synthesis and first placement stages. Synthesis became
+taking 4.9 minutes, while run 21 ran its synthesis and first placement stages, and on `aa087c5`, alone on it, in
+7.1 minutes (426 s). Synthesis became
 faster without any change to its netlist, by running Yosys on jemalloc and resource sharing in its
 fast mode (run records, Synthesis and CI time). The synthesised netlist is byte-identical in runs
 19, 20 and 21 and in every CI run since `v1.1`.
