@@ -71,13 +71,16 @@ set slvt_share_max 28.0
 # instances, and the specification's limit of 10% of the standard-cell area, which the hold report
 # judges, is reached only at about three times as many small buffers. The eco on the extracted
 # block keeps a smaller hold margin. The repair on the global routes keeps 10 ps of setup, about
-# what the extraction took from them in run 17.
+# what the extraction took from them in run 17. The eco's setup repair keeps 5 ps: with no margin
+# it left run 21 at +0.27 ps in its own estimate and +0.03 ps at sign-off, since the nets that it
+# changes count as wire-free until the final extraction.
 set tree_setup_margin 40
 set tree_hold_margin 10
 set hold_buffer_percent 20
 set route_setup_margin 10
 set route_hold_margin 10
 set eco_hold_margin 8
+set eco_setup_margin 5
 
 # clock tree
 # The SRAM clock pins are joined ahead of the flops by each shape's modelled internal clock

@@ -74,7 +74,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_after_tree -max_utilization $repair_max_utilisation \
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_after_tree -max_utilization $repair_max_utilisation \
   -skip_buffering -skip_gate_cloning -max_iterations $repair_iterations_after_tree -verbose
 
 foreach mode {func shift} {
