@@ -6,14 +6,16 @@ Goppingen-MSD is one flat hard block in ASAP7 with one clock, ``clk`` at 900 MHz
 ``rst_n``. It sits in a strip between the bitstream front end to the north and the motion-vector
 derivation and residual decoder to the south. The die is a rectangle five times as wide as it is
 tall, 417.420 by 86.940 um, fixed at RTL freeze. The block holds three engines, 17 SRAM macros and
-98,184 standard cells after synthesis in run 17, against 97,673 at RTL freeze (run records, RTL
-freeze and Closure). Signals are routed on M2 to M7, and M8 and M9 carry the supply.
+98,184 standard cells after synthesis in runs 17 to 22, against 97,673 at RTL freeze (run records,
+RTL freeze and Closure). Signals are routed on M2 to M7, and M8 and M9 carry the supply.
 
-The block is not signed off. The routed figures in these notes are those of run 17, a rebuild from
-a clean checkout (run records, Closure). In run 17 the setup slack is -23.7 ps at SS on 39
-endpoints and the hold slack -3.0 ps at FF on one scan input. The clock slew reaches 81.4 ps at TT
-on 9 of the 20,845 flop clock pins against a limit of 60 ps, and the DRC deck finds one V1.S.2
-marker.
+The block is signed off. The routed figures in these notes are those of run 22, an uninterrupted
+``make signoff`` of a clean checkout of ``87a0496`` that ended ``SIGNOFF PASS`` (run records,
+Closure). In run 22 the worst setup slack is +3.07 ps at SS, +215.0 ps at TT and +312.9 ps at FF,
+and the worst hold slack +6.8 ps at FF, +19.2 ps at TT and +35.5 ps at SS, alike in both modes.
+Paths through the SRAM macros rest on their typical-only views and are estimates. The worst flop
+clock pin sees 35.8 ps of slew against a limit of 60 ps, and the DRC deck finds no marker in the
+76 of 378 windows that it checks; the rest of the die is not checked by the deck.
 
 Pins
 ====
@@ -70,7 +72,7 @@ in both modes. The parent balances its registers against the block's mean arriva
 budgets count from it. The clock report in the hand-off gives the earliest, latest and mean arrival
 for each mode and corner, and the arrival at every sink.
 
-.. list-table:: Clock tree of run 17, routed
+.. list-table:: Clock tree of run 22, routed
    :header-rows: 1
    :widths: 20 40 40
 
@@ -78,16 +80,16 @@ for each mode and corner, and the arrival at every sink.
      - Insertion (ps)
      - Spread (ps)
    * - SS
-     - 309.9
-     - 56.6
+     - 317.5
+     - 59.2
    * - TT
-     - 245.0
-     - 48.5
+     - 253.1
+     - 50.2
    * - FF
-     - 217.7
-     - 52.2
+     - 225.7
+     - 54.0
 
-These figures come from the project's clock report on the routed block of run 17 with its extracted
+These figures come from the project's clock report on the routed block of run 22 with its extracted
 parasitics, and they are the same in both modes. The SRAM clock pins count with the modelled
 latency of their macros, so the figures are in part estimates.
 
@@ -105,7 +107,8 @@ period inside the block, counted without clock latency (611 ps in ``func``, 5,50
 ``shift``), which leaves 45% to the parent. It has no hold check. In ``shift`` the first stage
 also samples ``rst_n`` whenever ``scan_en`` is low, and sign-off lists the reset crossing in both
 modes. Run 17's sign-off listed it in ``func`` alone and failed its crossing check, which passed on
-run 17's database once the entry for ``shift`` was added.
+run 17's database once the entry for ``shift`` was added; the crossing check passes in runs 19 to
+22.
 
 Modes and constraints
 =====================
@@ -132,9 +135,9 @@ In ``shift`` the functional ports keep their paths with the same 45% budget. Bot
 35 ps of setup and 10 ps of hold uncertainty and 5% OCV on cells and nets. The SRAM macros are
 derated by 10% because their views are typical-only. Sign-off times both modes at SS, TT and FF.
 
-Run 17 times ``scan_en`` in ``shift``, and sign-off's exception, constraint and SDC checks pass on
-it. Its tree in run 17 has 1,092 buffers over 22,688 pins, and sign-off's electrical check passes.
-Run 16 read up to 851 ps of slew on it.
+``scan_en`` is timed in ``shift``, and sign-off's exception, constraint and SDC checks pass on it
+in run 22. Its tree in run 22 has 1,092 buffers over 23,751 pins, and sign-off's electrical check
+passes. Run 16, before the tree was built, read up to 851 ps of slew on it.
 
 Port budgets
 ============
@@ -235,22 +238,22 @@ because it rests on the SRAM power.
    * - Analysis
      - VDD
      - VSS
-   * - Run 17 sign-off
-     - 1.51% (10.6 mV)
-     - 1.72% (12.0 mV)
-   * - Run 17 IR map, SRAMs at their views' power plus the statement of work's figures (128.0 mW
+   * - Run 22 sign-off (121.8 mW on the workload, 101.9 mW of it in the SRAMs)
+     - 1.64% (11.5 mV)
+     - 2.08% (14.6 mV)
+   * - Run 22 IR map, SRAMs at their views' power plus the statement of work's figures (128.0 mW
        analysed)
      - 1.93% (13.5 mV)
-     - 2.40% (16.8 mV)
-   * - Run 17 IR map, SRAMs at the statement of work's figures alone (50.6 mW analysed)
+     - 2.37% (16.6 mV)
+   * - Run 22 IR map, SRAMs at the statement of work's figures alone (51.0 mW analysed)
      - 1.93% (13.5 mV)
-     - 2.40% (16.8 mV)
+     - 2.37% (16.6 mV)
    * - Run 16 sign-off on the previous grid, for comparison (119.7 mW analysed)
      - 3.44% (24.1 mV)
      - not recorded
 
-The IR map of run 17 takes 25.9 mW of logic power from the workload's activity. Its worst VDD point
-lies at (10.31, 2.97) um and its worst VSS point at (46.76, 80.46) um. The IR map in the hand-off
+The IR map of run 22 takes 26.3 mW of logic power from the workload's activity. Its worst VDD point
+lies at (10.31, 2.97) um and its worst VSS point at (45.28, 83.16) um. The IR map in the hand-off
 gives the drop across the block with the feed points marked.
 
 Macros
@@ -295,7 +298,7 @@ Every flop is a scan flop. The block has 16 scan chains, each in a horizontal ba
 returns at the west edge, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Shift runs at
 100 MHz with ``scan_en`` at 1, which also opens every clock gate through its test enable.
 
-In run 17 the chains hold 1,302 to 1,303 flops, 20,845 in all (three of 1,302 and thirteen of
+In run 22 the chains hold 1,302 to 1,303 flops, 20,845 in all (three of 1,302 and thirteen of
 1,303). The scan shift check traced them on the final netlist, in agreement with the scan stage's
 report, and shifted 257 or 258 bits through each chain with none wrong. Chains 0, 5 and 10 keep
 the bit shifted in, and the other 13 invert it, so their ``scan_out[i]`` gives its complement. A

@@ -345,7 +345,8 @@ flop's clock slew is within the limit (run records, Closure). Run 20, built from
 reads 318.7 ps and 60.8 ps at SS (254.2 and 52.0 ps at TT, 226.7 and 55.3 ps at FF), because its
 detailed placement mirrored one instance more and the tree was built on slightly different
 places. Run 21 reads 317.3 ps and 59.0 ps at SS (253.0 and 50.2 ps at TT, 225.7 and
-54.0 ps at FF). Run 17, with copies of 24 flops within 24 um, read 81.4 ps of slew at TT on 9 of 20,845
+54.0 ps at FF), and run 22, whose eco swapped the Vt of 21 more cells, 317.5 and 59.2 ps at SS
+(253.1 and 50.2 ps at TT, 225.7 and 54.0 ps at FF). Run 17, with copies of 24 flops within 24 um, read 81.4 ps of slew at TT on 9 of 20,845
 pins.
 
 Reset

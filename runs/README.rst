@@ -213,6 +213,15 @@ routed.
      - 0
      - 0 routing, 0 deck markers in 76 windows
      - 20,882 after the tree
+   * - 22
+     - a5c9385
+     - GDS, views and sign-off, eco setup margin 5 ps, SIGNOFF PASS
+     - +3.07
+     - 0
+     - +6.8
+     - 0
+     - 0 routing, 0 deck markers in 76 windows
+     - 20,882 after the tree
 
 Area is that of every placed instance with the macros, as ``report_design_area`` gives it. The
 records of the deciding runs are these.
@@ -234,8 +243,9 @@ records of the deciding runs are these.
   fixes, the eco's move into the router's session, the rebuild from a clean checkout (run 17), the
   cause of the eco's optimistic figures, the eco rounds that failed (run 18) and the repair on the
   global routes that closed setup and hold (run 19), the run of record that ended ``SIGNOFF
-  PASS`` (run 20), and the same ``make signoff`` at 1bf11d4 on a new machine, which ended
-  ``SIGNOFF PASS`` too (run 21).
+  PASS`` (run 20), the same ``make signoff`` at 1bf11d4 on a new machine, which ended
+  ``SIGNOFF PASS`` too (run 21), and ``make signoff`` at 87a0496 with a setup margin of 5 ps in the
+  eco, which ended ``SIGNOFF PASS`` with 3.07 ps of setup margin at SS (run 22).
 * Clock tree by script gives the tree's tries on placement parasitics, and Register names and the
   RTL the cause of the ``rtl`` check's mismatch.
 * Synthesis and CI time gives the faster synthesis with an unchanged netlist and the CI times.

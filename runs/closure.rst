@@ -793,13 +793,140 @@ inputs; the eco's own estimate of +0.27 ps, with the changed nets taken as wire-
 sign-off's extraction only just. A rebuild that mirrors cells differently may end a few
 picoseconds either side of zero, so the margin is listed as a weakness, not as headroom.
 
+Run 22
+======
+
+Run 22 ran ``make signoff`` at eight threads at 87a0496 in a fresh clone on another newly set-up
+machine, with an empty build folder, from 14:59 to 17:39 without a stop (9,635 s, exit status 0).
+87a0496 differs from run 21's flow inputs in one setting: the eco's setup repair keeps a margin of
+5 ps (``eco_setup_margin``) where it kept none, since run 21 ended at +0.03 ps at sign-off after an
+eco estimate of +0.27 ps. The synthesised netlist is again byte-identical (MD5 ``fdc22336``).
+
+Up to the eco it repeats run 21 in every logged figure: 589,542.3 um of HPWL after the last
+placement after the tree (run 21: 589,543.0 um), 914,312 um of global route, -62.6 ps and -1.9 ps
+before the repair on the global routes and -4.0 ps (5.0 ps TNS) and +10.0 ps after it, and the
+detailed route's violations by iteration (33,479, 3,946, 2,465, 35, 1, 1, 0) in 23 minutes 56
+seconds at a peak of 19.4 GB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Result
+   * - Eco
+     - extracted before repair: setup -6.6 ps (13.9 ps TNS), hold -5.3 ps, as in run 21; 36 slew
+       buffers on 27 nets and two cells resized; the setup repair found 7 endpoints, reached
+       +0.27 ps after two Vt swaps and a pin swap as in run 21, and went on to the margin with
+       21 more Vt swaps (23 in all); its last row reads 7.5 ps; 146 hold buffers to +8.0 ps;
+       SLVT 8,047 of 104,441 cells (7.7%); 184 cells changed and 359 nets routed again, with no
+       violation after the fifth iteration (2,980, 156, 123, 8, 0), at a peak of 21.7 GB
+   * - Final
+     - 718,124 um of wire and 1,209,077 vias (run 21: 718,125 um and 1,209,001)
+
+A Vt swap keeps the cell's footprint, so the 21 extra swaps changed no wire, and the eco routed
+the same number of nets as in run 21.
+
+Sign-off of run 22
+==================
+
+The sign-off step ended ``SIGNOFF PASS goppingen_msd: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``. The ``record`` check compared the figures with run 19's
+recorded ones and passed without a new recording.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Verdict
+     - Measured
+   * - lock, design, bench, size, structure, coverage, placement, equiv, crossings, lvs, grid,
+       electrical, parasitics, corners, gatesim, exceptions, constrained, sdc, macros, routing,
+       goals, record
+     - pass
+     -
+   * - slack
+     - pass
+     - setup +3.07 ps at SS (``pending_valid`` to ``held_decay1[12]`` in engine 2's context
+       store), +215.0 ps at TT and +312.9 ps at FF; in shift +4.7 ns at SS; hold +35.5 ps at SS,
+       +19.2 ps at TT and +6.8 ps at FF, alike in both modes; paths through the SRAMs are
+       estimates
+   * - mutants
+     - pass
+     - 26 of 30 and 15 of 20 in control, the same survivors as before
+   * - coverage
+     - pass
+     - 98.8% of lines and 96.3% of branches
+   * - clocks
+     - pass
+     - worst flop clock pin 35.8 ps of slew, none over 60 ps
+   * - drc
+     - pass
+     - no marker in 76 of 378 windows
+   * - power
+     - pass
+     - 121.8 mW on the workload, 101.9 mW of it in the SRAMs (estimate)
+   * - ir
+     - pass
+     - VDD 1.64% (11.5 mV), VSS 2.08% (14.6 mV) on the workload, an estimate
+   * - rtl
+     - pass
+     - as in runs 19 to 21, 37 of 65,536 compare points rest on 20,000 random cycles
+   * - levels, faults
+     - not applicable
+     - a flat block with no fault of its own listed
+
+.. list-table:: Project checks on run 22's final database
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Verdict
+     - Measured
+   * - outline
+     - pass
+     - the frozen die and core, 54.49% used
+   * - cell_mix
+     - pass
+     - SLVT 7.65%, 8,047 of 105,157 cells
+   * - clock_report
+     - pass
+     - spread 59.2 ps and insertion 317.5 ps at SS, 50.2 and 253.1 ps at TT, 54.0 and 225.7 ps at
+       FF, alike in both modes; SRAM pins with their modelled latency (estimate)
+   * - hold_share
+     - pass
+     - +6.8 ps at FF and +35.5 ps at SS in both modes; 3,102 hold buffers, 1.34% of the
+       standard-cell area
+   * - scan_shift
+     - pass
+     - 16 chains of 1,302 to 1,303 flops, 257 or 258 bits a chain, none wrong
+   * - ir_map
+     - pass
+     - VDD 1.93%, VSS 2.37% with both SRAM power counts; 26.3 mW of logic on the workload's
+       activity; estimates
+   * - four-state check
+     - pass
+     - the ``handoff_phases`` case with no unknown on a judged output
+
+``make signoff`` ran these checks after its sign-off step, every one passed, and it ended with
+``make handoff`` and exit status 0.
+
+The margin of 5 ps in the eco gave 3.07 ps at sign-off, against 0.03 ps in run 21 from the same
+placement and route. The 2 ps between the eco's aim and sign-off is the same kind of loss as in
+run 21 (0.24 ps there): the repair judges the changed nets as wire-free and sign-off extracts the
+routed block anew. Hold at FF rose from +6.1 to +6.8 ps. The cost was 21 cells moved to a faster
+Vt, 0.02 points of SLVT share. The setup margin is still small, and a rebuild whose placements
+mirror cells otherwise may lose part of it.
+
 Not checked
 ===========
 
 The eco's setup and hold figures take the changed nets as wire-free until the final extraction,
 which read -23.7 ps and -3.0 ps in run 17 where the eco read +0.02 ps and +8 ps. In run 19 the eco
-changed 221 nets and in run 20 it changed 330 and in run 21 359, and only sign-off's extraction judged them. Which change to the eco crashed the
-router in run 18 is still not known. The DRC deck ran on 76 of 378 windows in every run. The kit's deck on V1 and the M2 around it over the whole die of run 17 did not finish
-within an hour on two cores, in two tries (the whole of M2, then M2 within 60 nm of a cut), so
-the V1 markers outside sign-off's windows are not known. The SRAM power and every IR figure are
-estimates.
+changed 221 nets and in run 20 it changed 330 and in runs 21 and 22 359, and only sign-off's
+extraction judged them. Which change to the eco crashed the router in run 18 is still not known.
+The DRC deck ran on 76 of 378 windows in every run. The kit's deck on V1 and the M2 around it over
+the whole die of run 17 did not finish within an hour on two cores, in two tries (the whole of M2,
+then M2 within 60 nm of a cut), so the V1 markers outside sign-off's windows are not known. The
+SRAM power and every IR figure are estimates.

@@ -122,11 +122,17 @@ six (CI 11) gave a byte-identical placement and was no faster, so CI stays at si
      - ``aa087c5``
      - none (records only); alone on the new machine
      - 426 s
+   * - 16
+     - ``87a0496``
+     - none to the steps that CI runs (the eco's setup margin only); another newly set-up machine,
+       beside run 22's synthesis and placement stages
+     - 489 s
 
 Every run in the table ran ``.ci/run`` on a fresh clone with an empty home folder on the
 15-core machine and passed, and each synthesised netlist had the digest of run 20. CI 14 ran on
 a newly set-up machine of the same size, where synthesis took 294 s, so its time is not
-comparable with the others. CI 15 ran alone on that machine. In CI 13,
+comparable with the others. CI 15 ran alone on that machine. CI 16 ran on another newly set-up
+machine of the same size, where synthesis took about 270 s beside run 22's. In CI 13,
 alone on the machine, synthesis took 8.6 minutes, the floorplan, power grid and global placement
 4.1 minutes and the early sign-off run 2.5 minutes. The function checks ran beside them and
 ended after 12 minutes, the mutants taking 717 s of it, so they are now close to the longest
@@ -169,8 +175,8 @@ cells, which its last detailed placement mirrored the other way, as between runs
 Not checked
 ===========
 
-The rebuild stopped at the global route, so its detailed route, eco and sign-off were not run.
-Run 21 (Closure) later ran the whole ``make signoff`` at ``1bf11d4``, which has the flow inputs of
-these commits, and ended ``SIGNOFF PASS``. The fast sharing mode matches the full
-analysis for this RTL only. After an RTL change it may miss a merge, which would show as a larger
-cell count in synthesis and needs a full build anyway.
+The rebuild stopped at the global route, so its detailed route, eco and sign-off were not run. Run
+21 (Closure) later ran the whole ``make signoff`` at ``1bf11d4``, which has the flow inputs of
+these commits, and ended ``SIGNOFF PASS``; run 22 repeated its figures up to the eco. The fast
+sharing mode matches the full analysis for this RTL only. After an RTL change it may miss a merge,
+which would show as a larger cell count in synthesis and needs a full build anyway.

@@ -9,19 +9,19 @@ ASAP7 at 900 MHz with 17 SRAM macros, in a strip five times as wide as it is tal
 
 ![Routed layout](doc/images/routed.png)
 
-The routed block of run 21, drawn by `flow/routed_image.py` from its GDS: M3 green, M4 orange, M5 violet, M6 yellow, M7 cyan, the SRAM macros in black.
+The routed block of run 22, drawn by `flow/routed_image.py` from its GDS: M3 green, M4 orange, M5 violet, M6 yellow, M7 cyan, the SRAM macros in black.
 
 ## Targets
 
-The figures come from run 21 of the run records (Closure), an uninterrupted `make signoff` of a
-clean checkout of `1bf11d4` at eight threads, which ended `SIGNOFF PASS`, unless a row names
+The figures come from run 22 of the run records (Closure), an uninterrupted `make signoff` of a
+clean checkout of `87a0496` at eight threads, which ended `SIGNOFF PASS`, unless a row names
 another run. Figures that rest on
 the SRAM macros' typical-only views or on the statement of work's SRAM power are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 | +0.03 ps at SS (run 20: +2.2 ps), +214.9 ps at TT, +312.8 ps at FF; paths through the SRAMs are estimates | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | slack 0 | +6.1 ps at FF, +19.2 ps at TT, +35.5 ps at SS | sign-off `slack`, `checks/hold_share` |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 | +3.07 ps at SS (run 21: +0.03 ps), +215.0 ps at TT, +312.9 ps at FF; paths through the SRAMs are estimates | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | slack 0 | +6.8 ps at FF, +19.2 ps at TT, +35.5 ps at SS | sign-off `slack`, `checks/hold_share` |
 | `bin_rate_ratio` (workload) | at most 1.0 | 0.9934 | sign-off `goals` |
 | Hand-off turnaround, fixed part | 7 cycles (interface specification) | 7 | sign-off `bench` |
 | Standard cells | about 52,000 (statement of work) | 98,184 at `ENGINES` = 3 after synthesis, accepted as measured (plan, Units) | synthesis |
@@ -29,9 +29,9 @@ the SRAM macros' typical-only views or on the statement of work's SRAM power are
 | Outline | frozen at RTL freeze | 417.420 x 86.940 um die, core 413.100 x 82.620 um, 54.49% used | `checks/outline`, sign-off `goals` |
 | Line and branch coverage | 90% | 98.8% and 96.3% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 in control; the four survivors of the full draw are reached by no legal input (run records, Closure) | sign-off `mutants` |
-| SLVT cells | at most 28% | 7.63% (8,026 of 105,157 cells) | `checks/cell_mix` |
-| Clock spread | 80 ps | 59.0 ps at SS, 50.2 ps at TT, 54.0 ps at FF, both modes; SRAM pins with their modelled latency (estimate) | `checks/clock_report` |
-| Clock insertion | 350 ps | 317.3 ps at SS, 253.0 ps at TT, 225.7 ps at FF | `checks/clock_report` |
+| SLVT cells | at most 28% | 7.65% (8,047 of 105,157 cells) | `checks/cell_mix` |
+| Clock spread | 80 ps | 59.2 ps at SS, 50.2 ps at TT, 54.0 ps at FF, both modes; SRAM pins with their modelled latency (estimate) | `checks/clock_report` |
+| Clock insertion | 350 ps | 317.5 ps at SS, 253.1 ps at TT, 225.7 ps at FF | `checks/clock_report` |
 | Clock slew at flops | 60 ps at TT | met | sign-off `clocks` |
 | Hold buffers | under 10% of cell area | 1.34% (3,102 buffers, 226.1 of 16,894.6 um2) | `checks/hold_share` |
 | Static IR drop | 3% per rail | VDD 1.64%, VSS 2.08% on the workload (sign-off); VDD 1.93%, VSS 2.37% with both SRAM power counts (own map); estimates | sign-off `ir`, `checks/ir_map` |
@@ -42,22 +42,23 @@ the SRAM macros' typical-only views or on the statement of work's SRAM power are
 | Scan shift through 16 chains | no wrong bit | 16 chains of 1,302 to 1,303 flops, 257 or 258 bits a chain, none wrong | `checks/scan_shift` |
 | Power on the workload | reported | 121.8 mW, 101.9 mW of it in the SRAMs (estimate) | sign-off `power` |
 | Slew, capacitance and fan-out | Liberty and SDC limits | met | sign-off `electrical` |
-| CI time | about 20 minutes | 15 minutes (912 s) at `2bb62f5` alone on the earlier machine; 7.1 minutes (426 s) at `aa087c5` alone on the present one | `.ci/run` (run records, Synthesis and CI time) |
+| CI time | about 20 minutes | 15 minutes (912 s) at `2bb62f5` alone on the earlier machine; 7.1 minutes (426 s) at `aa087c5` alone on the next; 8.2 minutes (489 s) at `87a0496` on the present one, beside run 22 | `.ci/run` (run records, Synthesis and CI time) |
 
 ## Status
 
-The block is signed off. Run 21, an uninterrupted `make signoff` of a clean checkout of
-`1bf11d4` at eight threads with an empty pending list, ended `SIGNOFF PASS` with 29 checks passed,
+The block is signed off. Run 22, an uninterrupted `make signoff` of a clean checkout of
+`87a0496` at eight threads with an empty pending list, ended `SIGNOFF PASS` with 29 checks passed,
 and the project's own checks, which the same `make signoff` ran after it, pass on its database.
-Its setup margin at SS is only 0.03 ps: the eco estimated +0.27 ps with the changed nets taken as
-wire-free, and sign-off's extraction met that only just. A rebuild that mirrors cells otherwise
-can land a few picoseconds either side of zero (run records, Closure).
+Its setup margin at SS is 3.07 ps. The eco on the routed block now repairs setup to a margin of
+5 ps; it judges the nets that it changes as wire-free, and sign-off's extraction of the routed
+block took 2 ps of that margin back (run records, Closure).
 
-Run 20, the same `make signoff` of `bc18919` on the earlier machine, ended `SIGNOFF PASS` with
-29 checks and passed the project's checks as well, with setup +2.2 ps at SS. Run 19, built from
-the same flow inputs, passed its recorded sign-off run too, and `runs/signoff.csv` holds its
-figures. The three runs differ by a few picoseconds, because the detailed placements after repair
-and after the tree mirror one or two instances differently from run to run (run records, Closure).
+Run 21, the same `make signoff` of `1bf11d4` with no margin in the eco, ended `SIGNOFF PASS` with
+setup +0.03 ps at SS, and run 20, of `bc18919` on the earlier machine, with +2.2 ps. Run 19, built
+from the flow inputs of run 20, passed its recorded sign-off run too, and `runs/signoff.csv` holds
+its figures. Runs 21 and 22 repeat each other up to the eco in every logged figure; runs 20 and 21
+differ by a few picoseconds, because the detailed placements after repair and after the tree
+mirrored one or two instances differently (run records, Closure).
 
 The run records (Closure) give the cause and fix of each miss of the first full pass. The last two
 fixes were a second repair of setup and hold on the global routes before detailed routing, and
@@ -68,23 +69,25 @@ The outline is that of the RTL freeze (`d4dd985`), a die of 417.420 x 86.940 um 
 freeze to shorten the worst paths, with the repair record as the reason, and the design's size is
 taken as measured (plan, Units): `ENGINES` = 3, 98,184 cells and 17 macros.
 
-Release 1.2 is the commit tagged `v1.2`, which records run 21; its flow inputs are those of
-`1bf11d4`, the commit that run 21 built and signed off. Release 1.1 is the commit tagged `v1.1`
-(`ff57569`), whose flow inputs are those of runs 19 and 20. Release 1.0 is the commit tagged
-`v1.0` (`eaf6f31`), whose flow inputs are those of run 17. It is not signed off, and its misses
-are run 17's: setup -23.7 ps at SS, hold -3.0 ps at FF, clock slew 81.4 ps on nine pins at TT and
-one DRC marker. Run 17 was stopped and resumed three times on its way (run records, Closure), so
-no uninterrupted `make signoff` of that commit has been run.
+Release 1.3 is the commit tagged `v1.3`, which records run 22; its flow inputs are those of
+`87a0496`, the commit that run 22 built and signed off. Release 1.2 is the commit tagged `v1.2`
+(`0b702f1`), which records run 21; its flow inputs are those of `1bf11d4`. Release 1.1 is the
+commit tagged `v1.1` (`ff57569`), whose flow inputs are those of runs 19 and 20. Release 1.0 is the
+commit tagged `v1.0` (`eaf6f31`), whose flow inputs are those of run 17. It is not signed off, and
+its misses are run 17's: setup -23.7 ps at SS, hold -3.0 ps at FF, clock slew 81.4 ps on nine pins
+at TT and one DRC marker. Run 17 was stopped and resumed three times on its way (run records,
+Closure), so no uninterrupted `make signoff` of that commit has been run.
 
 CI (`.ci/run`, which calls `make ci`) passed on `2bb62f5` in 15 minutes (912 s) with an empty
 home folder, alone on the earlier machine: synthesis 8.6 minutes, the flow after it with the early
 sign-off run 6.6 minutes, and the function checks beside them 12 minutes, nearly all of it in the
 mutants. It passed again on `1bf11d4` on the present machine in 8.5 minutes (512 s), synthesis
 taking 4.9 minutes, while run 21 ran its synthesis and first placement stages, and on `aa087c5`, alone on it, in
-7.1 minutes (426 s). Synthesis became
+7.1 minutes (426 s). On `87a0496`, on another newly set-up machine beside run 22, it passed in
+8.2 minutes (489 s). Synthesis became
 faster without any change to its netlist, by running Yosys on jemalloc and resource sharing in its
 fast mode (run records, Synthesis and CI time). The synthesised netlist is byte-identical in runs
-19, 20 and 21 and in every CI run since `v1.1`.
+19 to 22 and in every CI run since `v1.1`.
 
 ## Use
 
@@ -99,7 +102,7 @@ same netlist.
 | `make ci` | The test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, the flow through global placement with its checks, and `signoff run --early` on the placed database. `.ci/run` calls it. |
 | `make place timing` | Synthesis, floorplan, power grid, placement and the timing report by path class |
 | `make floorplan_check` | Holds the placed design to the floorplan and scan targets |
-| `make signoff` | Builds every stage from the sources to the routed, repaired and filled block, its GDS and hand-off views (`build/views`), then runs `signoff run signoff/goppingen_msd.toml` in both modes at every corner (`build/signoff/full`), the project's own checks (`build/checks`) and `make handoff`. Run 21 took 2 hours 28 minutes at eight threads, about 50 minutes of it in the sign-off run, and peaked at 19.4 GB during detailed routing (run 20, on the earlier machine: 6 hours 16 minutes and about 36 GB), so it stays out of CI. |
+| `make signoff` | Builds every stage from the sources to the routed, repaired and filled block, its GDS and hand-off views (`build/views`), then runs `signoff run signoff/goppingen_msd.toml` in both modes at every corner (`build/signoff/full`), the project's own checks (`build/checks`) and `make handoff`. Run 22 took 2 hours 41 minutes at eight threads, 48 minutes of it in the sign-off run and 12 in the project's checks, and peaked at 21.7 GB in the eco's incremental route and 19.4 GB in the detailed route (run 20, on the earlier machine: 6 hours 16 minutes and about 36 GB), so it stays out of CI. |
 | `make handoff` | Collects the GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, the pin order, the clock and hold reports and the IR maps of the last build in `build/handoff` |
 | `make routed_image` | Draws `doc/images/routed.png` from the GDS |
 | `python3 model/generate.py` | Regenerates the cases in `tests/cases` |
