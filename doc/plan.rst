@@ -343,11 +343,11 @@ Routed in run 19, with gate copies of at most 16 flops within 16 um, the tree gi
 insertion and 70.2 ps of spread at SS (254.4 and 60.3 ps at TT, 227.0 and 62.6 ps at FF), and every
 flop's clock slew is within the limit (run records, Closure). Run 20, built from the same inputs,
 reads 318.7 ps and 60.8 ps at SS (254.2 and 52.0 ps at TT, 226.7 and 55.3 ps at FF), because its
-detailed placement mirrored one instance more and the tree was built on slightly different
-places. Run 21 reads 317.3 ps and 59.0 ps at SS (253.0 and 50.2 ps at TT, 225.7 and
-54.0 ps at FF), and run 22, whose eco swapped the Vt of 21 more cells, 317.5 and 59.2 ps at SS
-(253.1 and 50.2 ps at TT, 225.7 and 54.0 ps at FF). Run 17, with copies of 24 flops within 24 um, read 81.4 ps of slew at TT on 9 of 20,845
-pins.
+detailed placement mirrored one instance more and the tree was built on slightly different places.
+Run 21 reads 317.3 ps and 59.0 ps at SS (253.0 and 50.2 ps at TT, 225.7 and 54.0 ps at FF), and run
+22, whose eco swapped the Vt of 21 more cells, 317.5 and 59.2 ps at SS (253.1 and 50.2 ps at TT,
+225.7 and 54.0 ps at FF). Run 17, with copies of 24 flops within 24 um, read 81.4 ps of slew at TT
+on 9 of 20,845 pins.
 
 Reset
 =====
