@@ -245,7 +245,8 @@ records of the deciding runs are these.
   global routes that closed setup and hold (run 19), the run of record that ended ``SIGNOFF
   PASS`` (run 20), the same ``make signoff`` at 1bf11d4 on a new machine, which ended
   ``SIGNOFF PASS`` too (run 21), and ``make signoff`` at 87a0496 with a setup margin of 5 ps in the
-  eco, which ended ``SIGNOFF PASS`` with 3.07 ps of setup margin at SS (run 22).
+  eco, which ended ``SIGNOFF PASS`` with 3.07 ps of setup margin at SS (run 22), with thirteen
+  more draws of the DRC windows on run 22.
 * Clock tree by script gives the tree's tries on placement parasitics, and Register names and the
   RTL the cause of the ``rtl`` check's mismatch.
 * Synthesis and CI time gives the faster synthesis with an unchanged netlist and the CI times.

@@ -919,6 +919,47 @@ routed block anew. Hold at FF rose from +6.1 to +6.8 ps. The cost was 21 cells m
 Vt, 0.02 points of SLVT share. The setup margin is still small, and a rebuild whose placements
 mirror cells otherwise may lose part of it.
 
+DRC on more windows of run 22
+=============================
+
+Sign-off's ``drc`` check runs the kit's deck on a draw of 76 of the die's 378 windows, and
+``--seed`` draws others. After run 22, ``signoff run signoff/goppingen_msd.toml --only drc --seed N
+-j 3`` ran on its final database and GDS with seeds 1 to 13, each in a folder of its own, four or
+five side by side (885 to 963 s each). Every one passed: no marker in a judged rule, and between
+41,306 and 44,571 markers in the 15 to 17 rules that sign-off counts as broken by the kit's stock
+blocks too and does not judge.
+
+``flow/drc_windows.py`` counted the windows that the draws covered. Sign-off writes each window's
+layout as its own GDS with the shapes near the window; the script takes the centre of each layer's
+bounding box in it and names the window of a 42 by 9 grid of the die that most layers put their
+centre in. The grid is inferred, not read from sign-off: it gives 378 windows, and the centre of
+the V1 shapes of one layout, read by hand, falls on the middle of one of its windows (382.6,
+72.5 um). Every draw's 76 layouts fell in 76 different windows. Given a layout with only the die's outline it
+stops with "no shapes inside the die", and given a folder with no window layout it stops too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - New windows
+     - Together
+   * - run 22's sign-off
+     - 76
+     - 76
+   * - seeds 1 to 4
+     - 54, 48, 39, 35
+     - 252
+   * - seeds 5 to 8
+     - 22, 15, 16, 10
+     - 315
+   * - seeds 9 to 13
+     - 5, 4, 4, 4, 1
+     - 333
+
+The fourteen draws together ran the deck on 333 of the 378 windows of run 22 with no marker in a
+judged rule. The other 45 windows, spread over the die, were not drawn and are not checked.
+
 Not checked
 ===========
 
@@ -926,7 +967,7 @@ The eco's setup and hold figures take the changed nets as wire-free until the fi
 which read -23.7 ps and -3.0 ps in run 17 where the eco read +0.02 ps and +8 ps. In run 19 the eco
 changed 221 nets and in run 20 it changed 330 and in runs 21 and 22 359, and only sign-off's
 extraction judged them. Which change to the eco crashed the router in run 18 is still not known.
-The DRC deck ran on 76 of 378 windows in every run. The kit's deck on V1 and the M2 around it over
-the whole die of run 17 did not finish within an hour on two cores, in two tries (the whole of M2,
-then M2 within 60 nm of a cut), so the V1 markers outside sign-off's windows are not known. The
-SRAM power and every IR figure are estimates.
+The DRC deck ran on 76 of 378 windows in every run, and on 333 of them in fourteen draws for run
+22. The kit's deck on V1 and the M2 around it over the whole die of run 17 did not finish within an
+hour on two cores, in two tries (the whole of M2, then M2 within 60 nm of a cut), so the V1 markers
+outside the drawn windows are not known. The SRAM power and every IR figure are estimates.

@@ -35,7 +35,7 @@ the SRAM macros' typical-only views or on the statement of work's SRAM power are
 | Clock slew at flops | 60 ps at TT | met | sign-off `clocks` |
 | Hold buffers | under 10% of cell area | 1.34% (3,102 buffers, 226.1 of 16,894.6 um2) | `checks/hold_share` |
 | Static IR drop | 3% per rail | VDD 1.64%, VSS 2.08% on the workload (sign-off); VDD 1.93%, VSS 2.37% with both SRAM power counts (own map); estimates | sign-off `ir`, `checks/ir_map` |
-| DRC | none | no marker in 76 of 378 windows; the rest of the die is not checked by the deck | sign-off `drc` |
+| DRC | none | no marker in 76 of 378 windows at sign-off; no marker in 333 of them in thirteen more draws with `--seed` on run 22's GDS; the other 45 windows are not checked by the deck | sign-off `drc` (run records, Closure) |
 | LVS and routing | clean | clean | sign-off `lvs`, `routing` |
 | Equivalence, final against synthesised netlist | proved | proved | sign-off `equiv` |
 | Final netlist against the RTL | matches | matches; 37 of 65,536 compare points rest on 20,000 random cycles, not a full proof | sign-off `rtl` |
