@@ -127,6 +127,11 @@ six (CI 11) gave a byte-identical placement and was no faster, so CI stays at si
      - none to the steps that CI runs (the eco's setup margin only); another newly set-up machine,
        beside run 22's synthesis and placement stages
      - 489 s
+   * - 17
+     - ``3e8f1e7``
+     - none to the steps that CI runs (records and a counting script); the same machine as CI 16,
+       beside a sign-off ``rtl`` check with another seed
+     - 500 s
 
 Every run in the table ran ``.ci/run`` on a fresh clone with an empty home folder on the
 15-core machine and passed, and each synthesised netlist had the digest of run 20. CI 14 ran on
