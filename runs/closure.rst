@@ -960,6 +960,11 @@ stops with "no shapes inside the die", and given a folder with no window layout 
 The fourteen draws together ran the deck on 333 of the 378 windows of run 22 with no marker in a
 judged rule. The other 45 windows, spread over the die, were not drawn and are not checked.
 
+The ``rtl`` check ran once more on run 22 with ``--only rtl --seed 1`` (2,756 s) and passed with
+the same 37 of 65,536 compare points left to random cycles. Its ABC command and counter-example
+file are the same as in run 22's sign-off and its AIG differs, so whether the seed drew other
+random cycles was not established; the run is not counted as a second draw.
+
 Not checked
 ===========
 
