@@ -106,6 +106,7 @@ same netlist.
 | `make handoff` | Collects the GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, the pin order, the clock and hold reports and the IR maps of the last build in `build/handoff` |
 | `make routed_image` | Draws `doc/images/routed.png` from the GDS |
 | `python3 model/generate.py` | Regenerates the cases in `tests/cases` |
+| `$PYTHON_EXE flow/drc_windows.py 42 9 FOLDER ...` | Counts the windows that sign-off's `drc` runs (each with its own `--seed` and `--out`) checked together, from the `drc` folders they wrote |
 
 | Folder | Holds |
 |---|---|
