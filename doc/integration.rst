@@ -203,6 +203,10 @@ packet).
   reset across slices and pictures, row r goes to engine r mod ``ENGINES``, and each engine's
   packets keep the order of its rows.
 * Start the first row after a reset with ``slice_start`` = 1.
+* Send ``bcw_enable`` as ``sps_bcw_enabled_flag`` and the weight masks ``weighted_l0``,
+  ``weighted_l1`` and ``weighted_smvd`` of every row's slice, taken from the luma and chroma weight
+  flags of the prediction weight table in force for the slice, in the picture header or the slice
+  header, whatever ``pps_weighted_bipred_flag`` says (the interface specification, Weight masks).
 * Send configuration packets of 2 beats and data packets of 1 to 16 beats, and start each row on a
   new word.
 

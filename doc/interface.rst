@@ -185,8 +185,9 @@ Configuration packet
 
 Exactly one configuration packet precedes every row's substream in its engine's order, and the
 engine takes it when it starts that row. Beat 0 holds bits [63:0] and beat 1 bits [127:64].
-Reserved bits are sent as 0. Fields that depend on the slice type carry the values for the slice
-type of the row.
+Every bit of the packet belongs to a field. Release 1.3 kept bits 63:62 and 127:99 reserved and sent
+them as 0; release 1.4 carries the weight masks there (below). Fields that depend on the slice type
+carry the values for the slice type of the row.
 
 .. list-table::
    :header-rows: 1
@@ -238,9 +239,13 @@ type of the row.
    * - 61:58
      - ``max_mtt_depth``
      - MaxMttDepth (0 to 10)
-   * - 63:62
-     - reserved
-     -
+   * - 62
+     - ``weighted_smvd``
+     - 1 when reference index RefIdxSymL0 of list 0 or RefIdxSymL1 of list 1 is weighted (below); 0 when
+       ``smvd_allowed`` is 0
+   * - 63
+     - ``weighted_l1[14]``
+     - bit 14 of the list 1 mask (below)
    * - 66:64
      - ``max_bt_log2``
      - MaxBtLog2Size
@@ -293,14 +298,58 @@ type of the row.
      - ``mvd_l1_zero``
      - ``ph_mvd_l1_zero_flag``
    * - 97
-     - ``bcw_allowed``
-     - ``sps_bcw_enabled_flag`` and no explicit weighted prediction in the slice
+     - ``bcw_enable``
+     - ``sps_bcw_enabled_flag``
    * - 98
      - ``no_backward_pred``
      - NoBackwardPredFlag, which sets the cMax of ``bcw_idx``
-   * - 127:99
-     - reserved
-     -
+   * - 113:99
+     - ``weighted_l0``
+     - bit 99 + i is 1 when reference index i of list 0 is weighted (below)
+   * - 127:114
+     - ``weighted_l1[13:0]``
+     - bit 114 + i is 1 when reference index i of list 1 is weighted (below), for i from 0 to 13; index 14
+       is bit 63
+
+Weight masks
+------------
+
+Reference index i of list X is weighted when ``luma_weight_lX_flag[i]`` or ``chroma_weight_lX_flag[i]``
+is 1 in the prediction weight table (H.266, clause 7.3.8) in force for the slice. That table is the
+picture header's when ``pps_wp_info_in_ph_flag`` is 1, and then holds for every P and B slice of the
+picture. Otherwise it is the slice header's, which is coded in a P slice with
+``pps_weighted_pred_flag`` = 1 and in a B slice with ``pps_weighted_bipred_flag`` = 1. The flags are
+taken as coded, whatever ``pps_weighted_bipred_flag`` says: a B slice of a picture whose picture
+header carries the table with ``pps_weighted_pred_flag`` = 1 and ``pps_weighted_bipred_flag`` = 0 has
+no explicit weighted bi-prediction, yet its list 0 flags (``num_l0_weights`` of them) are coded and
+count, and a 16x16 PRED_BI CU whose list 0 reference has ``luma_weight_l0_flag`` set codes no
+``bcw_idx``. A flag that is not coded counts as 0: every flag of a slice with no table in force, the
+chroma flags for ``sps_chroma_format_idc`` = 0, the list 1 flags when ``pps_weighted_bipred_flag`` is 0
+(NumWeightsL1 = 0), and the flags beyond ``num_l0_weights`` or ``num_l1_weights`` of a picture header
+table. Mask bits at and beyond NumRefIdxActive[X] are 0, also where a picture header table has more
+weights than the slice has active references. ``weighted_smvd`` is the OR of bit RefIdxSymL0 of
+``weighted_l0`` and bit RefIdxSymL1 of ``weighted_l1`` when ``smvd_allowed`` is 1, and 0 otherwise.
+
+The engine decodes ``bcw_idx`` in an AMVP CU (not in a merge CU, which inherits the index) when
+``bcw_enable`` is 1, the CU is PRED_BI, its area is at least 256 luma samples and its two references
+are unweighted: for an SMVD CU, ``weighted_smvd`` is 0; otherwise bit ``ref_idx_l0`` of
+``weighted_l0`` and bit ``ref_idx_l1`` of ``weighted_l1`` are both 0, where a reference index that is
+not coded (NumRefIdxActive of 1) is 0 (clause 7.4.12.5). This is the condition of clause 7.3.11.5, so
+a B slice whose table weights some references codes ``bcw_idx`` in some CUs and not in others.
+``bcw_enable`` is the SPS flag in every slice type, and P and I slices ignore it and the masks, since
+they have no PRED_BI CU.
+
+Release 1.3 of the block read bit 97 alone, as ``bcw_allowed`` (``sps_bcw_enabled_flag`` and no
+explicit weighted prediction in the slice), and decoded ``bcw_idx`` in every PRED_BI AMVP CU of at
+least 256 samples while it was set. It read none of the bits that now carry the masks, and its front
+end sent them as 0, which release 1.4 reads as unweighted references. A front end written for release
+1.3 therefore keeps working, with the same records as before, for every slice whose table in force
+sets no weight flag and whose bit 97 it sent as ``sps_bcw_enabled_flag``, which it did for every slice
+without explicit weighted prediction; P and I slices have no PRED_BI CU and are not affected at all.
+For a slice with explicit weighted prediction it sent bit 97 as 0, and both releases then decode no
+``bcw_idx`` in the slice, which is wrong wherever a CU of the slice codes one (a reference pair that
+the table leaves unweighted). Release 1.4 decodes such a slice correctly only from a packet with
+``bcw_enable`` and the masks.
 
 Substream
 =========
@@ -415,7 +464,7 @@ The AMVP kinds (7 to 10) use these fields.
      - 0 for no ``amvr_flag`` or ``amvr_flag`` = 0, else ``amvr_precision_idx`` + 1
    * - 39:36
      - ``bcw_idx``
-     - 0 to 4
+     - 0 to 4, 0 when not coded
    * - 40 + 36 i
      - MVD i
      - 18-bit x then 18-bit y of the i-th ``mvd_coding`` call, two's complement, the coded lMvd

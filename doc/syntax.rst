@@ -11,8 +11,9 @@ model (``model/``) describes the expected behaviour to the testbench.
 The reference model is written in Python. ``model/cabac.py`` holds the arithmetic encoder and
 decoder, ``model/contexts.py`` the 66 context variables and their initialisation,
 ``model/syntax.py`` the syntax walk, which runs unchanged as encoder (driven by random choices from
-``model/policy.py``) and as decoder, and ``model/generate.py`` writes the cases listed in
-``model/cases.py``.
+``model/policy.py``) and as decoder, ``model/weights.py`` the prediction weight tables from which the
+weight masks of the configuration packet are derived, and ``model/generate.py`` writes the cases listed
+in ``model/cases.py``.
 
 Rows, slices and substreams
 ---------------------------
@@ -65,6 +66,14 @@ The engine and the model assume the following, which the configuration packet ca
 * MaxTbSizeY (``max_tb_64``) does not affect the engine's syntax.
 * ``gpm_enable`` implies ``max_num_gpm_merge_cand`` of 2 or more, ``smvd_allowed`` implies
   ``mvd_l1_zero`` 0, and ``num_ref_idx_l1`` is 0 outside B slices.
+* The engine does not parse the prediction weight table (clause 7.3.8) and does not derive RefIdxSymL0
+  and RefIdxSymL1. They reach it only through ``weighted_l0``, ``weighted_l1`` and ``weighted_smvd``,
+  which the front end derives from the flags of the table in force for the slice, in the picture
+  header or the slice header, whatever ``pps_weighted_bipred_flag`` says (interface description,
+  Weight masks). The masks have no bit at or beyond NumRefIdxActive, ``weighted_smvd`` is 0 when
+  ``smvd_allowed`` is 0, and the engine takes them as given: a mask that does not match the table, as
+  one sent as 0 for a slice whose table weights a reference, makes it decode or skip a ``bcw_idx``
+  against the bitstream, and every later bin of the row is then wrong.
 
 Coding tree
 -----------
@@ -151,8 +160,13 @@ then for list 0 unless PRED_L1: ``ref_idx_l0`` (more than one reference and no S
 ``mvd_coding`` calls (none with ``mvd_l1_zero`` and PRED_BI, and the first one skipped with SMVD)
 and ``mvp_l1_flag``. ``amvr_flag`` follows when ``amvr_enable`` (translational) or
 ``affine_amvr_enable`` (affine) is set and at least one coded MVD component is nonzero, with
-``amvr_precision_idx`` when ``amvr_flag`` is 1. ``bcw_idx`` follows for PRED_BI with ``bcw_allowed``
-and width x height >= 256. ``cu_coded_flag`` ends the CU.
+``amvr_precision_idx`` when ``amvr_flag`` is 1. ``bcw_idx`` follows for PRED_BI with ``bcw_enable``
+and width x height >= 256 when neither reference of the CU is weighted: for an SMVD CU when
+``weighted_smvd`` is 0, otherwise when bit ``ref_idx_l0`` of ``weighted_l0`` and bit ``ref_idx_l1`` of
+``weighted_l1`` are both 0, where a reference index that is not coded (NumRefIdxActive of 1) is 0. This
+is the condition of clause 7.3.11.5 on ``luma_weight_lX_flag`` and ``chroma_weight_lX_flag``, which the
+masks carry (interface description, Weight masks). Merge CUs code no ``bcw_idx``. ``cu_coded_flag``
+ends the CU.
 
 Binarisation and context selection
 ----------------------------------
@@ -264,7 +278,7 @@ Records
 Records are emitted in decoding order, one per CU of the luma tree and one (kind 1) per chroma tree
 of a local dual tree, whose position and size are those of the node. ``coded`` is 1 exactly when a
 hand-off follows. For AMVP kinds, ``ref_idx_l0`` and ``ref_idx_l1`` carry the coded value and are 0
-when not coded (one reference, or SMVD), ``amvr`` is 0 for no ``amvr_flag`` or ``amvr_flag`` 0 and
+when not coded (one reference, or SMVD), ``bcw_idx`` is 0 when not coded, ``amvr`` is 0 for no ``amvr_flag`` or ``amvr_flag`` 0 and
 otherwise ``amvr_precision_idx`` + 1, and the MVD list holds the coded MVDs only, in the order of
 the ``mvd_coding`` calls. ``merge_idx`` of an MMVD CU is carried as ``mmvd_cand_flag``.
 
@@ -328,7 +342,13 @@ coder, the configuration packet and every case: it decodes each row back from it
 records, hand-off states and bin counts with the generator, reads the case files back and requires
 them to be identical to a fresh generation, and requires that single bit errors in a substream are
 detected. It also requires at least eight 8x8 quad splits per engine in ``contexts_all``, with 4x4 CUs
-on the left and above. It prints one line per check and ends with the count of passed and failed checks.
+on the left and above. It checks the configuration packet's fields bit by bit, the weight masks
+derived from prediction weight tables (and that tables which cannot be coded are refused), that the
+weighted rows of ``contexts_all`` hold what the case list below names, with masks derived from their
+tables, and that decoding those rows by the release 1.3 rule (``bcw_idx`` whenever ``bcw_enable``),
+with a weight left by the row before, or with list 1 weighed by index 0 where ``bcw_idx`` follows
+``mvp_l1_flag`` at once, fails. It prints one line per check and ends with the count of
+passed and failed checks.
 
 =============== ========================================================================================
 Case            Content
@@ -353,7 +373,20 @@ contexts_all    rows 1 and 2 use every context except ``inter_pred_idc`` ctxInc 
                 rows 3 and 4 use that one in CTU 0 (it needs a CU of 128x64 or larger, which cannot
                 share a CTU with ``split_qt_flag`` at cqtDepth 2). Two pictures with MinQtSizeY of 4
                 follow, in chroma formats 1 and 3, whose 8x8 nodes split into four 4x4 CUs at
-                cqtDepth 4, next to other 4x4 CUs on the left and above.
+                cqtDepth 4, next to other 4x4 CUs on the left and above. Rows 11 to 24 follow, B
+                slices (and one P slice) whose prediction weight tables weight some references of
+                each list and not others, with AMVP and SMVD CUs above and below 256 samples; one
+                active reference in either list with index 0 weighted and unweighted, each in a row
+                after a row of the same engine whose last coded reference index of that list had
+                the opposite weight; ``ref_idx_l1`` = 14 of 15 under ``mvd_l1_zero`` with MvdL0
+                zero, so that ``bcw_idx`` (or, with index 14 weighted, ``cu_coded_flag``) follows
+                ``mvp_l1_flag`` right after the bypass bins of ``ref_idx_l1``; a picture header
+                table with ``pps_weighted_bipred_flag`` = 0 that sets ``luma_weight_l0_flag[1]``,
+                with a 16x16 PRED_BI CU with ``ref_idx_l0`` = 1 and no ``bcw_idx``; a B slice with
+                ``bcw_enable`` = 0; and two rows with three and four references in list 1 under
+                ``mvd_l1_zero``, where ``bcw_idx`` or ``cu_coded_flag`` follows ``mvp_l1_flag``
+                after a ``ref_idx_l1`` that ends in its context-coded bin 1, alone or with one bypass
+                bin.
 slow_above      a dense CTU in rows 0 and 2 above rows of 64x64 skip CTUs
 bank_conflicts  eight rows of sixteen identical 64x64 CTUs, so all the engines decode at once and read
                 and write the same line-buffer banks
