@@ -190,28 +190,39 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pin
   $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
 views: $(VIEW_FILES) $(GDS)
 
-$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views | $(FINAL)
-	mkdir -p $(VIEWS) && VIEW=lef $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/lef.log
-$(VIEWS)/$(DESIGN)_pins.tsv: $(STAMPS)/views | $(FINAL)
-	mkdir -p $(VIEWS) && VIEW=pins $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/pins.log
-$(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/views | $(FINAL)
-	mkdir -p $(VIEWS) && VIEW=liberty CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/liberty_$*.log
-$(VIEWS)/$(DESIGN)_%.spef: $(STAMPS)/views | $(FINAL)
-	mkdir -p $(VIEWS) && VIEW=spef CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/spef_$*.log
-$(VIEWS)/$(DESIGN).v: $(STAMPS)/views | $(FINAL)
-	mkdir -p $(VIEWS) && VIEW=netlist $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/netlist.log
-$(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_%.sdc: $(STAMPS)/views | $(FINAL)
-	mkdir -p $(VIEWS) && VIEW=sdc MODE=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/sdc_$*.log
+# $(1) build folder, $(2) input stamp, $(3) final database
+define view_rules
+$(1)/views/$(DESIGN).lef: $(2) | $(3)
+	mkdir -p $(1)/views && BUILD=$(1) VIEW=lef $(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/views/lef.log
+$(1)/views/$(DESIGN)_pins.tsv: $(2) | $(3)
+	mkdir -p $(1)/views && BUILD=$(1) VIEW=pins $(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/views/pins.log
+$(1)/views/$(DESIGN)_%.lib: $(2) | $(3)
+	mkdir -p $(1)/views && BUILD=$(1) VIEW=liberty CORNER=$$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/views/liberty_$$*.log
+$(1)/views/$(DESIGN)_%.spef: $(2) | $(3)
+	mkdir -p $(1)/views && BUILD=$(1) VIEW=spef CORNER=$$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/views/spef_$$*.log
+$(1)/views/$(DESIGN).v: $(2) | $(3)
+	mkdir -p $(1)/views && BUILD=$(1) VIEW=netlist $(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/views/netlist.log
+$(1)/views/$(DESIGN)_func.sdc $(1)/views/$(DESIGN)_shift.sdc: $(1)/views/$(DESIGN)_%.sdc: $(2) | $(3)
+	mkdir -p $(1)/views && BUILD=$(1) VIEW=sdc MODE=$$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/views/sdc_$$*.log
+endef
+$(eval $(call view_rules,$(BUILD),$(STAMPS)/views,$(FINAL)))
 
 # hand-off
 # Every view, the pin order and the clock and IR reports of one final database, named after the
 # design and the corner or mode. The reports come from the last project_checks on that database,
 # whatever their verdict, and a missing file stops the target.
-HANDOFF := $(BUILD)/handoff
+# BLOCK is the build folder of the block judged: the released one, or the eco's.
+BLOCK ?= $(BUILD)
+BLOCK_FINAL := $(BLOCK)/final/$(DESIGN).odb
+BLOCK_GDS := $(BLOCK)/final/$(DESIGN).gds
+BLOCK_VIEWS := $(BLOCK)/views
+BLOCK_VIEW_FILES := $(patsubst $(VIEWS)/%,$(BLOCK_VIEWS)/%,$(VIEW_FILES))
+CHECKS_OUT := $(BLOCK)/checks
+HANDOFF := $(BLOCK)/handoff
 .PHONY: handoff
-handoff: $(VIEW_FILES) $(GDS)
+handoff: $(BLOCK_VIEW_FILES) $(BLOCK_GDS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(VIEW_FILES) $(GDS) $(HANDOFF)/
+	cp $(BLOCK_VIEW_FILES) $(BLOCK_GDS) $(HANDOFF)/
 	cp $(CHECKS_OUT)/clock_report/clock_report.txt $(HANDOFF)/$(DESIGN)_clock_report.txt
 	cp $(CHECKS_OUT)/clock_report/clock_sinks.tsv $(HANDOFF)/$(DESIGN)_clock_arrivals.tsv
 	cp $(CHECKS_OUT)/hold_share/hold_share.txt $(HANDOFF)/$(DESIGN)_hold_report.txt
@@ -242,42 +253,123 @@ clean_flow:
 	rm -rf $(STAMPS) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/place \
 	  $(BUILD)/repair $(BUILD)/scan $(BUILD)/cts $(BUILD)/postcts $(BUILD)/global_route $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(VIEWS)
 
+# release 1.4
+# The change of the BCW index is an eco on release 1.3's routed block. Its patch in eco/ is applied
+# to a copy of the RTL, model, bench and cases, the copy is synthesised with the released script,
+# and the cones of the changed registers are copied into the released database.
+BCW := $(BUILD)/bcw
+BCW_SRC := $(BCW)/src
+BCW_SYNTH := $(BCW)/synth/$(DESIGN).v
+BCW_PLAN := $(BCW)/plan.tcl
+BCW_ECO := $(BCW)/eco/$(DESIGN).odb
+BCW_FINAL := $(BCW)/final/$(DESIGN).odb
+BCW_GDS := $(BCW)/final/$(DESIGN).gds
+BCW_VIEW_FILES := $(patsubst $(VIEWS)/%,$(BCW)/views/%,$(VIEW_FILES))
+BCW_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/* model/*.py tests/cases/*/*))
+MACRO_LIBS := $(foreach macro,fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+$(STAMPS)/bcw_src: FORCE
+	@$(STAMP) $@ eco/bcw.patch $(BCW_COPIED)
+$(STAMPS)/bcw_synth: $(STAMPS)/bcw_src FORCE
+	@$(STAMP) $@ $< flow/synth.tcl -- ENGINES=$(ENGINES) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) CLOCK_GATE_MIN_FLOPS=$(CLOCK_GATE_MIN_FLOPS)
+$(STAMPS)/bcw_plan: $(STAMPS)/bcw_synth $(STAMPS)/synth FORCE
+	@$(STAMP) $@ $(STAMPS)/bcw_synth $(STAMPS)/synth flow/eco_cones.py
+$(STAMPS)/bcw_eco: $(STAMPS)/bcw_plan $(STAMPS)/final $(STAMPS)/views FORCE
+	@$(STAMP) $@ $(STAMPS)/bcw_plan $(STAMPS)/final $(STAMPS)/views flow/bcw_eco.tcl flow/spef_without.py $(SDC) $(FLOW_TCL)
+$(STAMPS)/bcw_final: $(STAMPS)/bcw_eco FORCE
+	@$(STAMP) $@ $< flow/final.tcl $(FLOW_TCL)
+$(STAMPS)/bcw_gds: $(STAMPS)/bcw_final FORCE
+	@$(STAMP) $@ $< flow/gds.py
+$(STAMPS)/bcw_views: $(STAMPS)/bcw_final FORCE
+	@$(STAMP) $@ $< flow/views.tcl $(SDC) $(FLOW_TCL)
+
+.PHONY: bcw_src bcw_synth bcw_eco bcw_final bcw_gds bcw_views
+bcw_src: $(BCW_SRC)/patched
+bcw_synth: $(BCW_SYNTH)
+bcw_eco: $(BCW_ECO)
+bcw_final: $(BCW_FINAL)
+bcw_gds: $(BCW_GDS)
+bcw_views: $(BCW_VIEW_FILES)
+
+$(BCW_SRC)/patched: $(STAMPS)/bcw_src
+	rm -rf $(BCW_SRC) && mkdir -p $(BCW_SRC)
+	cp -r rtl tb model tests $(BCW_SRC)/
+	patch -p1 -s -d $(BCW_SRC) < eco/bcw.patch
+	touch $@
+
+$(BCW_SYNTH): $(STAMPS)/bcw_synth | $(BCW_SRC)/patched
+	mkdir -p $(@D)
+	SYNTH_DIR=$(@D) RTL_FILES="$$(ls $(BCW_SRC)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" LD_PRELOAD=$(JEMALLOC) \
+	  yosys -c flow/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E "cells$$|Chip area|sequential" $(@D)/cells.txt
+
+$(BCW_PLAN): $(STAMPS)/bcw_plan | $(BCW_SYNTH) $(SYNTH)
+	$(PYTHON) flow/eco_cones.py $(SYNTH) $(BCW_SYNTH) $(BCW)/plan.json --tcl $@ --liberty $(BCW)/synth/lib \
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS) \
+	  --macros fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28 2>&1 | tee $(BCW)/plan.log
+
+$(BCW_ECO): $(STAMPS)/bcw_eco | $(BCW_PLAN) $(FINAL) $(VIEWS)/$(DESIGN)_SS.spef $(VIEWS)/$(DESIGN)_FF.spef
+	mkdir -p $(@D)
+	BUILD=$(BCW) RELEASE_DB=$(FINAL) RELEASE_VIEWS=$(VIEWS) ECO_PLAN=$(BCW_PLAN) PYTHON=$(PYTHON) \
+	  $(OPENROAD) flow/bcw_eco.tcl 2>&1 | tee $(BCW)/eco/eco.log
+
+$(BCW_FINAL): $(STAMPS)/bcw_final | $(BCW_ECO)
+	mkdir -p $(@D)
+	BUILD=$(BCW) $(OPENROAD) flow/final.tcl 2>&1 | tee $(@D)/final.log
+
+$(BCW_GDS): $(STAMPS)/bcw_gds | $(BCW_FINAL)
+	$(KLAYOUT_PYTHON) flow/gds.py $(BCW)/final/$(DESIGN).def $@ --design $(DESIGN) 2>&1 | tee $(BCW)/final/gds.log
+
+$(eval $(call view_rules,$(BCW),$(STAMPS)/bcw_views,$(BCW_FINAL)))
+
 # sign-off
-# The full run builds every stage and view from the sources, then judges the routed block, runs
-# the project's own checks on it and collects the hand-off. Every step runs even when one before it fails, and the
-# target fails if any did. It is kept out of ci, because a build takes hours.
-CHECKS_OUT := $(BUILD)/checks
-.PHONY: signoff project_checks
-signoff: $(GDS) views
+# The full run builds release 1.3's block and the eco of release 1.4 on it from the sources, then
+# judges the patched block, runs the project's own checks on it and collects its hand-off. Every
+# step runs even when one before it fails, and the target fails if any did. Release 1.3's own
+# sign-off is the target signoff_release. Both are kept out of ci, because a build takes hours.
+.PHONY: signoff signoff_release project_checks
+signoff: $(BCW_GDS) $(BCW_VIEW_FILES)
+	status=0; \
+	$(SIGNOFF_BCW) --out $(BCW)/signoff/full || status=1; \
+	$(MAKE) project_checks BLOCK=$(BCW) BLOCK_RTL=$(BCW_SRC)/rtl BLOCK_CASES=$(BCW_SRC)/tests/cases || status=1; \
+	$(MAKE) handoff BLOCK=$(BCW) || status=1; \
+	exit $$status
+
+signoff_release: $(GDS) views
 	status=0; \
 	$(SIGNOFF) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) project_checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
-project_checks: $(FINAL) $(VIEWS)/$(DESIGN)_SS.spef $(VIEWS)/$(DESIGN)_FF.spef $(VIEWS)/$(DESIGN).v
+BLOCK_RTL ?= rtl
+BLOCK_CASES ?= tests/cases
+project_checks: $(BLOCK_FINAL) $(BLOCK_VIEWS)/$(DESIGN)_SS.spef $(BLOCK_VIEWS)/$(DESIGN)_FF.spef $(BLOCK_VIEWS)/$(DESIGN).v
 	status=0; \
 	$(PYTHON) checks/outline $(FLOORPLAN) $(CHECKS_OUT)/outline --threads $(THREADS) || status=1; \
-	$(PYTHON) checks/cell_mix $(FINAL) $(CHECKS_OUT)/cell_mix --threads $(THREADS) || status=1; \
-	$(PYTHON) checks/clock_report $(FINAL) $(CHECKS_OUT)/clock_report --spef $(VIEWS)/$(DESIGN)_SS.spef --threads $(THREADS) || status=1; \
-	$(PYTHON) checks/hold_share $(FINAL) $(CHECKS_OUT)/hold_share --spef SS=$(VIEWS)/$(DESIGN)_SS.spef --spef FF=$(VIEWS)/$(DESIGN)_FF.spef --threads $(THREADS) || status=1; \
-	$(PYTHON) checks/ir_map $(FINAL) constraints/func.sdc $(CHECKS_OUT)/ir_map --spef $(VIEWS)/$(DESIGN)_SS.spef --threads $(THREADS) || status=1; \
-	$(PYTHON) checks/scan_shift $(VIEWS)/$(DESIGN).v $(CHECKS_OUT)/scan_shift --chains $(BUILD)/scan/reports/chains.txt || status=1; \
-	$(PYTHON) tb/xcheck/run.py --out $(CHECKS_OUT)/xcheck || status=1; \
+	$(PYTHON) checks/cell_mix $(BLOCK_FINAL) $(CHECKS_OUT)/cell_mix --threads $(THREADS) || status=1; \
+	$(PYTHON) checks/clock_report $(BLOCK_FINAL) $(CHECKS_OUT)/clock_report --spef $(BLOCK_VIEWS)/$(DESIGN)_SS.spef --threads $(THREADS) || status=1; \
+	$(PYTHON) checks/hold_share $(BLOCK_FINAL) $(CHECKS_OUT)/hold_share --spef SS=$(BLOCK_VIEWS)/$(DESIGN)_SS.spef --spef FF=$(BLOCK_VIEWS)/$(DESIGN)_FF.spef --threads $(THREADS) || status=1; \
+	$(PYTHON) checks/ir_map $(BLOCK_FINAL) constraints/func.sdc $(CHECKS_OUT)/ir_map --spef $(BLOCK_VIEWS)/$(DESIGN)_SS.spef --threads $(THREADS) || status=1; \
+	$(PYTHON) checks/scan_shift $(BLOCK_VIEWS)/$(DESIGN).v $(CHECKS_OUT)/scan_shift --chains $(BLOCK)/scan/reports/chains.txt || status=1; \
+	$(PYTHON) tb/xcheck/run.py --rtl $(BLOCK_RTL) --case $(BLOCK_CASES)/handoff_phases --out $(CHECKS_OUT)/xcheck || status=1; \
 	exit $$status
 
 # tests
 # Each sign-off run gets its own folder, because a run empties the folder it writes to.
 SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
+SIGNOFF_BCW := signoff run signoff/$(DESIGN)_bcw.toml -j $(THREADS)
 .PHONY: model bench xcheck early ci
-model:
+# The function checks judge the patched RTL of release 1.4, and the model checks both releases' cases.
+model: $(BCW_SRC)/patched
 	$(PYTHON) model/selftest.py
+	$(PYTHON) $(BCW_SRC)/model/selftest.py
 
-bench:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+bench: $(BCW_SRC)/patched
+	$(SIGNOFF_BCW) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-xcheck:
-	$(PYTHON) tb/xcheck/run.py --out $(BUILD)/xcheck
+xcheck: $(BCW_SRC)/patched
+	$(PYTHON) tb/xcheck/run.py --rtl $(BCW_SRC)/rtl --case $(BCW_SRC)/tests/cases/handoff_phases --out $(BUILD)/xcheck
 
 early: $(GLOBAL_PLACE)
 	$(SIGNOFF) --early $(BUILD)/global_place/$(DESIGN).odb --out $(BUILD)/signoff/early
