@@ -81,7 +81,7 @@ $(STAMPS)/%_timing: $(STAMPS)/% FORCE
 	@$(STAMP) $@ $< flow/timing.tcl constraints/func.sdc $(FLOW_TCL)
 $(STAMPS)/image: $(STAMPS)/place FORCE
 	@$(STAMP) $@ $< flow/placement_image.py checks/floorplan_check.py
-$(STAMPS)/routed_image: $(STAMPS)/gds FORCE
+$(STAMPS)/routed_image: $(STAMPS)/bcw_gds FORCE
 	@$(STAMP) $@ $< flow/routed_image.py
 
 # stages
@@ -240,9 +240,10 @@ $(IMAGE): $(STAMPS)/image | $(PLACE)
 	mkdir -p $(@D)
 	$(KLAYOUT_PYTHON) flow/placement_image.py $(BUILD)/place/$(DESIGN).def $@ --width 1200
 
-$(ROUTED_IMAGE): $(STAMPS)/routed_image | $(GDS)
+# the picture is of the released block, release 1.4's patched one
+$(ROUTED_IMAGE): $(STAMPS)/routed_image | $(BCW_GDS)
 	mkdir -p $(@D)
-	$(KLAYOUT_PYTHON) flow/routed_image.py $(GDS) $@ --design $(DESIGN) --def $(BUILD)/final/$(DESIGN).def --width 1200
+	$(KLAYOUT_PYTHON) flow/routed_image.py $(BCW_GDS) $@ --design $(DESIGN) --def $(BCW)/final/$(DESIGN).def --width 1200
 
 # checks up to global placement
 flow_ci: $(GLOBAL_PLACE) $(foreach stage,floorplan global_place,$(BUILD)/$(stage)/reports/constraints_func.txt)

@@ -5,7 +5,8 @@ Goppingen-MSD design review
 The plan was reviewed against the statement of work before any design work, by working concrete
 cases through it and recomputing its budgets. Every finding below was shown with a failing case,
 and the plan was corrected for each. R1 to R10 come from that review. R11 to R15 were found by a
-second reading of the corrected plan. Testbench runs are named by their ``+test`` argument.
+second reading of the corrected plan. R16 to R20 come from the review of release 1.4's change of
+the BCW index, an eco on release 1.3's routed block. Testbench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +137,51 @@ second reading of the corrected plan. Testbench runs are named by their ``+test`
        packets and pending hand-offs before the reset is released, and no port accepts a transfer
        while the logic behind it is in reset.
      - ``+test=reset``
+   * - R16
+     - A B slice with ``luma_weight_l1_flag[1]`` = 1 and a 16x16 PRED_BI AMVP CU with
+       ``ref_idx_l1`` = 1. Release 1.3 read none of the reserved packet bits, so synthesis removed
+       them from the two configuration queue entries and the row register. Flops added to the row
+       register alone load nothing, and the engine decodes a ``bcw_idx`` that is not coded.
+     - high
+     - The 31 mask bits are added to both queue entries and the row register of each engine (279
+       flops), each on its own register's clock gate.
+     - ``+test=contexts`` rows 11 to 24 on the patched RTL, and sign-off ``gatesim`` on the
+       resynthesised and the final netlist
+   * - R17
+     - NumRefIdxActive[1] = 1 with index 0 of list 1 weighted, after a row of the same engine that
+       left the list 1 weight at 0. ``ref_idx_l1`` is not coded, so a weight latched at decode keeps
+       the stale value.
+     - high
+     - The weights are selected by the CU's stored reference indices, which are cleared at every CU
+       start.
+     - ``+test=contexts`` rows 14 to 17, each after a row of its engine that left the opposite weight
+   * - R18
+     - The BCW condition sits in the step logic of the regular-bin loop. New inputs there change the
+       next-state cones of every step register, which the eco would copy back as new, unrepaired
+       cells into a block with 3 ps of setup margin at SS.
+     - high
+     - ``bcw_allowed`` stays the step logic's only BCW input, and only its load changes, from
+       registered values outside the loop. While the bypass tail of ``ref_idx_l1`` is in flight,
+       the list 1 weight is selected by the registered response value, since ``bcw_idx`` can be
+       decided in the cycle after it.
+     - ``+test=contexts`` rows 18 and 19 (``ref_idx_l1`` = 14 of 15, then ``mvp_l1_flag`` under
+       ``mvd_l1_zero``, then ``bcw_idx``) and rows 23 and 24, an assertion in the sequencer, and
+       setup at SS in the sign-off of the patched block
+   * - R19
+     - The tree gives each clock gate copy at most 16 flops within 16 um, so 31 new flops in one
+       register need new gate copies, which the ``clock_tree`` item of ``[frozen]`` reports. Hung on
+       old copies, they break the rule and risk the clock slew and spread. A resized start cell is
+       moved by the legaliser.
+     - medium
+     - New gate copies and leaf buffers by the tree's own rules, listed with the new sinks under
+       ``except`` with the reason. Start cells are repaired by Vt swaps only.
+     - Sign-off ``frozen`` and ``clocks`` and ``checks/clock_report`` on the patched block
+   * - R20
+     - ``pps_wp_info_in_ph_flag`` = 1, ``pps_weighted_pred_flag`` = 1, ``pps_weighted_bipred_flag`` = 0,
+       and the picture header's table sets ``luma_weight_l0_flag[1]``. A B slice then has no explicit
+       weighted bi-prediction, but a 16x16 PRED_BI CU with ``ref_idx_l0`` = 1 codes no ``bcw_idx``,
+       and a mask sent as 0 makes the engine decode one.
+     - medium
+     - A mask bit is the luma or chroma weight flag of the table in force, 0 where absent, whatever
+       ``pps_weighted_bipred_flag`` says.
+     - ``+test=contexts`` row 20, and the model self-test, which derives the masks from the table
