@@ -667,8 +667,9 @@ foreach inst $start_insts {
   $inst setDoNotTouch 0
 }
 
-# Vt swaps: each cell on a path under the margin moves one Vt faster, R to L to SL, a round at a
-# time, until no path is under it or no cell is left to swap.
+# Vt swaps: each data cell on a path under the margin moves one Vt faster, R to L to SL, a round
+# at a time, until no path is under it or no cell is left to swap. The clock tree's cells are left
+# alone, because a faster branch moves every sink below it.
 proc faster_vt {master} {
   if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster]} {
     return $faster
@@ -689,7 +690,7 @@ for {set round 0} {$round < 8} {incr round} {
       set name [get_full_name $cell]
       if {[dict exists $swapped $name]} continue
       set master [get_property $cell ref_name]
-      if {[string match SDF* $master] || [string match ICG* $master]} continue
+      if {[string match SDF* $master] || [string match ICG* $master] || [get_property $pin is_clock]} continue
       set faster [faster_vt $master]
       if {$faster eq ""} continue
       replace_cell $cell $faster
