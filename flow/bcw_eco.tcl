@@ -653,6 +653,8 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 restore_footprints "the design repair"
+puts "after the design repair"
+report_worst_slack -max -digits 1
 
 set start_insts {}
 foreach inst [$block getInsts] {
@@ -680,6 +682,16 @@ proc faster_vt {master} {
   return ""
 }
 
+proc on_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set vt_swaps 0
 for {set round 0} {$round < 8} {incr round} {
   set swapped [dict create]
@@ -690,7 +702,7 @@ for {set round 0} {$round < 8} {incr round} {
       set name [get_full_name $cell]
       if {[dict exists $swapped $name]} continue
       set master [get_property $cell ref_name]
-      if {[string match SDF* $master] || [string match ICG* $master] || [get_property $pin is_clock]} continue
+      if {[string match SDF* $master] || [string match ICG* $master] || [on_clock [sta::sta_to_db_inst $cell]]} continue
       set faster [faster_vt $master]
       if {$faster eq ""} continue
       replace_cell $cell $faster
