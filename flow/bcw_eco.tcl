@@ -752,44 +752,12 @@ set changed [changed_nets]
 set dropped [drop_wires $changed]
 puts "eco: [dict size $changed] nets to route, $dropped more wires removed"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+set route_passes 4
 
-# A pin left without an access point stops the router. The wires of every net on the cells
-# around it are then taken out as well, and the route is run again.
-proc nets_near {inst halo} {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $halo}]
-  set x1 [expr {[$box xMax] + $halo}]
-  set y0 [expr {[$box yMin] - $halo}]
-  set y1 [expr {[$box yMax] + $halo}]
-  set nets [dict create]
-  foreach other [[ord::get_db_block] getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return $nets
-}
-
-for {set attempt 1} {1} {incr attempt} {
-  set log $reports/detailed_route_$attempt.log
-  if {![catch {tee -file $log [list detailed_route -output_drc $reports/drc.rpt -droute_end_iter $route_end_iteration -verbose 1]} message]} break
-  set handle [open $log]
-  set text [read $handle]
-  close $handle
-  if {$attempt >= 4 || ![regexp {Pin (\S+)/\S+ does not have access point} $text whole pin_inst]} {
-    fail "detailed route, attempt $attempt: $message"
-  }
-  set inst [$block findInst $pin_inst]
-  if {$inst eq "NULL"} {
-    fail "detailed route: no instance $pin_inst"
-  }
-  set near [nets_near $inst [dbu 2.0]]
-  puts "eco: no access point on $pin_inst, [drop_wires $near] wires of [dict size $near] nets around it removed"
+source [file dirname [info script]]/eco_route.tcl
+set markers [eco_detailed_route $reports $route_passes]
+if {$markers} {
+  puts "FLOW-WARNING: $markers routing markers are left after $route_passes passes"
 }
 check_antennas -report_file $reports/antennas.txt
 

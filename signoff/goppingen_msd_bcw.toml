@@ -14,8 +14,21 @@ gds = "build/bcw/final/goppingen_msd.gds"
 [frozen]
 start = "build/final/goppingen_msd.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*", "*_eco_clone_*", "clock_leaf_eco_*"]
-reason = "the eco adds registers with their own clock gate copies and leaf buffers by the tree's rule, and fill cells give way to new cells"
+except = [
+  "*_eco_clone_*",
+  "clock_leaf_eco_*",
+  "g_slice?*?.decoder.row_config?6[23]?_reg",
+  "g_slice?*?.decoder.row_config?99?_reg",
+  "g_slice?*?.decoder.row_config?1[0-2][0-9]?_reg",
+  "g_slice?*?.substream.config_entry?[01]??6[23]?_reg",
+  "g_slice?*?.substream.config_entry?[01]??99?_reg",
+  "g_slice?*?.substream.config_entry?[01]??1[0-2][0-9]?_reg",
+  "g_slice?*?.decoder.sequencer.cu_ref_l[01]?[0-3]?_reg",
+  "_094221_",
+  "_094370_",
+  "_094512_",
+]
+reason = "the eco adds the 303 registers of the weight masks and the stored reference indices, which join new clock gate copies and leaf buffers by the tree's own rules, and removes the three inverters that loaded bcw_allowed from bit 97 and drive nothing after the change"
 
 [[mode]]
 name = "func"
@@ -67,3 +80,20 @@ reason = "reserved bits 47:44 of each engine's state word, sent as 0 by the inte
 what = "unread_input"
 names = ["link_in_state[44]", "link_in_state[45]", "link_in_state[46]", "link_in_state[47]", "link_in_state[92]", "link_in_state[93]", "link_in_state[94]", "link_in_state[95]", "link_in_state[140]", "link_in_state[141]", "link_in_state[142]", "link_in_state[143]"]
 reason = "reserved bits 47:44 of each engine's returned state word, ignored by the interface specification (State link)"
+
+# faults in the BCW change, planted in the patched copy that the bench runs
+[[fault]]
+patch = "tests/cases/faults/bcw_tail_forward.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/bcw_index_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/bcw_bit63_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/bcw_smvd_ignored.patch"
+fails = "bench"
