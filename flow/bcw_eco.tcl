@@ -326,7 +326,25 @@ proc legalise_new {} {
   }
 }
 
-place_new $new_insts
+# A new register with older bits on its clock gate starts on one of those bits, so that its gate
+# copy stands beside the released gate, close to that gate's clock branch and enable. Placed by
+# its connections, the copies of one run ended up to 100 ps late at FF behind a long clock wire.
+set loose {}
+foreach register $eco_registers {
+  lassign $register name master data output clock
+  set inst [$block findInst $name]
+  if {[lindex $clock 0] eq "beside"} {
+    set sibling [[$block findInst [lindex $clock 1]] getBBox]
+    $inst setLocation [$sibling xMin] [$sibling yMin]
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $new_insts {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    lappend loose $inst
+  }
+}
+place_new $loose
 legalise_new
 
 # clock gate copies

@@ -251,6 +251,50 @@ records of the deciding runs are these.
   RTL the cause of the ``rtl`` check's mismatch.
 * Synthesis and CI time gives the faster synthesis with an unchanged netlist and the CI times.
 
+Releases
+========
+
+A release is a commit of this repository. Tags name them in the repository where they were made,
+but a copy does not always carry its tags, so every release is named here by its commit. The flow
+inputs are the commit whose RTL, constraints and flow scripts the signed-off run built; a release
+commit that only adds the run's record has the same flow inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 11 22 10 48
+
+   * - Release
+     - Commit
+     - Flow inputs
+     - Run
+     - Verdict
+   * - 1.0
+     - eaf6f31
+     - those of run 17, which started from 5045949 and was resumed three times
+     - 17
+     - not signed off: setup -23.7 ps at SS, hold -3.0 ps at FF, clock slew 81.4 ps on nine pins
+       at TT and one DRC marker
+   * - 1.1
+     - ff57569
+     - bc18919
+     - 20 (and 19)
+     - ``SIGNOFF PASS``, setup +2.2 ps at SS
+   * - 1.2
+     - 0b702f1
+     - 1bf11d4
+     - 21
+     - ``SIGNOFF PASS``, setup +0.03 ps at SS
+   * - 1.3
+     - 5408518
+     - 87a0496
+     - 22
+     - ``SIGNOFF PASS`` with 29 checks passed, setup +3.07 ps at SS
+   * - 1.4
+     - RELEASE14
+     - FLOW14
+     - RUN14
+     - VERDICT14
+
 RTL freeze
 ==========
 
