@@ -278,7 +278,7 @@ $(STAMPS)/bcw_plan: $(STAMPS)/bcw_synth $(STAMPS)/synth FORCE
 $(STAMPS)/bcw_eco: $(STAMPS)/bcw_plan $(STAMPS)/final $(STAMPS)/views FORCE
 	@$(STAMP) $@ $(STAMPS)/bcw_plan $(STAMPS)/final $(STAMPS)/views flow/bcw_eco.tcl flow/spef_without.py $(SDC) $(FLOW_TCL)
 $(STAMPS)/bcw_final: $(STAMPS)/bcw_eco FORCE
-	@$(STAMP) $@ $< flow/final.tcl $(FLOW_TCL)
+	@$(STAMP) $@ $< flow/bcw_final.tcl flow/eco_vt.tcl constraints/func.sdc $(FLOW_TCL)
 $(STAMPS)/bcw_gds: $(STAMPS)/bcw_final FORCE
 	@$(STAMP) $@ $< flow/gds.py
 $(STAMPS)/bcw_views: $(STAMPS)/bcw_final FORCE
@@ -316,7 +316,7 @@ $(BCW_ECO): $(STAMPS)/bcw_eco | $(BCW_PLAN) $(FINAL) $(VIEWS)/$(DESIGN)_SS.spef 
 
 $(BCW_FINAL): $(STAMPS)/bcw_final | $(BCW_ECO)
 	mkdir -p $(@D)
-	BUILD=$(BCW) $(OPENROAD) flow/final.tcl 2>&1 | tee $(@D)/final.log
+	BUILD=$(BCW) $(OPENROAD) flow/bcw_final.tcl 2>&1 | tee $(@D)/final.log
 
 $(BCW_GDS): $(STAMPS)/bcw_gds | $(BCW_FINAL)
 	$(KLAYOUT_PYTHON) flow/gds.py $(BCW)/final/$(DESIGN).def $@ --design $(DESIGN) 2>&1 | tee $(BCW)/final/gds.log

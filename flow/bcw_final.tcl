@@ -1,0 +1,52 @@
+source [file dirname [info script]]/common.tcl
+load_stage eco $repair_corners
+set block [ord::get_db_block]
+set reports $build/final/reports
+file mkdir $reports
+
+# setup on the routed eco
+# The eco's repair judged the changed nets by their placement, and its last route passes rerouted
+# kept nets as well. The routed block is extracted, and cells on paths under the eco's setup margin
+# are swapped to a faster Vt, which changes no wire.
+read_clocked_constraints func $reports/sdc_func.log
+set_parasitic_estimates
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports/routed.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $reports/routed.spef
+}
+puts "routed"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+source [file dirname [info script]]/eco_vt.tcl
+puts "Vt swaps after routing: [swap_vt_on_paths $eco_setup_margin 8]"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -digits 2 -format end > $reports/worst_routed.txt
+check_slvt_share
+
+# fill and net names, as in release 1.3's final stage, whose script stays as it is
+filler_placement $fill_cells
+check_placement -verbose
+connect_supplies
+check_supplies
+
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $instance_names $name]} continue
+  set new_name ${name}_net
+  while {[$block findNet $new_name] ne "NULL" || [dict exists $instance_names $new_name]} {
+    append new_name _
+  }
+  $net rename $new_name
+  incr renamed
+}
+puts "nets renamed apart from instances: $renamed"
+
+save_stage final
+write_verilog $build/final/$design.v
