@@ -30,6 +30,19 @@ except = [
 ]
 reason = "the eco adds the 303 registers of the weight masks and the stored reference indices, which join new clock gate copies and leaf buffers by the tree's own rules, and removes the three inverters that loaded bcw_allowed from bit 97 and drive nothing after the change"
 
+# The eco's own targets. No start cell moves. The cells added are those of the resynthesised cones,
+# 1,415 cells for 303 new registers and three changed ones (flow/eco_cones.py on the patched
+# synthesis), the 303 registers, the gate copies and leaf buffers that the tree's rules give them
+# (41 at most, 40 or 41 in the trials), and a repair budget of a quarter of the cone cells (354
+# buffers): 2,113 in all.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 2113
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
