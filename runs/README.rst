@@ -222,6 +222,34 @@ routed.
      - 0
      - 0 routing, 0 deck markers in 76 windows
      - 20,882 after the tree
+   * - 23
+     - eco patch of 5cd1af5
+     - release 1.4's eco on a copy of run 22's build, one route pass, sign-off killed at ``ir``
+     - -15.5
+     - not read
+     - -100.7
+     - 0
+     - 5,838 routing, 0 deck markers in 76 windows
+     - not read
+   * - 24
+     - eco patch of 5cd1af5
+     - release 1.4's eco on a copy of run 22's build, stopped in its route when the machine was
+       shut down; no result
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 25
+     - eco patch of 5cd1af5
+     - ``make signoff`` of a clean checkout of 9945d82, under way
+     -
+     -
+     -
+     -
+     -
+     -
 
 Area is that of every placed instance with the macros, as ``report_design_area`` gives it. The
 records of the deciding runs are these.
@@ -250,6 +278,8 @@ records of the deciding runs are these.
 * Clock tree by script gives the tree's tries on placement parasitics, and Register names and the
   RTL the cause of the ``rtl`` check's mismatch.
 * Synthesis and CI time gives the faster synthesis with an unchanged netlist and the CI times.
+* Release 1.4: the BCW eco gives the change, the eco stage, its trials on run 22's build, and runs
+  23 to 25.
 
 Releases
 ========
@@ -290,10 +320,10 @@ commit that only adds the run's record has the same flow inputs.
      - 22
      - ``SIGNOFF PASS`` with 29 checks passed, setup +3.07 ps at SS
    * - 1.4
-     - RELEASE14
-     - FLOW14
-     - RUN14
-     - VERDICT14
+     - not released
+     - 9945d82 (run 25)
+     - 25
+     - not signed off yet: run 25 is under way
 
 RTL freeze
 ==========

@@ -7,9 +7,16 @@ Intra, residual and in-loop filter syntax stay with the south neighbour, which r
 arithmetic decoder state over a 48-bit state link and returns it. The block is one flat level in
 ASAP7 at 900 MHz with 17 SRAM macros, in a strip five times as wide as it is tall.
 
+Release 1.4 decodes `bcw_idx` by the weights of each CU's own two references, as H.266 does, where
+release 1.3 read one flag for the slice (plan, Change after release 1.3). The change is an eco on
+release 1.3's routed block: the RTL, model and case changes are a patch in `eco/`, and
+`flow/bcw_eco.tcl` copies the resynthesised cones of the changed registers into the released
+database. Release 1.4 is not signed off yet: its first `make signoff` from a clean checkout (run
+25) is under way, and the figures below are release 1.3's (Status).
+
 ![Routed layout](doc/images/routed.png)
 
-The routed block of run 22, drawn by `flow/routed_image.py` from its GDS: M3 green, M4 orange, M5 violet, M6 yellow, M7 cyan, the SRAM macros in black.
+The routed block of release 1.3 (run 22), drawn by `flow/routed_image.py` from its GDS: M3 green, M4 orange, M5 violet, M6 yellow, M7 cyan, the SRAM macros in black.
 
 ## Targets
 
@@ -46,7 +53,12 @@ the SRAM macros' typical-only views or on the statement of work's SRAM power are
 
 ## Status
 
-The block is signed off. Run 22, an uninterrupted `make signoff` of a clean checkout of
+Release 1.3 is signed off, and release 1.4 is not yet. Run 23, the eco's first `make signoff` on a
+copy of run 22's build, failed `frozen`, `slack`, `electrical` and the clock report (run records,
+Release 1.4: the BCW eco), and run 24 was stopped by a shutdown of the machine in its route. Run
+25, a `make signoff` of a clean checkout of `9945d82` at eight threads, is under way.
+
+Release 1.3's block is signed off. Run 22, an uninterrupted `make signoff` of a clean checkout of
 `87a0496` at eight threads with an empty pending list, ended `SIGNOFF PASS` with 29 checks passed,
 and the project's own checks, which the same `make signoff` ran after it, pass on its database.
 Its setup margin at SS is 3.07 ps. The eco on the routed block now repairs setup to a margin of
@@ -69,14 +81,15 @@ The outline is that of the RTL freeze (`d4dd985`), a die of 417.420 x 86.940 um 
 freeze to shorten the worst paths, with the repair record as the reason, and the design's size is
 taken as measured (plan, Units): `ENGINES` = 3, 98,184 cells and 17 macros.
 
-Release 1.3 is the commit tagged `v1.3`, which records run 22; its flow inputs are those of
-`87a0496`, the commit that run 22 built and signed off. Release 1.2 is the commit tagged `v1.2`
-(`0b702f1`), which records run 21; its flow inputs are those of `1bf11d4`. Release 1.1 is the
-commit tagged `v1.1` (`ff57569`), whose flow inputs are those of runs 19 and 20. Release 1.0 is the
-commit tagged `v1.0` (`eaf6f31`), whose flow inputs are those of run 17. It is not signed off, and
-its misses are run 17's: setup -23.7 ps at SS, hold -3.0 ps at FF, clock slew 81.4 ps on nine pins
-at TT and one DRC marker. Run 17 was stopped and resumed three times on its way (run records,
-Closure), so no uninterrupted `make signoff` of that commit has been run.
+Every release is named by its commit, since tags do not travel with every copy of the
+repository; the run records (Releases) give each release's commit, flow inputs, run and verdict.
+Release 1.3 is commit `5408518`, which records run 22; its flow inputs are those of `87a0496`, the
+commit that run 22 built and signed off. Release 1.2 is commit `0b702f1`, which records run 21; its
+flow inputs are those of `1bf11d4`. Release 1.1 is commit `ff57569`, whose flow inputs are those of
+runs 19 and 20 (`bc18919`). Release 1.0 is commit `eaf6f31`, whose flow inputs are those of run 17.
+It is not signed off, and its misses are run 17's: setup -23.7 ps at SS, hold -3.0 ps at FF, clock
+slew 81.4 ps on nine pins at TT and one DRC marker. Run 17 was stopped and resumed three times on
+its way (run records, Closure), so no uninterrupted `make signoff` of that commit has been run.
 
 CI (`.ci/run`, which calls `make ci`) passed on `2bb62f5` in 15 minutes (912 s) with an empty
 home folder, alone on the earlier machine: synthesis 8.6 minutes, the flow after it with the early
@@ -87,7 +100,7 @@ taking 4.9 minutes, while run 21 ran its synthesis and first placement stages, a
 8.2 minutes (489 s). Synthesis became
 faster without any change to its netlist, by running Yosys on jemalloc and resource sharing in its
 fast mode (run records, Synthesis and CI time). The synthesised netlist is byte-identical in runs
-19 to 22 and in every CI run since `v1.1`.
+19 to 22 and in every CI run since release 1.1 (`ff57569`).
 
 ## Use
 
@@ -99,21 +112,24 @@ same netlist.
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, the flow through global placement with its checks, and `signoff run --early` on the placed database. `.ci/run` calls it. |
+| `make ci` | The test command: the model self-test of both releases' cases, `signoff run signoff/goppingen_msd_bcw.toml --only lock,design,bench,coverage,mutants` on the patched RTL, the four-state check on it, the flow through global placement with its checks, and `signoff run --early` on the placed database. `.ci/run` calls it. |
 | `make place timing` | Synthesis, floorplan, power grid, placement and the timing report by path class |
 | `make floorplan_check` | Holds the placed design to the floorplan and scan targets |
-| `make signoff` | Builds every stage from the sources to the routed, repaired and filled block, its GDS and hand-off views (`build/views`), then runs `signoff run signoff/goppingen_msd.toml` in both modes at every corner (`build/signoff/full`), the project's own checks (`build/checks`) and `make handoff`. Run 22 took 2 hours 41 minutes at eight threads, 48 minutes of it in the sign-off run and 12 in the project's checks, and peaked at 21.7 GB in the eco's incremental route and 19.4 GB in the detailed route (run 20, on the earlier machine: 6 hours 16 minutes and about 36 GB), so it stays out of CI. |
-| `make handoff` | Collects the GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, the pin order, the clock and hold reports and the IR maps of the last build in `build/handoff` |
-| `make routed_image` | Draws `doc/images/routed.png` from the GDS |
+| `make signoff` | Builds release 1.3's block from the sources to its routed and filled database and views, applies `eco/bcw.patch` to a copy in `build/bcw/src`, synthesises the copy, runs the eco on release 1.3's database and the eco's final stage, writes the patched block's GDS and views (`build/bcw/views`), then runs `signoff run signoff/goppingen_msd_bcw.toml` (`build/bcw/signoff/full`), the project's own checks on the patched block (`build/bcw/checks`) and `make handoff BLOCK=build/bcw`. It stays out of CI, because a build takes hours. |
+| `make signoff_release` | Release 1.3's own sign-off: its block, `signoff run signoff/goppingen_msd.toml`, the project's checks and hand-off in `build/`. Run 22 took 2 hours 41 minutes at eight threads and peaked at 21.7 GB. |
+| `make handoff [BLOCK=build/bcw]` | Collects the GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, the pin order, the clock and hold reports and the IR maps of a final database (release 1.3's by default, the patched block's with `BLOCK`) in `BLOCK/handoff` |
+| `make routed_image` | Draws `doc/images/routed.png` from the patched block's GDS |
 | `python3 model/generate.py` | Regenerates the cases in `tests/cases` |
-| `$PYTHON_EXE flow/drc_windows.py 42 9 FOLDER ...` | Counts the windows that sign-off's `drc` runs (each with its own `--seed` and `--out`) checked together, from the `drc` folders they wrote |
+| `$PYTHON_EXE flow/drc_windows.py 42 9 FOLDER ... [--need FILE]` | Counts the windows that sign-off's `drc` runs (each with its own `--seed` and `--out`) checked together, from the `drc` folders they wrote, and names the windows of FILE's boxes that none covered |
+| `python3 flow/eco_changes.py BEFORE.def AFTER.def FILE --lef ...` | Writes the boxes of the cells and wires that an eco changed, for `drc_windows.py --need` |
 
 | Folder | Holds |
 |---|---|
 | `doc/` | The plan (specification, floorplan, clocking), the interface specification, the design review and the integration notes |
 | `rtl/`, `sim/sram/` | The RTL, one module per file, and the behavioural SRAM models |
 | `tb/` | The self-checking testbench, the four-state check and the scan shift bench |
-| `model/`, `tests/cases/` | The Python reference model and the cases it writes |
+| `model/`, `tests/cases/` | The Python reference model and the cases it writes, and the planted faults of the BCW change (`tests/cases/faults/`) |
+| `eco/` | Release 1.4's patch of the RTL, model, bench and cases, and the design file of the patched copy |
 | `constraints/`, `flow/`, `checks/` | Constraints by mode, the flow scripts and the project's own checks |
 | `signoff/` | The sign-off configuration, the locked limits and the pending list |
 | `runs/` | The table of runs and a record of each run that decided something |
