@@ -428,8 +428,7 @@ foreach register $eco_registers {
       if {![string match ICG* [[$gate getMaster] getName]]} {
         fail "register [lindex $clock 1] is not behind a clock gate"
       }
-      set original [regsub {_clone_\d+$} [$gate getName] {}]
-      dict lappend clock_groups [list gate $original] $inst
+      dict lappend clock_groups [list gate [$gate getName]] $inst
     }
     gate { dict lappend clock_groups [list new [lindex $clock 1]] $inst }
     free { dict lappend clock_groups [list leaf] $inst }
@@ -459,6 +458,9 @@ dict for {key insts} $clock_groups {
     continue
   }
   if {$kind eq "gate"} {
+    # The copy hangs on the clock branch of the released gate copy that clocks the register's
+    # older bits, beside which it stands. Fed from the branch of the gate that the copies came
+    # from, which may stand elsewhere on the die, run 25's copies were 76 ps late at FF.
     set original [$block findInst $name]
     set clock_net [[$original findITerm CLK] getNet]
     set enable_net [[$original findITerm ENA] getNet]
