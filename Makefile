@@ -323,6 +323,25 @@ $(BCW_GDS): $(STAMPS)/bcw_gds | $(BCW_FINAL)
 
 $(eval $(call view_rules,$(BCW),$(STAMPS)/bcw_views,$(BCW_FINAL)))
 
+# The eco's setup estimate and its final stage's extraction, against sign-off's extraction of the
+# same layout, endpoint by endpoint for the twenty worst of each. Run after make signoff.
+BCW_COMPARE := $(BCW)/compare
+.PHONY: bcw_compare bcw_drc_windows
+bcw_compare:
+	mkdir -p $(BCW_COMPARE)
+	ECO_DB=$(BCW_FINAL) ECO_SPEF=$(BCW)/signoff/full/parasitics/SS.spef ECO_REPORT=$(BCW_COMPARE)/worst_signoff.txt \
+	  $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(BCW_COMPARE)/timing.log
+	$(PYTHON) flow/eco_compare.py $(BCW)/eco/reports/worst_estimate.txt $(BCW_COMPARE)/worst_signoff.txt 20 | tee $(BCW_COMPARE)/estimate.txt
+	$(PYTHON) flow/eco_compare.py $(BCW)/final/reports/worst_routed.txt $(BCW_COMPARE)/worst_signoff.txt 20 | tee $(BCW_COMPARE)/routed.txt
+
+# The windows that hold a cell or a wire that the eco changed, and whether the DRC draws of the
+# sign-off run and of DRC_FOLDERS (signoff run --only drc --seed N --out FOLDER) covered them all.
+LEF_FILES := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+bcw_drc_windows:
+	$(PYTHON) flow/eco_changes.py $(FINAL:.odb=.def) $(BCW_FINAL:.odb=.def) $(BCW)/changes.txt --lef $(LEF_FILES)
+	$(KLAYOUT_PYTHON) flow/drc_windows.py 42 9 $(BCW)/signoff/full/drc $(addsuffix /drc,$(DRC_FOLDERS)) --need $(BCW)/changes.txt
+
 # sign-off
 # The full run builds release 1.3's block and the eco of release 1.4 on it from the sources, then
 # judges the patched block, runs the project's own checks on it and collects its hand-off. Every

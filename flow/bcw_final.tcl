@@ -23,6 +23,7 @@ puts "Vt swaps after routing: [swap_vt_on_paths $eco_setup_margin 8]"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -digits 2 -format end > $reports/worst_routed.txt
+report_checks -path_delay min -group_path_count 400 -endpoint_path_count 1 -digits 2 -format end > $reports/worst_hold_routed.txt
 check_slvt_share
 
 # fill and net names, as in release 1.3's final stage, whose script stays as it is
