@@ -7,11 +7,16 @@ file mkdir $reports
 # setup on the routed eco
 # The eco's repair judged the changed nets by their placement, and its last route passes rerouted
 # kept nets as well. The routed block is extracted, and cells on paths under the eco's setup margin
-# are swapped to a faster Vt, which changes no wire.
+# are swapped to a faster Vt, which changes no wire. The extraction runs in a session of its own
+# (flow/bcw_extract.tcl), since it rewrites the wires of the database that it reads.
 read_clocked_constraints func $reports/sdc_func.log
-set_parasitic_estimates
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/routed.spef
+set env(SPEF) $reports/routed.spef
+file delete $env(SPEF)
+exec openroad -no_init -no_splash -threads [ord::thread_count] -exit [file dirname [info script]]/bcw_extract.tcl \
+  >@ stdout 2>@ stderr
+if {![file exists $env(SPEF)]} {
+  fail "the extraction wrote no $env(SPEF)"
+}
 foreach corner $repair_corners {
   read_spef -corner $corner $reports/routed.spef
 }
