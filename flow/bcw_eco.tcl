@@ -671,6 +671,21 @@ proc restore_footprints {label} {
 
 unset_case_analysis [get_ports scan_en]
 repair_design
+# The changed nets are repaired once more to 70% of the slew and capacitance limits, with every
+# other net left alone. Their placement estimates ran short of their routes: in run 25, QN of new
+# flops and the enable of a gate with a new copy reached 387 and 334 ps at SS after routing
+# (limit 320 ps), where this repair had found no net over the limit.
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [dict exists $changed [$net getName]] || [$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend kept_nets $net
+}
+set electrical_margin 30
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
 set_case_analysis 0 [get_ports scan_en]
 restore_footprints "the design repair"
 puts "after the design repair"
