@@ -9,7 +9,9 @@ tall, 417.420 by 86.940 um, fixed at RTL freeze. The block holds three engines, 
 98,184 standard cells after synthesis in runs 17 to 22, against 97,673 at RTL freeze (run records,
 RTL freeze and Closure). Signals are routed on M2 to M7, and M8 and M9 carry the supply.
 
-The block is signed off. The routed figures in these notes are those of run 22, an uninterrupted
+Release 1.3 (commit ``5408518``) is signed off, and release 1.4, which decodes ``bcw_idx`` by the
+weights of each CU's own references, is not yet (Release 1.4 below). The routed figures in these
+notes are release 1.3's, those of run 22, an uninterrupted
 ``make signoff`` of a clean checkout of ``87a0496`` that ended ``SIGNOFF PASS`` (run records,
 Closure). In run 22 the worst setup slack is +3.07 ps at SS, +215.0 ps at TT and +312.9 ps at FF,
 and the worst hold slack +6.8 ps at FF, +19.2 ps at TT and +35.5 ps at SS, alike in both modes.
@@ -307,6 +309,26 @@ In run 22 the chains hold 1,302 to 1,303 flops, 20,845 in all (three of 1,302 an
 report, and shifted 257 or 258 bits through each chain with none wrong. Chains 0, 5 and 10 keep
 the bit shifted in, and the other 13 invert it, so their ``scan_out[i]`` gives its complement. A
 full load takes 1,303 shift cycles, 13.03 us at 100 MHz.
+
+Release 1.4
+===========
+
+Release 1.4 changes the block by an eco on release 1.3's routed database: the same outline, pins,
+pin order, placement of every released cell and clock tree, with 303 new flops and their logic.
+For the parent it changes three things.
+
+* The configuration packet: bit 97 is ``bcw_enable``, and the reserved bits 63:62 and 127:99 carry
+  the weight masks (the interface specification, Configuration packet and Weight masks, and the
+  obligations above). A front end written for release 1.3 sends those bits as 0, which release 1.4
+  reads as unweighted references; the interface specification says for which slices it then keeps
+  working.
+* The scan chains take the new flops: in run 25 they hold 1,302 to 1,352 flops, 21,148 in all, so
+  a full load takes 1,352 shift cycles (13.52 us at 100 MHz). Each new flop stands just ahead of
+  the released scan flop nearest to it.
+* ``make signoff`` writes the patched block's views to ``build/bcw/views`` and its hand-off to
+  ``build/bcw/handoff`` (``make handoff BLOCK=build/bcw``), with the same files as below.
+
+Its routed figures are given here once its sign-off passes.
 
 Hand-off views
 ==============

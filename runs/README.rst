@@ -243,7 +243,18 @@ routed.
      -
    * - 25
      - eco patch of 5cd1af5
-     - ``make signoff`` of a clean checkout of 9945d82, under way
+     - ``make signoff`` of a clean checkout of 9945d82; ``slack`` (hold), ``frozen``, ``lvs``,
+       ``drc`` and ``electrical`` failed
+     - met
+     - 0
+     - -46.8
+     - 0
+     - 0 routing, 22,395 deck markers in 76 windows
+     - not read
+   * - 26
+     - eco patch of 5cd1af5
+     - ``make signoff`` of a clean checkout of b6a2c0c on a copy of run 25's release stages, under
+       way
      -
      -
      -
@@ -278,8 +289,8 @@ records of the deciding runs are these.
 * Clock tree by script gives the tree's tries on placement parasitics, and Register names and the
   RTL the cause of the ``rtl`` check's mismatch.
 * Synthesis and CI time gives the faster synthesis with an unchanged netlist and the CI times.
-* Release 1.4: the BCW eco gives the change, the eco stage, its trials on run 22's build, and runs
-  23 to 25.
+* Release 1.4: the BCW eco gives the change, the eco stage, its trials on run 22's build, runs 23
+  and 25 and the changes that followed each.
 
 Releases
 ========
@@ -321,9 +332,10 @@ commit that only adds the run's record has the same flow inputs.
      - ``SIGNOFF PASS`` with 29 checks passed, setup +3.07 ps at SS
    * - 1.4
      - not released
-     - 9945d82 (run 25)
-     - 25
-     - not signed off yet: run 25 is under way
+     -
+     - 25, 26
+     - not signed off: run 25 failed ``slack``, ``frozen``, ``lvs``, ``drc`` and ``electrical``
+       (Release 1.4: the BCW eco), and run 26 is under way
 
 RTL freeze
 ==========

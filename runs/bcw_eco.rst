@@ -135,3 +135,73 @@ to +10.5 ps, mean +1.4 ps, and release 1.3's worst path went from +3.07 to +0.91
 that the route passes and the markers disturb are not estimated by the eco at all, so the eco has a
 final stage of its own that extracts the routed block and swaps Vt on paths under the margin
 (``flow/bcw_final.tcl``).
+
+Run 25
+======
+
+Run 25 ran ``make signoff`` at eight threads in a clean clone of 9945d82 with an empty build folder,
+from 02:10, on a newly set-up machine whose detailed route took about two and a half times as
+long as the last one's. Release 1.3's stages came out as in run 22 up to a hair: the synthesised
+netlist is byte-identical (MD5 ``fdc22336``), the last placement after the tree has 589,542.8 um
+of HPWL (run 22: 589,542.3 um), and the detailed route fell from 33,100 violations (run 22:
+33,479) to none in seven iterations, 66 minutes, and its eco's route again to none. The patched
+copy synthesised to 98,435 cells, and the plan holds 303 new registers, 3 changed ones and 1,415
+cone cells, as in the trials.
+
+The eco (05:21 to 06:15) added 1,885 cells and removed 3, moved no start cell, gave the new
+registers 30 clock gate copies and 9 leaf buffers, and estimated setup at +5.1 ps and hold at
++8.0 ps after its repairs. Its route finished in one pass: 7,713, 1,560, 1,418, 165 and 0
+violations. The final stage's own extraction read setup at -0.3 ps, which 6 Vt swaps took to
++0.6 ps, and hold at -46.8 ps.
+
+The sign-off run (``signoff run signoff/goppingen_msd_bcw.toml -j 8``) failed five checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Result and cause
+   * - ``slack``
+     - Setup met at every corner in both modes. Hold missed by 46.8 ps at FF (116 endpoints), 42.3
+       ps at TT (58) and 37.5 ps at SS (31), alike in both modes, all on the scan inputs of new
+       flops, such as ``g_slice[0].decoder.row_config[113]_reg/SI``. The capture clock reached the
+       new flops 75 ps after their neighbours at FF: each new gate copy hung on the clock net of
+       the gate that the released copies were made from (``_170195_`` at x = 36 um), not on that
+       of the copy beside which it stood (``_170195__clone_7`` at x = 122 um), so its clock crossed
+       80 um of wire. The eco's estimate did not see that wire's delay.
+   * - ``frozen``
+     - The 303 new registers were reported as ``clock_tree`` changes, since the ``except``
+       patterns, written with ``?`` for each bracket, matched none of them; the gate copies, leaf
+       buffers and the three removed inverters matched.
+   * - ``lvs``, ``drc``
+     - 23 M2 wires of the database were missing from the GDS, and the deck found 20,500
+       ``V1.M2.EN.2`` markers, 1,628 ``M3.S.6``, 247 ``M2.S.6``, 19 ``V1.S.3`` and one ``M2.S.2``
+       in the 76 drawn windows, all over the die. The eco's database holds 197,462 M2 patches of
+       the router (``RECT`` in its DEF) and the final database 632: the final stage extracted the
+       block in the session that then saved it, and the extractor rewrote the wire of every net
+       it ordered without the patches. The GDS of a net that kept its route shows a V1 and V2
+       stack with no M2 beyond the via's own pad.
+   * - ``electrical``
+     - 23 pins over the slew limit at SS, worst 387 ps against 320 ps: the QN nets of new flops
+       (``g_slice[0].decoder.row_config[123]_reg``, driving two cone cells and the next flop of
+       its chain) and the enable of gate ``_169966_``, which drives a new copy. The eco's design
+       repair on placement estimates had found no net over the limit.
+
+``equiv``, ``structure``, ``gatesim``, ``crossings``, ``grid``, ``placement``, ``power``, ``ir``,
+``macros``, ``parasitics``, ``corners``, ``coverage``, ``bench`` and ``mutants`` passed.
+
+Three changes followed, each from one of these causes:
+
+* Each new gate copy hangs on the clock net of the released copy that clocks its register's older
+  bits (66d7a6a). A trial of the eco with it, stopped before its route, gave the same estimates
+  (+5.1 ps setup, +8.0 ps hold) with 1,809 cells added.
+* The routed eco is extracted in a session of its own that saves nothing
+  (``flow/bcw_extract.tcl``, 07bd729), and the ``except`` patterns match a name with its brackets
+  escaped or not.
+* The eco repairs the nets that it changes once more to 70% of the slew and capacitance limits,
+  with every other net held (d79d38d). It has not been run yet.
+
+Run 26 is ``make signoff`` in a clean clone of b6a2c0c (the first change) whose build folder is a
+copy of run 25's up to release 1.3's final stage and views, so that only the eco's stages run. The
+second change was pulled into it before its final stage; the third came too late for it.

@@ -11,8 +11,7 @@ Release 1.4 decodes `bcw_idx` by the weights of each CU's own two references, as
 release 1.3 read one flag for the slice (plan, Change after release 1.3). The change is an eco on
 release 1.3's routed block: the RTL, model and case changes are a patch in `eco/`, and
 `flow/bcw_eco.tcl` copies the resynthesised cones of the changed registers into the released
-database. Release 1.4 is not signed off yet: its first `make signoff` from a clean checkout (run
-25) is under way, and the figures below are release 1.3's (Status).
+database. Release 1.4 is not signed off (Status), and the figures below are release 1.3's.
 
 ![Routed layout](doc/images/routed.png)
 
@@ -53,10 +52,17 @@ the SRAM macros' typical-only views or on the statement of work's SRAM power are
 
 ## Status
 
-Release 1.3 is signed off, and release 1.4 is not yet. Run 23, the eco's first `make signoff` on a
-copy of run 22's build, failed `frozen`, `slack`, `electrical` and the clock report (run records,
-Release 1.4: the BCW eco), and run 24 was stopped by a shutdown of the machine in its route. Run
-25, a `make signoff` of a clean checkout of `9945d82` at eight threads, is under way.
+Release 1.3 is signed off, and release 1.4 is not. Run 23, the eco's first `make signoff` on a copy
+of run 22's build, failed `frozen`, `slack`, `electrical` and the clock report, and run 24 was
+stopped by a shutdown of the machine in its route. Run 25, a `make signoff` of a clean checkout of
+`9945d82` at eight threads, built release 1.3's block again and the eco on it, and failed `slack`
+(hold -46.8 ps at FF on the scan inputs of new flops, whose gate copies hung on a clock net 80 um
+away), `frozen` (except patterns that matched no new register), `lvs` and `drc` (the final stage's
+extraction rewrote the routed wires without the router's M2 patches) and `electrical` (new flops'
+QN nets at 387 ps of slew against 320 ps). The fixes of the first three causes are in `66d7a6a`
+and `07bd729`; the fix of the fourth, a second design repair of the changed nets with a 30%
+margin (`d79d38d`), has not been run. Run 26, with the first two fixes, is under way (run records,
+Release 1.4: the BCW eco). `signoff/pending` lists the misses.
 
 Release 1.3's block is signed off. Run 22, an uninterrupted `make signoff` of a clean checkout of
 `87a0496` at eight threads with an empty pending list, ended `SIGNOFF PASS` with 29 checks passed,
@@ -97,7 +103,9 @@ sign-off run 6.6 minutes, and the function checks beside them 12 minutes, nearly
 mutants. It passed again on `1bf11d4` on the present machine in 8.5 minutes (512 s), synthesis
 taking 4.9 minutes, while run 21 ran its synthesis and first placement stages, and on `aa087c5`, alone on it, in
 7.1 minutes (426 s). On `87a0496`, on another newly set-up machine beside run 22, it passed in
-8.2 minutes (489 s). Synthesis became
+8.2 minutes (489 s). On `9945d82`, with the bench, coverage and mutants on release 1.4's patched
+RTL, it passed in 17.0 minutes (1,018 s) on the present machine beside run 25's synthesis and
+placement. Synthesis became
 faster without any change to its netlist, by running Yosys on jemalloc and resource sharing in its
 fast mode (run records, Synthesis and CI time). The synthesised netlist is byte-identical in runs
 19 to 22 and in every CI run since release 1.1 (`ff57569`).
