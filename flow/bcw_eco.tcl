@@ -677,7 +677,7 @@ repair_design
 # (limit 320 ps), where this repair had found no net over the limit.
 set kept_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [dict exists $changed [$net getName]] || [$net isDoNotTouch]} continue
+  if {[dict exists $changed [$net getName]] || [$net isDoNotTouch]} continue
   $net setDoNotTouch 1
   lappend kept_nets $net
 }
