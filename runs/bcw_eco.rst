@@ -154,7 +154,9 @@ registers 30 clock gate copies and 9 leaf buffers, and estimated setup at +5.1 p
 violations. The final stage's own extraction read setup at -0.3 ps, which 6 Vt swaps took to
 +0.6 ps, and hold at -46.8 ps.
 
-The sign-off run (``signoff run signoff/goppingen_msd_bcw.toml -j 8``) failed five checks:
+The sign-off run (``signoff run signoff/goppingen_msd_bcw.toml -j 8``) was killed by the kernel for
+memory at 07:50, while its ``rtl`` check ran beside run 26's detailed route, so ``rtl``,
+``faults``, ``goals`` and ``record`` gave no verdict. Of the checks that ended, five failed:
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +191,14 @@ The sign-off run (``signoff run signoff/goppingen_msd_bcw.toml -j 8``) failed fi
        repair on placement estimates had found no net over the limit.
 
 ``equiv``, ``structure``, ``gatesim``, ``crossings``, ``grid``, ``placement``, ``power``, ``ir``,
-``macros``, ``parasitics``, ``corners``, ``coverage``, ``bench`` and ``mutants`` passed.
+``macros``, ``parasitics``, ``corners``, ``clocks``, ``sdc``, ``coverage``, ``bench`` and
+``mutants`` passed.
+
+The project's checks, which ``make signoff`` ran after the killed sign-off run, passed
+``checks/outline`` and ``checks/cell_mix`` (SLVT 7.52%, 8,044 of 106,945 cells) and failed
+``checks/clock_report`` (spread 110.0 ps and insertion 359.9 ps at SS, 88.6 and 251.9 ps at FF, from
+the same late gate copies) and ``checks/hold_share`` (hold buffers 1.33% of the cell area, but hold
+missed).
 
 Three changes followed, each from one of these causes:
 

@@ -59,7 +59,8 @@ stopped by a shutdown of the machine in its route. Run 25, a `make signoff` of a
 (hold -46.8 ps at FF on the scan inputs of new flops, whose gate copies hung on a clock net 80 um
 away), `frozen` (except patterns that matched no new register), `lvs` and `drc` (the final stage's
 extraction rewrote the routed wires without the router's M2 patches) and `electrical` (new flops'
-QN nets at 387 ps of slew against 320 ps). The fixes of the first three causes are in `66d7a6a`
+QN nets at 387 ps of slew against 320 ps); its sign-off run was killed for memory before `rtl`,
+`faults` and `goals` ended, and the project's clock report failed on the same late gate copies. The fixes of the first three causes are in `66d7a6a`
 and `07bd729`; the fix of the fourth, a second design repair of the changed nets with a 30%
 margin (`d79d38d`), has not been run. Run 26, with the first two fixes, is under way (run records,
 Release 1.4: the BCW eco). `signoff/pending` lists the misses.
