@@ -204,8 +204,8 @@ Setup of the eco's estimate against sign-off's SS extraction of the same layout,
 worst endpoints of the estimate (``flow/eco_timing.tcl`` and ``flow/eco_compare.py``, the commands of
 ``make bcw_compare``, run by hand on run 25's build): the change runs from -5.67 to +12.29 ps, mean
 +1.07 ps, and the worst endpoint went from +5.09 ps in the estimate to +0.62 ps, on
-``g_slice[0].decoder.line_buffer.wanted[11]_reg/D``, a path of release 1.3 whose nets the eco's
-route passes did not reroute. The final stage's own extraction, after its 6 Vt swaps, gave the
+``g_slice[0].decoder.line_buffer.wanted[11]_reg/D``, an endpoint of release 1.3; which of its
+nets the eco rerouted was not read. The final stage's own extraction, after its 6 Vt swaps, gave the
 same slack as sign-off's at every one of its twenty worst endpoints (change 0.00 ps), so the final
 stage judges setup as sign-off does.
 
