@@ -11,21 +11,22 @@ odb = "build/bcw/final/goppingen_msd.odb"
 gds = "build/bcw/final/goppingen_msd.gds"
 
 # release 1.3's routed block is the start of the eco. The except patterns match a register's name
-# with its brackets escaped or not ("[[]" is a bracket, "*" takes the escape), since run 25's
-# patterns, with "?" for each bracket, matched none of the 303 new registers.
+# with its brackets escaped or not ("[[]" is a bracket, "*" takes the escape) and with anything
+# after it: run 25's patterns, with "?" for each bracket, and run 26's, which ended at "_reg",
+# matched none of the 303 new registers.
 [frozen]
 start = "build/final/goppingen_msd.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "*_eco_clone_*",
   "clock_leaf_eco_*",
-  "g_slice*.decoder.row_config*[[]6[23]*]_reg",
-  "g_slice*.decoder.row_config*[[]99*]_reg",
-  "g_slice*.decoder.row_config*[[]1[0-2][0-9]*]_reg",
-  "g_slice*.substream.config_entry*[[][01]*]*[[]6[23]*]_reg",
-  "g_slice*.substream.config_entry*[[][01]*]*[[]99*]_reg",
-  "g_slice*.substream.config_entry*[[][01]*]*[[]1[0-2][0-9]*]_reg",
-  "g_slice*.decoder.sequencer.cu_ref_l[01]*[[][0-3]*]_reg",
+  "g_slice*.decoder.row_config*[[]6[23]*]_reg*",
+  "g_slice*.decoder.row_config*[[]99*]_reg*",
+  "g_slice*.decoder.row_config*[[]1[0-2][0-9]*]_reg*",
+  "g_slice*.substream.config_entry*[[][01]*]*[[]6[23]*]_reg*",
+  "g_slice*.substream.config_entry*[[][01]*]*[[]99*]_reg*",
+  "g_slice*.substream.config_entry*[[][01]*]*[[]1[0-2][0-9]*]_reg*",
+  "g_slice*.decoder.sequencer.cu_ref_l[01]*[[][0-3]*]_reg*",
   "_094221_",
   "_094370_",
   "_094512_",
