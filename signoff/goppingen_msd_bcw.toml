@@ -10,23 +10,81 @@ synth = "build/bcw/synth/goppingen_msd.v"
 odb = "build/bcw/final/goppingen_msd.odb"
 gds = "build/bcw/final/goppingen_msd.gds"
 
-# release 1.3's routed block is the start of the eco. The except patterns match a register's name
-# with its brackets escaped or not ("[[]" is a bracket, "*" takes the escape) and with anything
-# after it: run 25's patterns, with "?" for each bracket, and run 26's, which ended at "_reg",
-# matched none of the 303 new registers.
+# release 1.3's routed block is the start of the eco. The except patterns use "*" alone, around each
+# bit number, so that they match a name with its brackets escaped or not: run 25's patterns, with
+# "?" for each bracket, and run 26's, with "[[]" for each bracket, matched none of the 303 new
+# registers in sign-off.
 [frozen]
 start = "build/final/goppingen_msd.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "*_eco_clone_*",
   "clock_leaf_eco_*",
-  "g_slice*.decoder.row_config*[[]6[23]*]_reg*",
-  "g_slice*.decoder.row_config*[[]99*]_reg*",
-  "g_slice*.decoder.row_config*[[]1[0-2][0-9]*]_reg*",
-  "g_slice*.substream.config_entry*[[][01]*]*[[]6[23]*]_reg*",
-  "g_slice*.substream.config_entry*[[][01]*]*[[]99*]_reg*",
-  "g_slice*.substream.config_entry*[[][01]*]*[[]1[0-2][0-9]*]_reg*",
-  "g_slice*.decoder.sequencer.cu_ref_l[01]*[[][0-3]*]_reg*",
+  # the 31 mask bits of the row register and of both configuration queue entries, bit by bit
+  "g_slice*.decoder.row_config*62*_reg*",
+  "g_slice*.decoder.row_config*63*_reg*",
+  "g_slice*.decoder.row_config*99*_reg*",
+  "g_slice*.decoder.row_config*100*_reg*",
+  "g_slice*.decoder.row_config*101*_reg*",
+  "g_slice*.decoder.row_config*102*_reg*",
+  "g_slice*.decoder.row_config*103*_reg*",
+  "g_slice*.decoder.row_config*104*_reg*",
+  "g_slice*.decoder.row_config*105*_reg*",
+  "g_slice*.decoder.row_config*106*_reg*",
+  "g_slice*.decoder.row_config*107*_reg*",
+  "g_slice*.decoder.row_config*108*_reg*",
+  "g_slice*.decoder.row_config*109*_reg*",
+  "g_slice*.decoder.row_config*110*_reg*",
+  "g_slice*.decoder.row_config*111*_reg*",
+  "g_slice*.decoder.row_config*112*_reg*",
+  "g_slice*.decoder.row_config*113*_reg*",
+  "g_slice*.decoder.row_config*114*_reg*",
+  "g_slice*.decoder.row_config*115*_reg*",
+  "g_slice*.decoder.row_config*116*_reg*",
+  "g_slice*.decoder.row_config*117*_reg*",
+  "g_slice*.decoder.row_config*118*_reg*",
+  "g_slice*.decoder.row_config*119*_reg*",
+  "g_slice*.decoder.row_config*120*_reg*",
+  "g_slice*.decoder.row_config*121*_reg*",
+  "g_slice*.decoder.row_config*122*_reg*",
+  "g_slice*.decoder.row_config*123*_reg*",
+  "g_slice*.decoder.row_config*124*_reg*",
+  "g_slice*.decoder.row_config*125*_reg*",
+  "g_slice*.decoder.row_config*126*_reg*",
+  "g_slice*.decoder.row_config*127*_reg*",
+  "g_slice*.substream.config_entry*62*_reg*",
+  "g_slice*.substream.config_entry*63*_reg*",
+  "g_slice*.substream.config_entry*99*_reg*",
+  "g_slice*.substream.config_entry*100*_reg*",
+  "g_slice*.substream.config_entry*101*_reg*",
+  "g_slice*.substream.config_entry*102*_reg*",
+  "g_slice*.substream.config_entry*103*_reg*",
+  "g_slice*.substream.config_entry*104*_reg*",
+  "g_slice*.substream.config_entry*105*_reg*",
+  "g_slice*.substream.config_entry*106*_reg*",
+  "g_slice*.substream.config_entry*107*_reg*",
+  "g_slice*.substream.config_entry*108*_reg*",
+  "g_slice*.substream.config_entry*109*_reg*",
+  "g_slice*.substream.config_entry*110*_reg*",
+  "g_slice*.substream.config_entry*111*_reg*",
+  "g_slice*.substream.config_entry*112*_reg*",
+  "g_slice*.substream.config_entry*113*_reg*",
+  "g_slice*.substream.config_entry*114*_reg*",
+  "g_slice*.substream.config_entry*115*_reg*",
+  "g_slice*.substream.config_entry*116*_reg*",
+  "g_slice*.substream.config_entry*117*_reg*",
+  "g_slice*.substream.config_entry*118*_reg*",
+  "g_slice*.substream.config_entry*119*_reg*",
+  "g_slice*.substream.config_entry*120*_reg*",
+  "g_slice*.substream.config_entry*121*_reg*",
+  "g_slice*.substream.config_entry*122*_reg*",
+  "g_slice*.substream.config_entry*123*_reg*",
+  "g_slice*.substream.config_entry*124*_reg*",
+  "g_slice*.substream.config_entry*125*_reg*",
+  "g_slice*.substream.config_entry*126*_reg*",
+  "g_slice*.substream.config_entry*127*_reg*",
+  "g_slice*.decoder.sequencer.cu_ref_l0*_reg*",
+  "g_slice*.decoder.sequencer.cu_ref_l1*_reg*",
   "_094221_",
   "_094370_",
   "_094512_",
