@@ -253,14 +253,14 @@ routed.
      - not read
    * - 26
      - eco patch of 5cd1af5
-     - ``make signoff`` of a clean checkout of b6a2c0c on a copy of run 25's release stages, under
-       way
-     -
-     -
-     -
-     -
-     -
-     -
+     - ``make signoff`` of a clean checkout of b6a2c0c on a copy of run 25's release stages, to its
+       views, and sign-off's layout and timing checks; ``slack`` (hold) and ``electrical`` failed
+     - +3.9
+     - 0
+     - -12.6
+     - 0
+     - 0 routing, 0 deck markers in 76 windows
+     - not read
 
 Area is that of every placed instance with the macros, as ``report_design_area`` gives it. The
 records of the deciding runs are these.
@@ -289,8 +289,8 @@ records of the deciding runs are these.
 * Clock tree by script gives the tree's tries on placement parasitics, and Register names and the
   RTL the cause of the ``rtl`` check's mismatch.
 * Synthesis and CI time gives the faster synthesis with an unchanged netlist and the CI times.
-* Release 1.4: the BCW eco gives the change, the eco stage, its trials on run 22's build, runs 23
-  and 25 and the changes that followed each.
+* Release 1.4: the BCW eco gives the change, the eco stage, its trials on run 22's build, runs 23,
+  25 and 26 and the changes that followed each.
 
 Releases
 ========
@@ -334,8 +334,8 @@ commit that only adds the run's record has the same flow inputs.
      - not released
      -
      - 25, 26
-     - not signed off: run 25 failed ``slack``, ``frozen``, ``lvs``, ``drc`` and ``electrical``
-       (Release 1.4: the BCW eco), and run 26 is under way
+     - not signed off: run 25 failed ``slack``, ``frozen``, ``lvs``, ``drc`` and ``electrical``,
+       and run 26 ``slack`` (hold -12.6 ps at FF) and ``electrical`` (Release 1.4: the BCW eco)
 
 RTL freeze
 ==========

@@ -223,3 +223,59 @@ Three changes followed, each from one of these causes:
 Run 26 is ``make signoff`` in a clean clone of b6a2c0c (the first change) whose build folder is a
 copy of run 25's up to release 1.3's final stage and views, so that only the eco's stages run. The
 second change was pulled into it before its final stage; the third came too late for it.
+
+Run 26
+======
+
+Run 26 ran ``make signoff`` at eight threads from 07:13 in a clean clone of b6a2c0c whose build
+folder was a copy of run 25's up to release 1.3's final stage and views, so that only the eco's
+stages ran; 07bd729 (the extraction in a session of its own) was pulled into it before its final
+stage. Its eco gave each new gate copy the clock net of the released copy beside it, added 1,809
+cells and removed 3, moved no start cell, and estimated +5.1 ps of setup and +8.0 ps of hold. Its
+route finished in one pass (7,731, 1,594, 1,437, 150, 2 and 0 violations) at 08:13. The final
+stage's extraction read setup at -2.4 ps, which 6 Vt swaps took to +3.9 ps, and hold at -12.6 ps on
+45 endpoints, and its database kept the router's patches (196,790 ``RECT`` in its DEF). The chains
+hold 1,302 to 1,352 flops, 21,148 in all.
+
+The machine's session could not hold a whole sign-off run after the eco, so ``make`` was stopped
+once the views were written, and ``signoff run signoff/goppingen_msd_bcw.toml --only
+frozen,lvs,drc,slack,electrical,clocks,parasitics,routing,equiv -j 6`` ran on the final database
+and GDS instead, with the project's clock report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Result
+   * - ``equiv``, ``lvs``, ``parasitics``
+     - pass
+   * - ``drc``
+     - pass: no marker in a judged rule in the 76 drawn windows, and 43,139 in the 17 rules that
+       stock blocks break too
+   * - ``slack``
+     - Setup met at every corner in both modes. Hold missed by 12.6 ps at FF (45 endpoints) and
+       4.3 ps at TT (5), met at SS, alike in both modes, on the scan inputs of new flops such as
+       ``g_slice[0].substream.config_entry[1][112]_reg/SI``: its gate copy, an ``ICGx4`` of 14
+       flops on the released copy's branch, clocked it 50 ps after the flop that feeds it at FF,
+       48.5 ps of it through the copy and its input wire.
+   * - ``electrical``
+     - 22 pins over the slew limit at SS, worst 423 ps against 320 ps, on the same QN nets of new
+       flops as in run 25
+   * - ``frozen``
+     - failed on the same except patterns; a rerun with the patterns of 0971e8b, which put ``*``
+       around each bit number, allowed all 342 changes of the clock tree and failed only on the
+       pending row that it left without a miss
+   * - ``checks/clock_report``
+     - pass: spread 72.1 ps and insertion 321.4 ps at SS, 65.3 and 228.4 ps at FF, 62.5 and
+       256.0 ps at TT, in both modes (run 22: 59.2 and 317.5 ps at SS)
+
+``routing`` and ``clocks`` had not ended when this record was written. The other project checks
+and ``make handoff`` were not run on run 26.
+
+The hold miss comes from the gate copies: estimated under the tree's 10 fF, they stayed the small
+gate, and drove 12.8 fF once routed. Every new gate copy now takes the large gate, set by
+``replace_cell`` (a swap in the database alone stopped the design repair with ``EST-0104`` in a
+trial), and the changed nets are repaired for hold once more to a margin of 15 ps with every other
+net held; at 30 ps that repair took 517 buffers in a trial, over the eco's target for the cells
+added. Neither has run on a routed block yet.

@@ -60,10 +60,16 @@ stopped by a shutdown of the machine in its route. Run 25, a `make signoff` of a
 away), `frozen` (except patterns that matched no new register), `lvs` and `drc` (the final stage's
 extraction rewrote the routed wires without the router's M2 patches) and `electrical` (new flops'
 QN nets at 387 ps of slew against 320 ps); its sign-off run was killed for memory before `rtl`,
-`faults` and `goals` ended, and the project's clock report failed on the same late gate copies. The fixes of the first three causes are in `66d7a6a`
-and `07bd729`; the fix of the fourth, a second design repair of the changed nets with a 30%
-margin (`d79d38d`), has not been run. Run 26, with the first two fixes, is under way (run records,
-Release 1.4: the BCW eco). `signoff/pending` lists the misses.
+`faults` and `goals` ended, and the project's clock report failed on the same late gate copies.
+Run 26, the eco's stages of `b6a2c0c` and the separate extraction of `07bd729` on a copy of run
+25's release stages, passed `lvs`, `drc`, `equiv` and, with the except patterns of `0971e8b`,
+`frozen`, met the clock report (spread 72.1 ps, insertion 321.4 ps at SS), and still missed hold
+by 12.6 ps at FF on 45 new scan inputs and the slew limit on 22 pins (worst 423 ps); a whole
+sign-off run of it did not fit in the session. Two more changes to the
+eco, not yet run on a routed block, address those misses: a second design repair of the changed
+nets with a 30% margin (`d79d38d`), and every new gate copy as the large gate with a second hold
+repair of the changed nets at 15 ps. `signoff/pending` lists the misses, and the run records
+(Release 1.4: the BCW eco) give each run's figures and causes.
 
 Release 1.3's block is signed off. Run 22, an uninterrupted `make signoff` of a clean checkout of
 `87a0496` at eight threads with an empty pending list, ended `SIGNOFF PASS` with 29 checks passed,
