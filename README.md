@@ -112,7 +112,9 @@ taking 4.9 minutes, while run 21 ran its synthesis and first placement stages, a
 7.1 minutes (426 s). On `87a0496`, on another newly set-up machine beside run 22, it passed in
 8.2 minutes (489 s). On `9945d82`, with the bench, coverage and mutants on release 1.4's patched
 RTL, it passed in 17.0 minutes (1,018 s) on the present machine beside run 25's synthesis and
-placement. Synthesis became
+placement, and on `613ff42` in 17.8 minutes (1,068 s) beside run 26's eco. Later commits change
+the eco's scripts, the eco's sign-off configuration and the records, none of which CI runs other
+than by reading the configuration. Synthesis became
 faster without any change to its netlist, by running Yosys on jemalloc and resource sharing in its
 fast mode (run records, Synthesis and CI time). The synthesised netlist is byte-identical in runs
 19 to 22 and in every CI run since release 1.1 (`ff57569`).
