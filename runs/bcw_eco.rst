@@ -279,3 +279,18 @@ gate, and drove 12.8 fF once routed. Every new gate copy now takes the large gat
 trial), and the changed nets are repaired for hold once more to a margin of 15 ps with every other
 net held; at 30 ps that repair took 517 buffers in a trial, over the eco's target for the cells
 added. Neither has run on a routed block yet.
+
+Open
+====
+
+* Release 1.4 is not signed off: hold and slew miss on run 26's layout, and the two changes that
+  address them have not run on a routed block.
+* No ``make signoff`` of a clean checkout has run the eco to the end with its whole sign-off run,
+  the project's checks and ``make handoff`` on one database; run 25 came closest and its sign-off
+  run was killed for memory.
+* The draws of DRC windows with ``--seed`` on the patched block, which must cover every window
+  that holds a cell or a wire that the eco changed (``make bcw_drc_windows``), have not run: two
+  draws on run 25's GDS were stopped once its patches were found missing.
+* ``signoff run signoff/goppingen_msd_bcw.toml --release``, the hand-off of the patched block, its
+  routed picture and its figures in the README and the integration notes wait for a signed-off
+  run.
