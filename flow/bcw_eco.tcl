@@ -473,7 +473,11 @@ dict for {key insts} $clock_groups {
   }
   set index 0
   foreach group [groups_of $insts $clock_gate_flops $clock_gate_span] {
-    set copy [new_inst $clock_gate "${name}_eco_clone_[incr index]"]
+    # Every copy is the large gate: in run 26 a copy of 14 flops was estimated under the tree's
+    # 10 fF, stayed the small gate, drove 12.8 fF once routed, and clocked its flops 50 ps after
+    # their neighbours at FF (48.5 ps through the copy, against 18.4 ps through a released large
+    # copy of 12 flops).
+    set copy [new_inst $clock_gate_large "${name}_eco_clone_[incr index]"]
     [$copy findITerm CLK] connect $clock_net
     [$copy findITerm ENA] connect $enable_net
     [$copy findITerm SE] connect $test_net
@@ -630,18 +634,19 @@ foreach corner $repair_corners {
   read_spef -corner $corner $reports/unchanged_$corner.spef
 }
 
-# new clock gates by load, as in the tree
+# new leaf buffers by load, as in the tree
 set large 0
 foreach inst $new_clock_cells {
   set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  if {$output eq "GCLK"} continue
   set net [sta::find_net [[[$inst findITerm $output] getNet] getName]]
   set load [expr {1e15 * ([$net pin_capacitance [sta::cmd_scene] max] + [$net wire_capacitance [sta::cmd_scene] max])}]
   if {$load > $clock_leaf_load} {
-    $inst swapMaster [master_of [expr {$output eq "GCLK" ? $clock_gate_large : $clock_leaf_large}]]
+    $inst swapMaster [master_of $clock_leaf_large]
     incr large
   }
 }
-puts "eco: $large new clock cells over $clock_leaf_load fF upsized"
+puts "eco: $large new leaf buffers over $clock_leaf_load fF upsized"
 
 puts "before repair"
 report_worst_slack -max -digits 1
@@ -755,6 +760,21 @@ foreach mode {func shift} {
     read_constraints constraints/shift.sdc $reports/sdc_shift.log
   }
   repair_hold $eco_hold_margin
+}
+# The nets that the eco changed are repaired for hold once more to a margin of 15 ps, with every
+# other net held. In run 26 the new gate copies clocked the new flops up to 50 ps after the flops
+# that feed their scan inputs at FF on the routed extraction, about 20 ps more than this estimate
+# showed, and hold missed by up to 12.6 ps on 45 scan inputs. A margin of 30 ps took 517 buffers
+# in a trial, over the eco's target for the cells added.
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[dict exists $changed [$net getName]] || [$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend kept_nets $net
+}
+repair_hold 15
+foreach net $kept_nets {
+  $net setDoNotTouch 0
 }
 restore_footprints "the hold repair"
 read_clocked_constraints func $reports/sdc_func_after.log

@@ -274,11 +274,16 @@ and GDS instead, with the project's clock report:
 and ``make handoff`` were not run on run 26.
 
 The hold miss comes from the gate copies: estimated under the tree's 10 fF, they stayed the small
-gate, and drove 12.8 fF once routed. Every new gate copy now takes the large gate, set by
-``replace_cell`` (a swap in the database alone stopped the design repair with ``EST-0104`` in a
-trial), and the changed nets are repaired for hold once more to a margin of 15 ps with every other
-net held; at 30 ps that repair took 517 buffers in a trial, over the eco's target for the cells
-added. Neither has run on a routed block yet.
+gate, and drove 12.8 fF once routed. Every new gate copy is now created as the large gate, and the
+changed nets are repaired for hold once more to a margin of 15 ps with every other net held. Two
+trials that swapped the copies to the large gate after the parasitics were read, by the database
+and by ``replace_cell``, stopped the design repair with ``EST-0104``; at 30 ps the second hold
+repair took 517 buffers in another trial, over the eco's target for the cells added. A trial of
+the eco with both changes and the second design repair, on run 25's release stages and stopped
+before its route, added 1,986 cells (76 buffers of the second design repair, 89 of the second hold
+repair), moved no start cell, and estimated +5.1 ps of setup after 10 Vt swaps (-10.7 ps after
+the design repair, at the enable of a large gate copy) and +8.0 ps of hold. None of this has run
+on a routed block yet.
 
 Open
 ====
