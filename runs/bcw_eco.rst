@@ -237,10 +237,17 @@ stage's extraction read setup at -2.4 ps, which 6 Vt swaps took to +3.9 ps, and 
 45 endpoints, and its database kept the router's patches (196,790 ``RECT`` in its DEF). The chains
 hold 1,302 to 1,352 flops, 21,148 in all.
 
-The machine's session could not hold a whole sign-off run after the eco, so ``make`` was stopped
-once the views were written, and ``signoff run signoff/goppingen_msd_bcw.toml --only
-frozen,lvs,drc,slack,electrical,clocks,parasitics,routing,equiv -j 6`` ran on the final database
-and GDS instead, with the project's clock report:
+A whole sign-off run after the eco was not expected to end within the session, so ``signoff run
+signoff/goppingen_msd_bcw.toml --only frozen,lvs,drc,slack,electrical,clocks,parasitics,routing,equiv
+-j 6`` was started on the final database and GDS as soon as the GDS was written, beside the views,
+and ``make`` was stopped once it reached its sign-off step. The sign-off run that ``make`` had
+started by then (``build/bcw/signoff/full``) went on. By 09:37 it had passed ``lock``, ``design``,
+``bench``, ``size``, ``structure``, ``grid``, ``placement``, ``equiv``, ``coverage``,
+``crossings``, ``lvs``, ``gatesim``, ``parasitics``, ``corners``, ``macros``, ``power``, ``drc``,
+``mutants``, ``exceptions``, ``constrained``, ``clocks`` and ``sdc``, and failed ``frozen``,
+``electrical`` and ``slack`` as below; ``rtl``, ``routing``, ``ir``, ``faults``, ``goals`` and
+``record`` had not ended. The ``--only`` run, stopped after its ``drc`` to free memory, and the
+project's clock report gave:
 
 .. list-table::
    :header-rows: 1
@@ -270,8 +277,7 @@ and GDS instead, with the project's clock report:
      - pass: spread 72.1 ps and insertion 321.4 ps at SS, 65.3 and 228.4 ps at FF, 62.5 and
        256.0 ps at TT, in both modes (run 22: 59.2 and 317.5 ps at SS)
 
-``routing`` and ``clocks`` had not ended when this record was written. The other project checks
-and ``make handoff`` were not run on run 26.
+The other project checks and ``make handoff`` were not run on run 26.
 
 The hold miss comes from the gate copies: estimated under the tree's 10 fF, they stayed the small
 gate, and drove 12.8 fF once routed. Every new gate copy is now created as the large gate, and the
