@@ -137,6 +137,8 @@ same netlist.
 | `make signoff_release` | Release 1.3's own sign-off: its block, `signoff run signoff/goppingen_msd.toml`, the project's checks and hand-off in `build/`. Run 22 took 2 hours 41 minutes at eight threads and peaked at 21.7 GB. |
 | `make handoff [BLOCK=build/bcw]` | Collects the GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode, the pin order, the clock and hold reports and the IR maps of a final database (release 1.3's by default, the patched block's with `BLOCK`) in `BLOCK/handoff` |
 | `make routed_image` | Draws `doc/images/routed.png` from the patched block's GDS |
+| `make bcw_compare` | After `make signoff`: the eco's setup estimate and its final stage's extraction against sign-off's SS extraction, endpoint by endpoint, in `build/bcw/compare` |
+| `make bcw_drc_windows DRC_FOLDERS="..."` | The windows that hold a cell or wire that the eco changed, and whether the sign-off run's DRC draw and the given `--seed` draws covered them all |
 | `python3 model/generate.py` | Regenerates the cases in `tests/cases` |
 | `$PYTHON_EXE flow/drc_windows.py 42 9 FOLDER ... [--need FILE]` | Counts the windows that sign-off's `drc` runs (each with its own `--seed` and `--out`) checked together, from the `drc` folders they wrote, and names the windows of FILE's boxes that none covered |
 | `python3 flow/eco_changes.py BEFORE.def AFTER.def FILE --lef ...` | Writes the boxes of the cells and wires that an eco changed, for `drc_windows.py --need` |
