@@ -300,8 +300,11 @@ Open
   the project's checks and ``make handoff`` on one database; run 25 came closest and its sign-off
   run was killed for memory.
 * The draws of DRC windows with ``--seed`` on the patched block, which must cover every window
-  that holds a cell or a wire that the eco changed (``make bcw_drc_windows``), have not run: two
-  draws on run 25's GDS were stopped once its patches were found missing.
+  that holds a cell or a wire that the eco changed, have not run: two draws on run 25's GDS were
+  stopped once its patches were found missing. ``make bcw_drc_windows`` on run 26 found 1,815
+  cells new, moved or resized and 3,245 nets with new wiring against release 1.3's final DEF, in
+  234 of the 378 windows, of which the sign-off run's draw covered 54, and it failed on the other
+  180 as it should.
 * ``signoff run signoff/goppingen_msd_bcw.toml --release``, the hand-off of the patched block, its
   routed picture and its figures in the README and the integration notes wait for a signed-off
   run.
