@@ -237,7 +237,7 @@ stage's extraction read setup at -2.4 ps, which 6 Vt swaps took to +3.9 ps, and 
 45 endpoints, and its database kept the router's patches (196,790 ``RECT`` in its DEF). The chains
 hold 1,302 to 1,352 flops, 21,148 in all.
 
-A whole sign-off run after the eco was not expected to end within the session, so ``signoff run
+A whole sign-off run after the eco was not expected to end in the time left, so ``signoff run
 signoff/goppingen_msd_bcw.toml --only frozen,lvs,drc,slack,electrical,clocks,parasitics,routing,equiv
 -j 6`` was started on the final database and GDS as soon as the GDS was written, beside the views,
 and ``make`` was stopped once it reached its sign-off step. The sign-off run that ``make`` had

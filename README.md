@@ -65,11 +65,11 @@ Run 26, the eco's stages of `b6a2c0c` and the separate extraction of `07bd729` o
 25's release stages, passed `lvs`, `drc`, `equiv` and, with the except patterns of `0971e8b`,
 `frozen`, met the clock report (spread 72.1 ps, insertion 321.4 ps at SS), and still missed hold
 by 12.6 ps at FF on 45 new scan inputs and the slew limit on 22 pins (worst 423 ps). Its own
-sign-off run had passed 22 checks by the end of the session, with `rtl`, `routing`, `ir`, `faults`,
-`goals` and `record` still running. Two more changes to the
-eco, not yet run on a routed block, address those misses: a second design repair of the changed
-nets with a 30% margin (`d79d38d`), and every new gate copy as the large gate with a second hold
-repair of the changed nets at 15 ps. `signoff/pending` lists the misses, and the run records
+sign-off run had passed 22 checks at 09:37, when it was last read, with `rtl`, `routing`, `ir`,
+`faults`, `goals` and `record` still running. Two more changes to the eco, not yet run on a routed
+block, address those misses: a second design repair of the changed nets with a 30% margin
+(`d79d38d`), and every new gate copy as the large gate with a second hold repair of the changed
+nets at 15 ps (`2372383`). `signoff/pending` lists the misses, and the run records
 (Release 1.4: the BCW eco) give each run's figures and causes.
 
 Release 1.3's block is signed off. Run 22, an uninterrupted `make signoff` of a clean checkout of
