@@ -245,8 +245,8 @@ started by then (``build/bcw/signoff/full``) went on. By 09:37 it had passed ``l
 ``bench``, ``size``, ``structure``, ``grid``, ``placement``, ``equiv``, ``coverage``,
 ``crossings``, ``lvs``, ``gatesim``, ``parasitics``, ``corners``, ``macros``, ``power``, ``drc``,
 ``mutants``, ``exceptions``, ``constrained``, ``clocks`` and ``sdc``, and failed ``frozen``,
-``electrical`` and ``slack`` as below; ``rtl``, ``routing``, ``ir``, ``faults``, ``goals`` and
-``record`` had not ended. The ``--only`` run, stopped after its ``drc`` to free memory, and the
+``electrical`` and ``slack`` as below; at 09:49 ``ir`` had passed too, and ``rtl``, ``routing``,
+``faults``, ``goals`` and ``record`` had not ended. The ``--only`` run, stopped after its ``drc`` to free memory, and the
 project's clock report gave:
 
 .. list-table::

@@ -65,7 +65,7 @@ Run 26, the eco's stages of `b6a2c0c` and the separate extraction of `07bd729` o
 25's release stages, passed `lvs`, `drc`, `equiv` and, with the except patterns of `0971e8b`,
 `frozen`, met the clock report (spread 72.1 ps, insertion 321.4 ps at SS), and still missed hold
 by 12.6 ps at FF on 45 new scan inputs and the slew limit on 22 pins (worst 423 ps). Its own
-sign-off run had passed 22 checks at 09:37, when it was last read, with `rtl`, `routing`, `ir`,
+sign-off run had passed 23 checks at 09:49, when it was last read, with `rtl`, `routing`,
 `faults`, `goals` and `record` still running. Two more changes to the eco, not yet run on a routed
 block, address those misses: a second design repair of the changed nets with a 30% margin
 (`d79d38d`), and every new gate copy as the large gate with a second hold repair of the changed
