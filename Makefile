@@ -278,7 +278,7 @@ $(STAMPS)/bcw_plan: $(STAMPS)/bcw_synth $(STAMPS)/synth FORCE
 $(STAMPS)/bcw_eco: $(STAMPS)/bcw_plan $(STAMPS)/final $(STAMPS)/views FORCE
 	@$(STAMP) $@ $(STAMPS)/bcw_plan $(STAMPS)/final $(STAMPS)/views flow/bcw_eco.tcl flow/spef_without.py $(SDC) $(FLOW_TCL)
 $(STAMPS)/bcw_final: $(STAMPS)/bcw_eco FORCE
-	@$(STAMP) $@ $< flow/bcw_final.tcl flow/bcw_extract.tcl flow/eco_vt.tcl constraints/func.sdc $(FLOW_TCL)
+	@$(STAMP) $@ $< flow/bcw_final.tcl flow/bcw_fix.tcl flow/eco_route.tcl flow/bcw_extract.tcl flow/eco_vt.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_TCL)
 $(STAMPS)/bcw_gds: $(STAMPS)/bcw_final FORCE
 	@$(STAMP) $@ $< flow/gds.py
 $(STAMPS)/bcw_views: $(STAMPS)/bcw_final FORCE

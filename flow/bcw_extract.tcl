@@ -3,7 +3,8 @@ source [file dirname [info script]]/common.tcl
 # the wire of each net that it orders, and the router's M2 patches are lost with it: run 25
 # extracted and saved in one session, and its final database kept 632 of the eco's 197,462 patches
 # and broke V1.M2.EN.2 20,500 times in the drawn windows.
-load_stage eco
+# STAGE names the stage to extract: eco, or fix after the last repair of the routed eco.
+load_stage $::env(STAGE)
 read_clocked_constraints func $::env(SPEF).sdc.log
 set_parasitic_estimates
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -10,19 +10,41 @@ file mkdir $reports
 # are swapped to a faster Vt, which changes no wire. The extraction runs in a session of its own
 # (flow/bcw_extract.tcl), since it rewrites the wires of the database that it reads.
 read_clocked_constraints func $reports/sdc_func.log
-set env(SPEF) $reports/routed.spef
-file delete $env(SPEF)
-exec openroad -no_init -no_splash -threads [ord::thread_count] -exit [file dirname [info script]]/bcw_extract.tcl \
-  >@ stdout 2>@ stderr
-if {![file exists $env(SPEF)]} {
-  fail "the extraction wrote no $env(SPEF)"
+set_parasitic_estimates
+estimate_parasitics -placement
+proc read_routed {stage spef} {
+  global env repair_corners
+  set env(SPEF) $spef
+  set env(STAGE) $stage
+  file delete $spef
+  exec openroad -no_init -no_splash -threads [ord::thread_count] -exit [file dirname [info script]]/bcw_extract.tcl \
+    >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    fail "the extraction wrote no $spef"
+  }
+  foreach corner $repair_corners {
+    read_spef -corner $corner $spef
+  }
 }
-foreach corner $repair_corners {
-  read_spef -corner $corner $reports/routed.spef
-}
+read_routed eco $reports/routed.spef
 puts "routed"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# hold and slew on the routed eco (flow/bcw_fix.tcl): a repair of the nets in a miss, routed
+# again and extracted again
+source [file dirname [info script]]/eco_route.tcl
+source [file dirname [info script]]/bcw_fix.tcl
+set fix_hold_margin 5
+set fix_electrical_margin 20
+if {[fix_routed_eco $reports $reports/routed.spef $fix_hold_margin $fix_electrical_margin]} {
+  save_stage fix
+  read_routed fix $reports/routed_fix.spef
+  puts "routed after the fix"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+report_check_types -max_slew -max_capacitance -violators
 source [file dirname [info script]]/eco_vt.tcl
 puts "Vt swaps after routing: [swap_vt_on_paths $eco_setup_margin 8]"
 report_worst_slack -max -digits 1
