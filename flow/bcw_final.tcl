@@ -34,18 +34,23 @@ report_worst_slack -min -digits 1
 # hold and slew on the routed eco (flow/bcw_fix.tcl): a repair of the nets in a miss, routed
 # again and extracted again
 source [file dirname [info script]]/eco_route.tcl
+source [file dirname [info script]]/eco_vt.tcl
 source [file dirname [info script]]/bcw_fix.tcl
 set fix_hold_margin 5
 set fix_electrical_margin 20
-if {[fix_routed_eco $reports $reports/routed.spef $fix_hold_margin $fix_electrical_margin]} {
+# A round that leaves hold under 0 or a net over a limit on the new extraction is followed by
+# another, up to three.
+set spef $reports/routed.spef
+for {set round 1} {$round <= 3} {incr round} {
+  if {![fix_routed_eco $reports $spef $fix_hold_margin $fix_electrical_margin]} break
   save_stage fix
-  read_routed fix $reports/routed_fix.spef
-  puts "routed after the fix"
+  set spef $reports/routed_fix_$round.spef
+  read_routed fix $spef
+  puts "routed after fix round $round"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 }
 report_check_types -max_slew -max_capacitance -violators
-source [file dirname [info script]]/eco_vt.tcl
 puts "Vt swaps after routing: [swap_vt_on_paths $eco_setup_margin 8]"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -56,8 +56,7 @@ proc fix_hold_nets {margin} {
 }
 
 # nets of the pins over the slew or capacitance limit at any corner, read from the violator report
-proc fix_electrical_nets {reports} {
-  set report $reports/fix_electrical.rpt
+proc fix_electrical_nets {report} {
   report_check_types -max_slew -max_capacitance -violators > $report
   set nets [dict create]
   set handle [open $report]
@@ -77,14 +76,14 @@ proc fix_electrical_nets {reports} {
 proc fix_routed_eco {reports spef margin_hold margin_electrical} {
   global repair_corners
   set block [ord::get_db_block]
-  set hold [fix_hold_nets $margin_hold]
-  set electrical [fix_electrical_nets $reports]
-  puts "fix: [dict size $hold] nets into endpoints under $margin_hold ps of hold,\
+  set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set hold [expr {$worst_hold < 0 ? [fix_hold_nets $margin_hold] : [dict create]}]
+  set electrical [fix_electrical_nets $reports/fix_electrical.rpt]
+  puts "fix: worst hold [format %.1f $worst_hold] ps, [dict size $hold] nets into endpoints under $margin_hold ps of hold,\
     [dict size $electrical] nets over the slew or capacitance limit"
   if {![dict size $hold] && ![dict size $electrical]} {
     return 0
   }
-
   # the state before, fill taken out for the new cells and put back where it still fits
   set fill {}
   foreach inst [$block getInsts] {
@@ -93,6 +92,26 @@ proc fix_routed_eco {reports spef margin_hold margin_electrical} {
     }
   }
   remove_fillers
+  # The driver of a net over a limit first moves to its fastest Vt, which keeps its footprint and
+  # its place; a start cell may change in no other way. In run 28 the design repair could not
+  # bring the enable net of an INVx1 start cell under the limit with that cell's size kept.
+  set swapped 0
+  foreach net [dict values $electrical] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set fastest $master
+      while {[set next [faster_vt $fastest]] ne ""} {
+        set fastest $next
+      }
+      if {$fastest ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $fastest]
+        incr swapped
+      }
+    }
+  }
+  puts "fix: $swapped drivers of nets over a limit moved to their fastest Vt"
   set before [fix_footprints $block]
   set pins_before [dict create]
   foreach net [$block getNets] {
@@ -100,12 +119,14 @@ proc fix_routed_eco {reports spef margin_hold margin_electrical} {
   }
   set_route_layers
   global_route -start_incremental
-  # The fill's removal leaves the estimator's state invalid (EST-0104 in the repair), so the
-  # estimate and the routed extraction are read again.
+  # The fill's removal and the Vt moves leave the estimator's state invalid (EST-0104 in the
+  # repair), so the estimate and the routed extraction are read again.
   estimate_parasitics -placement
   foreach corner $repair_corners {
     read_spef -corner $corner $spef
   }
+  set electrical [fix_electrical_nets $reports/fix_electrical_vt.rpt]
+  puts "fix: [dict size $electrical] nets over the slew or capacitance limit after the Vt moves"
 
   set held_nets {}
   foreach net [$block getNets] {
@@ -198,9 +219,11 @@ proc fix_routed_eco {reports spef margin_hold margin_electrical} {
   }
   puts "fix: [dict size $changed] nets to route, [remove_wires $changed] wires removed"
   global_route -end_incremental -congestion_report_file $reports/fix_congestion.rpt
-  set markers [eco_detailed_route $reports 4]
-  if {$markers} {
-    fail "fix: $markers routing markers are left"
+  if {[dict size $changed]} {
+    set markers [eco_detailed_route $reports 4]
+    if {$markers} {
+      fail "fix: $markers routing markers are left"
+    }
   }
 
   set rows [dict create]
@@ -229,5 +252,5 @@ proc fix_routed_eco {reports spef margin_hold margin_electrical} {
     incr restored
   }
   puts "fix: $restored of [llength $fill] fill cells put back"
-  return [llength $new]
+  return [expr {[llength $new] + $swapped}]
 }
