@@ -473,11 +473,12 @@ dict for {key insts} $clock_groups {
   }
   set index 0
   foreach group [groups_of $insts $clock_gate_flops $clock_gate_span] {
-    # Every copy is the large gate: in run 26 a copy of 14 flops was estimated under the tree's
-    # 10 fF, stayed the small gate, drove 12.8 fF once routed, and clocked its flops 50 ps after
-    # their neighbours at FF (48.5 ps through the copy, against 18.4 ps through a released large
-    # copy of 12 flops).
-    set copy [new_inst $clock_gate_large "${name}_eco_clone_[incr index]"]
+    # A copy starts as the small gate and takes the large one by load below, as in the tree. In
+    # run 27 every copy was the large gate from the start: their clock pins (5.9 fF against 2.2 fF)
+    # took the branch that feeds them to 96 fF, its released sinks with it, and the clock spread
+    # to 84.5 ps at SS against 72.1 ps in run 26 with small copies; the copies were no faster on
+    # their long clock wires, and the routed repair of the final stage now meets hold.
+    set copy [new_inst $clock_gate "${name}_eco_clone_[incr index]"]
     [$copy findITerm CLK] connect $clock_net
     [$copy findITerm ENA] connect $enable_net
     [$copy findITerm SE] connect $test_net
@@ -634,19 +635,25 @@ foreach corner $repair_corners {
   read_spef -corner $corner $reports/unchanged_$corner.spef
 }
 
-# new leaf buffers by load, as in the tree
+# new clock gates and leaf buffers by load, as in the tree
 set large 0
 foreach inst $new_clock_cells {
   set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
-  if {$output eq "GCLK"} continue
   set net [sta::find_net [[[$inst findITerm $output] getNet] getName]]
   set load [expr {1e15 * ([$net pin_capacitance [sta::cmd_scene] max] + [$net wire_capacitance [sta::cmd_scene] max])}]
   if {$load > $clock_leaf_load} {
-    $inst swapMaster [master_of $clock_leaf_large]
+    $inst swapMaster [master_of [expr {$output eq "GCLK" ? $clock_gate_large : $clock_leaf_large}]]
     incr large
   }
 }
-puts "eco: $large new leaf buffers over $clock_leaf_load fF upsized"
+puts "eco: $large new clock cells over $clock_leaf_load fF upsized"
+# A swap after the parasitics are read stops the repair with EST-0104, so they are read again.
+if {$large} {
+  estimate_parasitics -placement
+  foreach corner $repair_corners {
+    read_spef -corner $corner $reports/unchanged_$corner.spef
+  }
+}
 
 puts "before repair"
 report_worst_slack -max -digits 1

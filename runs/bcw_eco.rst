@@ -291,6 +291,67 @@ repair), moved no start cell, and estimated +5.1 ps of setup after 10 Vt swaps (
 the design repair, at the enable of a large gate copy) and +8.0 ps of hold. None of this has run
 on a routed block yet.
 
+Run 27
+======
+
+Run 27 ran ``make signoff`` at eight threads from 10:05 in a clean clone of 1b0ac5e whose build
+folder held run 25's release stages, copied without its ``bcw`` folder and stamps, so that the
+stamps found release 1.3's stages up to date and only the eco's stages ran. Its eco repeated the
+trial above to the figure: 1,986 cells added and 3 removed, no start cell moved, +5.1 ps of setup
+after 10 Vt swaps and +8.0 ps of hold in its estimate. It ended at 11:02 after one route pass
+(7,944, 1,737, 1,659, 243, 8 and 0 violations). The final stage's extraction read setup at
++2.1 ps (no Vt swap) and hold at -20.0 ps at FF.
+
+The sign-off run passed ``lock``, ``design``, ``bench``, ``size``, ``structure``, ``placement``,
+``equiv``, ``coverage``, ``frozen`` (with the except patterns of 0971e8b), ``lvs``, ``crossings``,
+``grid``, ``gatesim``, ``parasitics``, ``corners``, ``power``, ``drc``, ``mutants``,
+``exceptions``, ``constrained``, ``clocks``, ``sdc``, ``macros``, ``ir`` and ``routing`` by 12:37,
+and failed two:
+
+* ``slack``: setup met at every corner; hold missed by 20.0 ps at FF on 36 endpoints and by 7.6 ps
+  at TT on 5, alike in both modes, on scan inputs of new flops such as
+  ``g_slice[0].substream.config_entry[0][127]_reg/SI``. The new gate copies, now ``ICGx8DC``, hang
+  on the branch buffer ``clock_branch_4_43``, which the copies took to 23 loads and 96 fF (its
+  sibling branches drive 28 to 32 fF; the large gate's clock pin is 5.9 fF against the small
+  gate's 2.2 fF in the typical Liberty), and reach the new flops 54 to 57 ps after that buffer at
+  FF, where a released gate copy of the same cell takes 16 ps after its own. The flop that feeds
+  the scan input sits behind a released gate copy of about 20 ps on a lighter branch, so the
+  capture clock arrives 59 ps after the launch clock.
+* ``electrical``: 8 pins over the slew limit at SS, worst 355 ps against 320 ps, on the enable net
+  of a released gate and its copies, to which the eco added a new copy's pin and wire on a net that
+  a start cell drives.
+
+The eco's estimates met both: the copies' long clock wires and the enable net's extra load show
+only on the routes. The fix is a last repair on the routed database in the eco's final stage
+(``flow/bcw_fix.tcl``, 7d50ba0): on the extraction of the routed eco it buffers, for hold, the nets
+into endpoints under 5 ps of hold and, for slew and capacitance, the nets over the limits, to a
+margin of 20%, with every other net held; a cell that the repair resized gets its master back, the
+new cells are legalised with every other cell locked, the nets with new pins are routed again,
+and the block is extracted once more before the final stage's Vt swaps and fill. A trial on run
+27's eco, stopped before its route, buffered the one enable net (1 buffer, its driver's resize
+undone) and put 57 hold buffers on the 36 nets, 58 cells in all, with no cell moved. Two errors
+of the first trials are handled in the script: the repair stopped with ``EST-0104`` after the fill
+was taken out until the estimate and the extraction were read again, and with ``RSZ-3006`` while
+every cell was held, which is why resized cells are restored instead.
+
+Run 27's sign-off run went on beside the runs below, with the kernel told to kill it first for
+memory, and ended ``SIGNOFF FAIL`` at 13:22: 28 checks passed, among them ``rtl`` (6,826 s),
+``faults`` and ``goals`` (1,986 cells added, none moved), which no earlier run of the patched block
+had finished; ``slack`` and ``electrical`` stood open on their pending rows; and ``record`` failed,
+since ``runs/signoff.csv`` held no row for ``goppingen_msd_bcw`` yet.
+
+Run 28
+======
+
+Run 28 was ``make signoff`` in a clean clone of 7d50ba0 whose build folder was a copy of run 27's
+up to the eco, so that the stamps ran the final stage first. Its repair matched the trial: the
+design repair resized the enable net's driver, an ``INVx1`` start cell, and put one buffer behind
+it; with the driver's master given back, the estimate still read 346 ps at its output. It was
+stopped in its route at 13:20, since the slew miss would stand, and its figures are those of the
+trial. The final stage now first moves the driver of each net over a limit to its fastest Vt,
+which a start cell may take, and repeats the routed repair up to three rounds while hold or a
+limit still misses on the new extraction (c34a08d).
+
 Open
 ====
 
