@@ -84,7 +84,9 @@ proc fix_routed_eco {reports spef margin_hold margin_electrical} {
   if {![dict size $hold] && ![dict size $electrical]} {
     return 0
   }
-  # the state before, fill taken out for the new cells and put back where it still fits
+  # the state before, with the fill taken out. The final stage fills the rows again: fill put back
+  # here is unknown to the placer's grid, which the legaliser below has built in this session, and
+  # in run 29 the final stage's fill overlapped it 448,690 times and stopped at its check.
   set fill {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -226,31 +228,6 @@ proc fix_routed_eco {reports spef margin_hold margin_electrical} {
     }
   }
 
-  set rows [dict create]
-  foreach inst $new {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
-  }
-  set restored 0
-  foreach entry $fill {
-    lassign $entry name master x y orient
-    set width [[[ord::get_db] findMaster $master] getWidth]
-    set free 1
-    if {[dict exists $rows $y]} {
-      foreach span [dict get $rows $y] {
-        if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
-          set free 0
-          break
-        }
-      }
-    }
-    if {!$free} continue
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-  }
-  puts "fix: $restored of [llength $fill] fill cells put back"
+  puts "fix: [llength $fill] fill cells left out for the final stage's fill"
   return [expr {[llength $new] + $swapped}]
 }
