@@ -261,6 +261,45 @@ routed.
      - 0
      - 0 routing, 0 deck markers in 76 windows
      - not read
+   * - 27
+     - eco patch of 5cd1af5
+     - ``make signoff`` of a clean checkout of 1b0ac5e on a copy of run 25's release stages;
+       ``slack`` (hold) and ``electrical`` failed, the clock report missed the spread
+     - +2.1
+     - 0
+     - -20.0
+     - 0
+     - 0 routing, 0 deck markers in 76 windows
+     - not read
+   * - 28
+     - eco patch of 5cd1af5
+     - final stage of 7d50ba0 on run 27's eco, stopped in its route
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 29
+     - eco patch of 5cd1af5
+     - final stage of c34a08d on run 27's eco with the routed repair, its last steps by hand, and
+       sign-off (Release 1.4: the BCW eco)
+     - +2.1
+     - 0
+     - +0.1
+     - 0
+     - 0 routing
+     - not read
+   * - 30
+     - eco patch of 5cd1af5
+     - ``make signoff`` of 41b858f (small gate copies) on a copy of run 27's release stages and
+       resynthesis; eco routed
+     - +5.1 (estimate)
+     -
+     - +8.0 (estimate)
+     - 0
+     - 0 routing
+     - not read
 
 Area is that of every placed instance with the macros, as ``report_design_area`` gives it. The
 records of the deciding runs are these.
@@ -289,8 +328,8 @@ records of the deciding runs are these.
 * Clock tree by script gives the tree's tries on placement parasitics, and Register names and the
   RTL the cause of the ``rtl`` check's mismatch.
 * Synthesis and CI time gives the faster synthesis with an unchanged netlist and the CI times.
-* Release 1.4: the BCW eco gives the change, the eco stage, its trials on run 22's build, runs 23,
-  25 and 26 and the changes that followed each.
+* Release 1.4: the BCW eco gives the change, the eco stage, its trials on run 22's build, runs 23
+  and 25 to 30 and the changes that followed each.
 
 Releases
 ========
@@ -333,9 +372,10 @@ commit that only adds the run's record has the same flow inputs.
    * - 1.4
      - not released
      -
-     - 25, 26
+     - 25 to 30
      - not signed off: run 25 failed ``slack``, ``frozen``, ``lvs``, ``drc`` and ``electrical``,
-       and run 26 ``slack`` (hold -12.6 ps at FF) and ``electrical`` (Release 1.4: the BCW eco)
+       runs 26 and 27 ``slack`` (hold -12.6 and -20.0 ps at FF) and ``electrical``, and run 27's
+       clock spread missed; runs 29 and 30 had not ended (Release 1.4: the BCW eco)
 
 RTL freeze
 ==========

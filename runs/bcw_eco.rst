@@ -352,20 +352,65 @@ trial. The final stage now first moves the driver of each net over a limit to it
 which a start cell may take, and repeats the routed repair up to three rounds while hold or a
 limit still misses on the new extraction (c34a08d).
 
+Run 29
+======
+
+Run 29 ran ``make signoff`` at eight threads from 13:20 in a clean clone of c34a08d whose build
+folder held run 27's release stages and eco, so that only the final stage and what follows ran.
+The final stage's extraction read setup at +2.1 ps and hold at -20.0 ps at FF, as in run 27. Its
+routed repair then:
+
+* moved the enable net's driver, the start cell ``_160797_`` (``INVx1``), from RVT to SLVT, after
+  which no net was over the slew or capacitance limit;
+* put 52 hold buffers on the 36 nets into endpoints under 5 ps of hold, with every other net held,
+  for an estimate of +0.3 ps, and resized and moved no cell;
+* routed the 88 nets with new pins again. The first pass stopped on a scan enable pin left without
+  an access point (``DRT-1231``), and with the wires of the 179 nets around it taken out, the
+  second pass ended clean (766, 25, 17 and 0 violations).
+
+The extraction of the repaired block read setup at +2.1 ps and hold at +0.1 ps at SS and FF, with
+no pin over the slew or capacitance limits, so no second round and no Vt swap followed. The stage
+then stopped at its fill: the fill that the repair had put back was unknown to the placer's grid,
+which the repair's legaliser had built in that session, and the final fill overlapped it 448,690
+times (``DPL-0033``). The fill is now left to the final stage (aca8acc). For run 29 the stage's last
+steps (fill, placement and supply checks, net names, save) ran in a session of their own on the
+saved ``fix`` stage with its fill taken out first, from a one-off script holding those lines of
+``flow/bcw_final.tcl``; ``check_placement`` passed, and 449,205 fill cells were placed. ``make
+signoff`` then went on in the same clone, which had taken aca8acc and 2aa2c37 (the pending list
+without the slack and electrical rows) before its sign-off run; the clone's stamps found the final
+stage current and wrote the GDS, the views and the sign-off run.
+
+Run 29 keeps run 27's clock tree, with its large gate copies, so the project's clock report is
+expected to miss the spread as in run 27 (84.5 ps at SS).
+
+Beside its sign-off run, ``signoff run signoff/goppingen_msd_bcw.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record -j 4`` recorded the
+figures that the ``record`` check compares with, on the same database, for ``runs/signoff.csv``.
+
+Run 30
+======
+
+Run 30 is ``make signoff`` at eight threads from 13:49 in a clean clone of 41b858f (small gate
+copies again) whose build folder held run 27's release stages and resynthesis, so that the eco
+and all after it ran. It took aca8acc before its final stage began. Its eco added 1,956 cells and
+removed 3, moved no start cell, upsized no new clock cell, and estimated +5.1 ps of setup and
++8.0 ps of hold; its route ended clean in one pass.
+
 Open
 ====
 
-* Release 1.4 is not signed off: hold and slew miss on run 26's layout, and the two changes that
-  address them have not run on a routed block.
-* No ``make signoff`` of a clean checkout has run the eco to the end with its whole sign-off run,
-  the project's checks and ``make handoff`` on one database; run 25 came closest and its sign-off
-  run was killed for memory.
+* Release 1.4 is not signed off. Run 29's sign-off run, on a block whose final stage ended by hand,
+  and run 30, with the small gate copies, had not ended when this record was written.
+* The clock spread misses on run 27's tree (84.5 ps at SS), which run 29 keeps; run 30's small
+  copies gave 72.1 ps in run 26.
+* A ``make signoff`` of a clean checkout takes about seven hours on this machine at eight threads:
+  about three for release 1.3's stages, one for the eco, one for the final stage with its routed
+  repair, and two for the sign-off run, whose ``rtl`` check alone took 6,826 s in run 27. Runs 25
+  to 30 reused release 1.3's stages from run 25, which the stamps found current.
 * The draws of DRC windows with ``--seed`` on the patched block, which must cover every window
-  that holds a cell or a wire that the eco changed, have not run: two draws on run 25's GDS were
-  stopped once its patches were found missing. ``make bcw_drc_windows`` on run 26 found 1,815
-  cells new, moved or resized and 3,245 nets with new wiring against release 1.3's final DEF, in
-  234 of the 378 windows, of which the sign-off run's draw covered 54, and it failed on the other
-  180 as it should.
+  that holds a cell or a wire that the eco changed, have not run on a block that could be
+  released. ``make bcw_drc_windows`` on run 26 found such changes in 234 of the 378 windows, 54 of
+  them in the sign-off run's draw, and failed on the other 180 as it should.
 * ``signoff run signoff/goppingen_msd_bcw.toml --release``, the hand-off of the patched block, its
   routed picture and its figures in the README and the integration notes wait for a signed-off
   run.

@@ -132,6 +132,20 @@ six (CI 11) gave a byte-identical placement and was no faster, so CI stays at si
      - none to the steps that CI runs (records and a counting script); the same machine as CI 16,
        beside a sign-off ``rtl`` check with another seed
      - 500 s
+   * - 19
+     - ``9945d82``
+     - the bench, coverage and mutants on release 1.4's patched RTL; beside run 25's synthesis and
+       placement
+     - 1,018 s
+   * - 20
+     - ``613ff42``
+     - none to the steps that CI runs; beside run 26's eco
+     - 1,068 s
+   * - 21
+     - ``1b0ac5e``
+     - none to the steps that CI runs (the eco's scripts and records); beside run 27's
+       resynthesis and eco placement
+     - 807 s
 
 Every run in the table ran ``.ci/run`` on a fresh clone with an empty home folder on the
 15-core machine and passed, and each synthesised netlist had the digest of run 20. CI 14 ran on

@@ -52,25 +52,34 @@ the SRAM macros' typical-only views or on the statement of work's SRAM power are
 
 ## Status
 
-Release 1.3 is signed off, and release 1.4 is not. Run 23, the eco's first `make signoff` on a copy
-of run 22's build, failed `frozen`, `slack`, `electrical` and the clock report, and run 24 was
-stopped by a shutdown of the machine in its route. Run 25, a `make signoff` of a clean checkout of
-`9945d82` at eight threads, built release 1.3's block again and the eco on it, and failed `slack`
-(hold -46.8 ps at FF on the scan inputs of new flops, whose gate copies hung on a clock net 80 um
-away), `frozen` (except patterns that matched no new register), `lvs` and `drc` (the final stage's
-extraction rewrote the routed wires without the router's M2 patches) and `electrical` (new flops'
-QN nets at 387 ps of slew against 320 ps); its sign-off run was killed for memory before `rtl`,
-`faults` and `goals` ended, and the project's clock report failed on the same late gate copies.
-Run 26, the eco's stages of `b6a2c0c` and the separate extraction of `07bd729` on a copy of run
-25's release stages, passed `lvs`, `drc`, `equiv` and, with the except patterns of `0971e8b`,
-`frozen`, met the clock report (spread 72.1 ps, insertion 321.4 ps at SS), and still missed hold
-by 12.6 ps at FF on 45 new scan inputs and the slew limit on 22 pins (worst 423 ps). Its own
-sign-off run had passed 23 checks at 09:49, when it was last read, with `rtl`, `routing`,
-`faults`, `goals` and `record` still running. Two more changes to the eco, not yet run on a routed
-block, address those misses: a second design repair of the changed nets with a 30% margin
-(`d79d38d`), and every new gate copy as the large gate with a second hold repair of the changed
-nets at 15 ps (`2372383`). `signoff/pending` lists the misses, and the run records
-(Release 1.4: the BCW eco) give each run's figures and causes.
+Release 1.3 is signed off, and release 1.4 is not. The eco's runs so far (run records, Release
+1.4: the BCW eco):
+
+- Runs 23 to 26 missed hold on the scan inputs of new flops behind late gate copies, and the slew
+  limit on nets that the eco's placement estimate had met; runs 25 and 26 were `make signoff` of
+  clean checkouts (`9945d82`, `b6a2c0c`), run 26 on run 25's release stages.
+- Run 27, `make signoff` of `1b0ac5e` on run 25's release stages, with every gate copy the large
+  gate, failed `slack` (hold -20.0 ps at FF on 36 new scan inputs) and `electrical` (8 pins, worst
+  355 ps against 320 ps, on a gate's enable net), passed 28 checks and failed `record`, since
+  `runs/signoff.csv` had no row for the patched block; among the passed checks `rtl`, `faults` and `goals` (1,986
+  cells added against at most 2,113, none moved) ended for the first time. Its clock report
+  missed the spread: 84.5 ps at SS against 80 ps, because the large copies loaded their branch.
+- The eco's final stage now repairs the routed block on its own extraction (`flow/bcw_fix.tcl`):
+  the driver of a net over a limit moves to its fastest Vt, the nets into endpoints under 5 ps of
+  hold take hold buffers with every other net held and every cell locked, and the changed nets
+  are routed and extracted again, up to three rounds. On run 27's eco (run 29) it moved one
+  `INVx1` start cell to SLVT and added 52 hold buffers, and its extraction read setup +2.1 ps and
+  hold +0.1 ps with no pin over a limit. Run 29's final stage stopped at its fill, which overlapped
+  the fill that the repair had put back; its last steps ran by hand, the fill is now left to the
+  final stage (`aca8acc`), and run 29's sign-off run had not ended when this was written.
+- Gate copies are the small gate again, upsized by load as in the tree (`41b858f`); run 26 had
+  72.1 ps of spread with them. Run 30, `make signoff` of that commit on run 27's release stages
+  and resynthesis, had routed its eco (1,956 cells added, estimate +5.1 ps setup and +8.0 ps
+  hold) and not ended.
+
+`signoff/pending` lists the project checks still missed on the patched block (clock spread and
+hold share). A whole `make signoff` of a clean checkout takes about seven hours on this machine,
+so the eco's runs reuse release 1.3's stages from run 25, which the stamps find current.
 
 Release 1.3's block is signed off. Run 22, an uninterrupted `make signoff` of a clean checkout of
 `87a0496` at eight threads with an empty pending list, ended `SIGNOFF PASS` with 29 checks passed,
@@ -113,9 +122,10 @@ taking 4.9 minutes, while run 21 ran its synthesis and first placement stages, a
 7.1 minutes (426 s). On `87a0496`, on another newly set-up machine beside run 22, it passed in
 8.2 minutes (489 s). On `9945d82`, with the bench, coverage and mutants on release 1.4's patched
 RTL, it passed in 17.0 minutes (1,018 s) on the present machine beside run 25's synthesis and
-placement, and on `613ff42` in 17.8 minutes (1,068 s) beside run 26's eco. Later commits change
-the eco's scripts, the eco's sign-off configuration and the records, none of which CI runs other
-than by reading the configuration. Synthesis became
+placement, on `613ff42` in 17.8 minutes (1,068 s) beside run 26's eco, and on `1b0ac5e` in 13.5
+minutes (807 s) beside run 27's eco. Later commits change the eco's and the final stage's
+scripts, the pending list and the records, none of which CI runs other than by reading the
+configuration. Synthesis became
 faster without any change to its netlist, by running Yosys on jemalloc and resource sharing in its
 fast mode (run records, Synthesis and CI time). The synthesised netlist is byte-identical in runs
 19 to 22 and in every CI run since release 1.1 (`ff57569`).
