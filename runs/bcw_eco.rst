@@ -380,6 +380,13 @@ signoff`` then went on in the same clone, which had taken aca8acc and 2aa2c37 (t
 without the slack and electrical rows) before its sign-off run; the clone's stamps found the final
 stage current and wrote the GDS, the views and the sign-off run.
 
+By 15:53 its sign-off run (from 15:13) had passed ``lock``, ``design``, ``bench``, ``size``,
+``structure``, ``coverage``, ``equiv``, ``grid``, ``frozen``, ``placement``, ``lvs``, ``gatesim``,
+``crossings``, ``power``, ``electrical``, ``parasitics``, ``slack``, ``corners``, ``drc`` and
+``mutants``. ``slack`` met setup by 2.09 ps at SS and hold by 0.1 ps at FF (``func``, from
+``g_slice[0].decoder.line_buffer.wanted[11]_reg/D`` and the FF hold report), 11.8 ps at TT and
+28.6 ps at SS; ``electrical`` found no pin over a limit, the worst slew at SS 307 ps against 320 ps.
+
 Run 29 keeps run 27's clock tree, with its large gate copies, so the project's clock report is
 expected to miss the spread as in run 27 (84.5 ps at SS).
 
