@@ -393,6 +393,9 @@ expected to miss the spread as in run 27 (84.5 ps at SS).
 Beside its sign-off run, ``signoff run signoff/goppingen_msd_bcw.toml --only
 bench,size,placement,routing,power,slack,constrained,exceptions --record -j 4`` recorded the
 figures that the ``record`` check compares with, on the same database, for ``runs/signoff.csv``.
+It passed its eight checks in 3,257 s and wrote the patched block's rows, which are committed:
+setup +2.09 ps and hold +0.05 ps, 750,141 um of wire, 122.0 mW, 98,418 cells after synthesis and
+118,076 timed endpoints.
 
 Run 30
 ======
@@ -401,13 +404,19 @@ Run 30 is ``make signoff`` at eight threads from 13:49 in a clean clone of 41b85
 copies again) whose build folder held run 27's release stages and resynthesis, so that the eco
 and all after it ran. It took aca8acc before its final stage began. Its eco added 1,956 cells and
 removed 3, moved no start cell, upsized no new clock cell, and estimated +5.1 ps of setup and
-+8.0 ps of hold; its route ended clean in one pass.
++8.0 ps of hold; its route ended clean in one pass. With the small copies, the final stage's
+extraction read setup at +3.2 ps and hold at -9.3 ps at FF (run 27: -20.0 ps), and one net over
+the slew limit; the routed repair moved that net's driver to its fastest Vt and put 15 hold
+buffers on 14 nets, for an estimate of +0.3 ps, with no cell moved (1,971 cells added with the
+eco's). Its route of the 29 changed nets was killed by the kernel for memory at about 15:55,
+beside run 29's sign-off run, as it had been told to be first; so run 30 gave no routed figure
+after the repair and no clock report.
 
 Open
 ====
 
-* Release 1.4 is not signed off. Run 29's sign-off run, on a block whose final stage ended by hand,
-  and run 30, with the small gate copies, had not ended when this record was written.
+* Release 1.4 is not signed off. Run 29's final stage ended by hand and its tree has the large
+  gate copies; run 30, with the small copies, was killed for memory in its final stage's route.
 * The clock spread misses on run 27's tree (84.5 ps at SS), which run 29 keeps; run 30's small
   copies gave 72.1 ps in run 26.
 * A ``make signoff`` of a clean checkout takes about seven hours on this machine at eight threads:

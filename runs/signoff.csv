@@ -15,3 +15,19 @@ goppingen_msd,setup_slack_ns,0.002403
 goppingen_msd,synth_cells,98167
 goppingen_msd,timed_endpoints,116471
 goppingen_msd,wire_length_um,718561
+goppingen_msd_bcw,bench_bin_rate_ratio,0.9934
+goppingen_msd_bcw,bench_cycles,6806
+goppingen_msd_bcw,bench_handoff_fixed_cycles,7
+goppingen_msd_bcw,cell_area_um2,17160.5
+goppingen_msd_bcw,core_area_um2,34130.3
+goppingen_msd_bcw,die_area_um2,36290.5
+goppingen_msd_bcw,excepted_endpoints,4
+goppingen_msd_bcw,exceptions,5
+goppingen_msd_bcw,hold_slack_ns,5.1e-05
+goppingen_msd_bcw,max_delays_ns,6.11111
+goppingen_msd_bcw,period_ns,1.1111
+goppingen_msd_bcw,power_mw,122.045
+goppingen_msd_bcw,setup_slack_ns,0.00209
+goppingen_msd_bcw,synth_cells,98418
+goppingen_msd_bcw,timed_endpoints,118076
+goppingen_msd_bcw,wire_length_um,750141

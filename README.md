@@ -77,8 +77,9 @@ Release 1.3 is signed off, and release 1.4 is not. The eco's runs so far (run re
   running.
 - Gate copies are the small gate again, upsized by load as in the tree (`41b858f`); run 26 had
   72.1 ps of spread with them. Run 30, `make signoff` of that commit on run 27's release stages
-  and resynthesis, had routed its eco (1,956 cells added, estimate +5.1 ps setup and +8.0 ps
-  hold) and not ended.
+  and resynthesis, routed its eco (1,956 cells added, estimate +5.1 ps setup and +8.0 ps hold)
+  and read hold at -9.3 ps at FF on its extraction (run 27: -20.0 ps); its routed repair added 15
+  hold buffers, and its route was killed for memory beside run 29's sign-off run.
 
 `signoff/pending` lists the project checks still missed on the patched block (clock spread and
 hold share). A whole `make signoff` of a clean checkout takes about seven hours on this machine,
