@@ -375,7 +375,9 @@ commit that only adds the run's record has the same flow inputs.
      - 25 to 30
      - not signed off: run 25 failed ``slack``, ``frozen``, ``lvs``, ``drc`` and ``electrical``,
        runs 26 and 27 ``slack`` (hold -12.6 and -20.0 ps at FF) and ``electrical``, and run 27's
-       clock spread missed; runs 29 and 30 had not ended (Release 1.4: the BCW eco)
+       clock spread missed; run 29's block ended ``SIGNOFF PASS`` but its final stage ended by
+       hand on run 27's large gate copies, and run 30 was killed for memory (Release 1.4: the BCW
+       eco)
 
 RTL freeze
 ==========

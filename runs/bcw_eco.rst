@@ -387,6 +387,10 @@ By 15:53 its sign-off run (from 15:13) had passed ``lock``, ``design``, ``bench`
 ``g_slice[0].decoder.line_buffer.wanted[11]_reg/D`` and the FF hold report), 11.8 ps at TT and
 28.6 ps at SS; ``electrical`` found no pin over a limit, the worst slew at SS 307 ps against 320 ps.
 
+The sign-off run ended ``SIGNOFF PASS`` at 16:54 with 31 checks passed (``antenna``, ``rebuilt``
+and ``levels`` not applicable), ``rtl`` in 6,052 s, ``goals`` with 2,038 cells added and none
+moved, and ``record`` against the rows below.
+
 Run 29 keeps run 27's clock tree, with its large gate copies, so the project's clock report is
 expected to miss the spread as in run 27 (84.5 ps at SS).
 
@@ -415,8 +419,10 @@ after the repair and no clock report.
 Open
 ====
 
-* Release 1.4 is not signed off. Run 29's final stage ended by hand and its tree has the large
-  gate copies; run 30, with the small copies, was killed for memory in its final stage's route.
+* Release 1.4 is not signed off. Run 29's block passed sign-off, but its final stage ended by
+  hand and its tree has the large gate copies; run 30, with the small copies, was killed for
+  memory in its final stage's route. The next step is ``make signoff`` of the present commit on
+  run 25's release stages, with nothing beside its routes.
 * The clock spread misses on run 27's tree (84.5 ps at SS), which run 29 keeps; run 30's small
   copies gave 72.1 ps in run 26.
 * A ``make signoff`` of a clean checkout takes about seven hours on this machine at eight threads:

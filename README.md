@@ -71,10 +71,12 @@ Release 1.3 is signed off, and release 1.4 is not. The eco's runs so far (run re
   `INVx1` start cell to SLVT and added 52 hold buffers, and its extraction read setup +2.1 ps and
   hold +0.1 ps with no pin over a limit. Run 29's final stage stopped at its fill, which overlapped
   the fill that the repair had put back; its last steps ran by hand, the fill is now left to the
-  final stage (`aca8acc`). By 15:53 run 29's sign-off run had passed `slack` (setup +2.09 ps at SS,
-  hold +0.1 ps at FF, +11.8 ps at TT and +28.6 ps at SS), `electrical`, `lvs`, `drc`, `frozen`,
-  `equiv`, `gatesim`, `mutants` and 12 more checks, and the others, `rtl` among them, were still
-  running.
+  final stage (`aca8acc`). Run 29's sign-off run (15:13 to 16:54) ended `SIGNOFF PASS` with 31
+  checks passed: setup +2.09 ps at SS, hold +0.1 ps at FF, +11.8 ps at TT and +28.6 ps at SS, no
+  pin over a limit, `lvs`, `drc` (76 windows), `frozen`, `rtl` and `record` (against the figures
+  that a `--record` run on the same database wrote), and the goals: 2,038 cells added against at
+  most 2,113, none moved. It does not make release 1.4: its final stage ended by hand, and its
+  tree, with the large gate copies, is expected to miss the project's clock spread as run 27's did.
 - Gate copies are the small gate again, upsized by load as in the tree (`41b858f`); run 26 had
   72.1 ps of spread with them. Run 30, `make signoff` of that commit on run 27's release stages
   and resynthesis, routed its eco (1,956 cells added, estimate +5.1 ps setup and +8.0 ps hold)
