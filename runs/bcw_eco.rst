@@ -391,8 +391,15 @@ The sign-off run ended ``SIGNOFF PASS`` at 16:54 with 31 checks passed (``antenn
 and ``levels`` not applicable), ``rtl`` in 6,052 s, ``goals`` with 2,038 cells added and none
 moved, and ``record`` against the rows below.
 
-Run 29 keeps run 27's clock tree, with its large gate copies, so the project's clock report is
-expected to miss the spread as in run 27 (84.5 ps at SS).
+The project's checks that ``make signoff`` runs next did not run on run 29's block: the clone had
+taken 41b858f, which changes the eco's script, so their target's stamps began the eco again, and
+that ``make`` was stopped at 17:29 in the new eco's route; ``make handoff`` did not run either.
+Only the clock report and the hold report then ran by hand on run 29's final database and views
+(below, where they ended in time). Run 29 keeps run 27's clock tree, with its large gate copies,
+and the clock report, run by hand at 17:30, missed the spread as in run 27: 84.5 ps at SS
+against 80 ps (insertion 334.2 ps), 64.6 ps at FF and 71.5 ps at TT, in both modes. The hold
+report, run by hand too, passed: hold +0.1 ps at FF and +28.6 ps at SS in both modes, and 3,213
+hold buffers, 1.36% of the standard-cell area.
 
 Beside its sign-off run, ``signoff run signoff/goppingen_msd_bcw.toml --only
 bench,size,placement,routing,power,slack,constrained,exceptions --record -j 4`` recorded the
@@ -423,8 +430,11 @@ Open
   hand and its tree has the large gate copies; run 30, with the small copies, was killed for
   memory in its final stage's route. The next step is ``make signoff`` of the present commit on
   run 25's release stages, with nothing beside its routes.
-* The clock spread misses on run 27's tree (84.5 ps at SS), which run 29 keeps; run 30's small
-  copies gave 72.1 ps in run 26.
+* The clock spread misses on run 27's tree (84.5 ps at SS), which run 29 keeps; the small copies
+  of run 30 gave 72.1 ps in run 26. The project's other checks (outline, cell mix, IR map, scan
+  shift, four-state check) and ``make handoff`` have not run on a patched block since run 27.
+* A clone must not take a commit that changes the eco's inputs while its ``make signoff`` runs:
+  the project checks' stamps then begin the eco again, as in run 29.
 * A ``make signoff`` of a clean checkout takes about seven hours on this machine at eight threads:
   about three for release 1.3's stages, one for the eco, one for the final stage with its routed
   repair, and two for the sign-off run, whose ``rtl`` check alone took 6,826 s in run 27. Runs 25

@@ -75,16 +75,17 @@ Release 1.3 is signed off, and release 1.4 is not. The eco's runs so far (run re
   checks passed: setup +2.09 ps at SS, hold +0.1 ps at FF, +11.8 ps at TT and +28.6 ps at SS, no
   pin over a limit, `lvs`, `drc` (76 windows), `frozen`, `rtl` and `record` (against the figures
   that a `--record` run on the same database wrote), and the goals: 2,038 cells added against at
-  most 2,113, none moved. It does not make release 1.4: its final stage ended by hand, and its
-  tree, with the large gate copies, is expected to miss the project's clock spread as run 27's did.
+  most 2,113, none moved. It does not make release 1.4: its final stage ended by hand, the
+  project's clock report, run by hand on it, missed the spread as run 27's did (84.5 ps at SS),
+  since its tree has the large gate copies, and its other project checks and `make handoff` did
+  not run. The hold report passed on it (+0.1 ps at FF, hold buffers 1.36% of the cell area).
 - Gate copies are the small gate again, upsized by load as in the tree (`41b858f`); run 26 had
   72.1 ps of spread with them. Run 30, `make signoff` of that commit on run 27's release stages
   and resynthesis, routed its eco (1,956 cells added, estimate +5.1 ps setup and +8.0 ps hold)
   and read hold at -9.3 ps at FF on its extraction (run 27: -20.0 ps); its routed repair added 15
   hold buffers, and its route was killed for memory beside run 29's sign-off run.
 
-`signoff/pending` lists the project checks still missed on the patched block (clock spread and
-hold share). A whole `make signoff` of a clean checkout takes about seven hours on this machine,
+`signoff/pending` lists the project check still missed on the patched block (the clock spread). A whole `make signoff` of a clean checkout takes about seven hours on this machine,
 so the eco's runs reuse release 1.3's stages from run 25, which the stamps find current.
 
 Release 1.3's block is signed off. Run 22, an uninterrupted `make signoff` of a clean checkout of
