@@ -146,6 +146,11 @@ six (CI 11) gave a byte-identical placement and was no faster, so CI stays at si
      - none to the steps that CI runs (the eco's scripts and records); beside run 27's
        resynthesis and eco placement
      - 807 s
+   * - 22
+     - ``fca864e``
+     - none to the steps that CI runs (the eco's scripts and records); a newly set-up machine,
+       beside run 31's synthesis and placement stages (its own synthesis 345 s)
+     - 719 s
 
 Every run in the table ran ``.ci/run`` on a fresh clone with an empty home folder on the
 15-core machine and passed, and each synthesised netlist had the digest of run 20. CI 14 ran on
