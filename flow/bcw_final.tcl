@@ -3,6 +3,22 @@ load_stage eco $repair_corners
 set block [ord::get_db_block]
 set reports $build/final/reports
 file mkdir $reports
+source [file dirname [info script]]/eco_route.tcl
+
+# markers left by the eco's route
+# After the router stops on a pin without an access point, later passes in the same session can
+# keep reporting markers against wires that are no longer in the database (run 31: 3,031 markers on
+# 1,679 nets in each of four passes, whose wires each pass removed). A route in a session of its
+# own judges the saved eco, and must end without a marker.
+lassign [marker_nets $build/eco/reports/drc.rpt] eco_markers eco_marker_nets
+if {$eco_markers} {
+  file mkdir $reports/eco_route
+  puts "final: the eco's route left $eco_markers markers on [dict size $eco_marker_nets] nets"
+  set markers [eco_detailed_route $reports/eco_route 4]
+  if {$markers} {
+    fail "final: $markers routing markers are left on the eco"
+  }
+}
 
 # setup on the routed eco
 # The eco's repair judged the changed nets by their placement, and its last route passes rerouted
@@ -33,7 +49,6 @@ report_worst_slack -min -digits 1
 
 # hold and slew on the routed eco (flow/bcw_fix.tcl): a repair of the nets in a miss, routed
 # again and extracted again
-source [file dirname [info script]]/eco_route.tcl
 source [file dirname [info script]]/eco_vt.tcl
 source [file dirname [info script]]/bcw_fix.tcl
 set fix_hold_margin 5
