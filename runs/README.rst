@@ -300,6 +300,16 @@ routed.
      - 0
      - 0 routing
      - not read
+   * - 31
+     - eco patch of 5cd1af5
+     - ``make signoff`` of a clean checkout of fca864e with an empty build folder, its final stage
+       and all after it at 2ce1347
+     - +1.5
+     - 0
+     - 0.0
+     - 0
+     - 0 routing
+     - not read
 
 Area is that of every placed instance with the macros, as ``report_design_area`` gives it. The
 records of the deciding runs are these.
@@ -329,7 +339,7 @@ records of the deciding runs are these.
   RTL the cause of the ``rtl`` check's mismatch.
 * Synthesis and CI time gives the faster synthesis with an unchanged netlist and the CI times.
 * Release 1.4: the BCW eco gives the change, the eco stage, its trials on run 22's build, runs 23
-  and 25 to 30 and the changes that followed each.
+  and 25 to 31 and the changes that followed each.
 
 Releases
 ========

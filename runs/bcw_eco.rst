@@ -423,6 +423,78 @@ eco's). Its route of the 29 changed nets was killed by the kernel for memory at 
 beside run 29's sign-off run, as it had been told to be first; so run 30 gave no routed figure
 after the repair and no clock report.
 
+Run 31
+======
+
+Run 31 is ``make -j2 signoff THREADS=8`` of a clean clone of fca864e with an empty build folder,
+from 18:00 on a newly set-up machine, so that release 1.3's stages were built again from the
+committed files. This machine is faster: synthesis took 337 s, and release 1.3's stages were done
+to their views by 19:50. They came out as in runs 22 and 25: the netlist has the digest of run 20
+(``fdc22336``), the last placement after the tree has 589,542.9 um of HPWL, and the detailed route
+fell from 33,181 violations to none in seven iterations. The patched copy synthesised to 98,435
+cells, and the plan again holds 303 new registers, 3 changed ones and 1,415 cone cells.
+
+The eco added 1,953 cells and removed 3, with 30 gate copies and 9 leaf buffers, moved no start
+cell, and estimated +1.9 ps of setup and +8.0 ps of hold. Its route stopped twice on a pin without
+an access point, in its second iteration each time, on the scan enable pin of a released flop:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_slice\[0\].decoder.decoder.store.state1\[63\]\[1\]_reg/SE does not have access point
+   eco: no access point on g_slice\[0\].decoder.decoder.store.state1\[63\]\[1\]_reg, 226 wires of 250 nets around it removed
+   [ERROR DRT-1231] Pin g_slice\[1\].decoder.decoder.store.state0\[44\]\[9\]_reg/SE does not have access point
+   eco: no access point on g_slice\[1\].decoder.decoder.store.state0\[44\]\[9\]_reg, 213 wires of 231 nets around it removed
+
+The third start settled at 3,031 markers on 1,679 nets from its fifth iteration on, and each of
+the four passes, which removed those nets' wires before the next, ended with exactly the same
+report. The markers are spread over the die (1,875 shorts, 740 end-of-line keep-outs, 171 spacing),
+many of them between a wire and a new flop of the configuration entries. The eco saved its
+database with the warning, and ``make`` was stopped at the start of the final stage.
+
+A detailed route of the saved eco in an OpenROAD session of its own, at eight threads, found no
+violation in its first iteration. The markers of the eco's session were therefore against shapes
+that the router kept from the stopped passes, not against the database. The final stage now
+routes the eco once more in its own session whenever the eco's last report holds a marker, and
+fails if any remains (``2ce1347``). The same clone then took that commit, and ``make`` went on
+from the final stage, since the stamps found release 1.3's stages, the resynthesis and the eco
+current.
+
+.. code-block:: text
+
+   final: the eco's route left 3031 markers on 1679 nets
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: route pass 1, 0 markers on 0 nets
+
+The final stage's extraction read setup at -3.7 ps and hold at -4.1 ps, with one net over the
+slew limit. The routed repair moved that net's driver to its fastest Vt and put 16 hold buffers on
+16 nets, with no cell moved, and its route went from 73 violations to none. On the new
+extraction hold was 0.0 ps with nothing over a limit, and 6 Vt swaps took setup to +1.5 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run 31
+     - Eco estimate
+     - Routed
+     - After the repair and Vt swaps
+   * - Setup at SS (ps)
+     - +1.9
+     - -3.7
+     - +1.5
+   * - Hold (ps)
+     - +8.0
+     - -4.1
+     - 0.0
+   * - Cells added
+     - 1,953
+     - 1,953
+     - 1,969
+
+The clock report, run by hand on the final database and the SS view as soon as they were written,
+passed with the small gate copies: 72.3 ps of spread at SS (run 29: 84.5 ps), 64.9 ps at FF and
+62.2 ps at TT, insertion 321.8 ps at SS, in both modes.
+
 Open
 ====
 

@@ -85,8 +85,18 @@ Release 1.3 is signed off, and release 1.4 is not. The eco's runs so far (run re
   and read hold at -9.3 ps at FF on its extraction (run 27: -20.0 ps); its routed repair added 15
   hold buffers, and its route was killed for memory beside run 29's sign-off run.
 
-`signoff/pending` lists the project check still missed on the patched block (the clock spread). A whole `make signoff` of a clean checkout takes about seven hours on this machine,
-so the eco's runs reuse release 1.3's stages from run 25, which the stamps find current.
+- Run 31 is `make signoff` of a clean checkout of `fca864e` with an empty build folder, on a
+  newly set-up and faster machine, which rebuilt release 1.3's stages as in runs 22 and 25 in
+  under two hours. Its eco (1,953 cells added) stopped twice in its route on a pin without an
+  access point, and its session then reported the same 3,031 markers in four passes, which a
+  route of the saved eco in a session of its own did not find. The final stage now routes the eco
+  again in its own session when markers are left (`2ce1347`), and the same clone went on from the
+  final stage at that commit: routed repair with 16 hold buffers and one Vt move, setup +1.5 ps
+  and hold 0.0 ps on its own extraction. The clock report, run by hand on its final database,
+  passed the spread with the small gate copies (72.3 ps at SS). Its sign-off run had passed 25
+  checks, `slack` and `drc` among them, by 23:30, and was still in its `rtl` check.
+
+`signoff/pending` is empty: the clock spread that runs 27 and 29 missed passed on run 31's block.
 
 Release 1.3's block is signed off. Run 22, an uninterrupted `make signoff` of a clean checkout of
 `87a0496` at eight threads with an empty pending list, ended `SIGNOFF PASS` with 29 checks passed,
