@@ -347,10 +347,13 @@ bcw_drc_windows:
 # judges the patched block, runs the project's own checks on it and collects its hand-off. Every
 # step runs even when one before it fails, and the target fails if any did. Release 1.3's own
 # sign-off is the target signoff_release. Both are kept out of ci, because a build takes hours.
+# SIGNOFF_FLAGS=--release makes the patched block's run the release run, in which nothing may be
+# open, so that one run of about two hours gives both verdicts.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff_release project_checks
 signoff: $(BCW_GDS) $(BCW_VIEW_FILES)
 	status=0; \
-	$(SIGNOFF_BCW) --out $(BCW)/signoff/full || status=1; \
+	$(SIGNOFF_BCW) $(SIGNOFF_FLAGS) --out $(BCW)/signoff/full || status=1; \
 	$(MAKE) project_checks BLOCK=$(BCW) BLOCK_RTL=$(BCW_SRC)/rtl BLOCK_CASES=$(BCW_SRC)/tests/cases || status=1; \
 	$(MAKE) handoff BLOCK=$(BCW) || status=1; \
 	exit $$status
