@@ -495,6 +495,20 @@ The clock report, run by hand on the final database and the SS view as soon as t
 passed with the small gate copies: 72.3 ps of spread at SS (run 29: 84.5 ps), 64.9 ps at FF and
 62.2 ps at TT, insertion 321.8 ps at SS, in both modes.
 
+The sign-off run began at about 22:57. At 23:59, 27 of its checks had passed (lock, design, bench,
+size, structure, placement, equiv, coverage, frozen, crossings, lvs, power, parasitics,
+electrical, corners, slack, grid, gatesim, drc, mutants, ir, macros, exceptions, clocks,
+constrained, sdc and routing), antenna had nothing to judge, and rtl, rebuilt, levels, goals,
+faults and record were still running. The machine was then shut down, and its build folder was
+lost with it, so run 31 has no verdict, no project checks and no hand-off, and its block cannot be
+released. The scan chains of its block held 1,302 to 1,352 flops each (16 chains).
+
+Four DRC draws on its GDS (``--only drc --seed N``, seeds 1 to 4, about 20 minutes each at three
+threads) passed. ``make bcw_drc_windows`` with them found cells or wires changed by the eco in 275
+of the 378 windows (1,976 cells and 3,979 nets changed), 187 of them drawn by the sign-off run or a
+seed, and 249 windows drawn in all; it failed on the other 88, as it should. The seeds added 53,
+48, 40 and 32 new windows, so a dozen or more draws are needed to reach every changed window.
+
 Open
 ====
 

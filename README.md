@@ -93,8 +93,13 @@ Release 1.3 is signed off, and release 1.4 is not. The eco's runs so far (run re
   again in its own session when markers are left (`2ce1347`), and the same clone went on from the
   final stage at that commit: routed repair with 16 hold buffers and one Vt move, setup +1.5 ps
   and hold 0.0 ps on its own extraction. The clock report, run by hand on its final database,
-  passed the spread with the small gate copies (72.3 ps at SS). Its sign-off run had passed 25
-  checks, `slack` and `drc` among them, by 23:30, and was still in its `rtl` check.
+  passed the spread with the small gate copies (72.3 ps at SS). Its sign-off run had passed 27
+  checks, `slack` and `drc` among them, and was still in `rtl`, `rebuilt`, `levels`, `goals`,
+  `faults` and `record` when the machine was shut down; the build folder was lost with it, so
+  run 31 has no verdict and its block cannot be released.
+- Run 32 is `make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--release` of a clean checkout of
+  `4b4c499` with an empty build folder, so that the patched block's sign-off run is the release
+  run (`--release`, nothing may be open). Its results will be recorded here when it ends.
 
 `signoff/pending` is empty: the clock spread that runs 27 and 29 missed passed on run 31's block.
 
