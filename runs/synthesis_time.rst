@@ -151,6 +151,11 @@ six (CI 11) gave a byte-identical placement and was no faster, so CI stays at si
      - none to the steps that CI runs (the eco's scripts and records); a newly set-up machine,
        beside run 31's synthesis and placement stages (its own synthesis 345 s)
      - 719 s
+   * - 23
+     - ``1b3a011``
+     - ``SIGNOFF_FLAGS`` for ``make signoff``, which CI does not run; a newly set-up machine,
+       beside run 32's eco of the patched block
+     - 556 s
 
 Every run in the table ran ``.ci/run`` on a fresh clone with an empty home folder on the
 15-core machine and passed, and each synthesised netlist had the digest of run 20. CI 14 ran on
