@@ -303,7 +303,8 @@ routed.
    * - 31
      - eco patch of 5cd1af5
      - ``make signoff`` of a clean checkout of fca864e with an empty build folder, its final stage
-       and all after it at 2ce1347
+       and all after it at 2ce1347; sign-off run cut off with 27 checks passed when the machine
+       was shut down
      - +1.5
      - 0
      - 0.0
