@@ -9,9 +9,10 @@ tall, 417.420 by 86.940 um, fixed at RTL freeze. The block holds three engines, 
 98,184 standard cells after synthesis in runs 17 to 22, against 97,673 at RTL freeze (run records,
 RTL freeze and Closure). Signals are routed on M2 to M7, and M8 and M9 carry the supply.
 
-Release 1.3 (commit ``5408518``) is signed off, and release 1.4, which decodes ``bcw_idx`` by the
-weights of each CU's own references, is not yet (Release 1.4 below). The routed figures in these
-notes are release 1.3's, those of run 22, an uninterrupted
+Release 1.4 and release 1.3 (commit ``5408518``) are both signed off. Release 1.4 decodes
+``bcw_idx`` by the weights of each CU's own references, and is release 1.3's routed block with an
+eco; the section Release 1.4 below gives what it changes for the parent and its own figures. The
+other routed figures in these notes are release 1.3's, those of run 22, an uninterrupted
 ``make signoff`` of a clean checkout of ``87a0496`` that ended ``SIGNOFF PASS`` (run records,
 Closure). In run 22 the worst setup slack is +3.07 ps at SS, +215.0 ps at TT and +312.9 ps at FF,
 and the worst hold slack +6.8 ps at FF, +19.2 ps at TT and +35.5 ps at SS, alike in both modes.
@@ -314,21 +315,73 @@ Release 1.4
 ===========
 
 Release 1.4 changes the block by an eco on release 1.3's routed database: the same outline, pins,
-pin order, placement of every released cell and clock tree, with 303 new flops and their logic.
-For the parent it changes three things.
+pin order, placement of every released cell and clock tree, with 303 new flops and their logic,
+1,975 cells added in all. Its figures are those of run 32, ``make signoff SIGNOFF_FLAGS=--release``
+of a clean checkout of ``4b4c499``, whose release sign-off run ended ``SIGNOFF PASS`` (run
+records, Release 1.4: the BCW eco). For the parent it changes these things.
 
 * The configuration packet: bit 97 is ``bcw_enable``, and the reserved bits 63:62 and 127:99 carry
   the weight masks (the interface specification, Configuration packet and Weight masks, and the
   obligations above). A front end written for release 1.3 sends those bits as 0, which release 1.4
   reads as unweighted references; the interface specification says for which slices it then keeps
   working.
-* The scan chains take the new flops: in run 25 they hold 1,302 to 1,352 flops, 21,148 in all, so
+* The scan chains take the new flops. In run 32 they hold 1,302 to 1,352 flops, 21,148 in all, so
   a full load takes 1,352 shift cycles (13.52 us at 100 MHz). Each new flop stands just ahead of
-  the released scan flop nearest to it.
-* ``make signoff`` writes the patched block's views to ``build/bcw/views`` and its hand-off to
-  ``build/bcw/handoff`` (``make handoff BLOCK=build/bcw``), with the same files as below.
+  the released scan flop nearest to it, and inverts the bit as every scan flop does, so the
+  chains' polarity changes: chains 0, 5, 7, 9, 10, 12, 14 and 15 keep the bit shifted in, and
+  chains 1, 2, 3, 4, 6, 8, 11 and 13 give its complement. The scan shift check traced every chain
+  on the final netlist and shifted 257 to 307 bits through each with none wrong.
 
-Its routed figures are given here once its sign-off passes.
+  .. list-table::
+     :header-rows: 1
+
+     * - Chain
+       - 0
+       - 1 to 4
+       - 5
+       - 6
+       - 7
+       - 8
+       - 9
+       - 10
+       - 11
+       - 12
+       - 13
+       - 14
+       - 15
+     * - Flops
+       - 1,302
+       - 1,303 each
+       - 1,302
+       - 1,341
+       - 1,352
+       - 1,345
+       - 1,340
+       - 1,330
+       - 1,339
+       - 1,322
+       - 1,329
+       - 1,326
+       - 1,308
+
+* Timing at the ports and inside: the worst setup slack is +2.23 ps at SS, +216.0 ps at TT and
+  +313.2 ps at FF, and the worst hold slack +0.07 ps at FF, +9.9 ps at TT and +21.7 ps at SS, alike
+  in both modes. The worst hold path at FF ends at the scan input of a new configuration flop, in
+  the shift and the functional mode alike; it is met inside the block, with no margin left for a
+  parent's flat timing. The port skew of the clock is 20.7 ps at SS against 55.6 ps, and the worst
+  flop clock pin sees 40.8 ps of slew at TT.
+* Clock: insertion 320.2 ps at SS, 255.4 ps at TT and 227.8 ps at FF, spread 61.5, 52.7 and
+  55.9 ps, from the clock report of the patched block; the new flops hang on new copies of the
+  released clock gates (sign-off ``frozen`` lists them).
+* Supply: static drop 1.64% on VDD and 2.09% on VSS on the workload at sign-off, and 1.93% and
+  2.39% in the project's map with both SRAM power counts; power 122.0 mW on the workload at TT,
+  101.9 mW of it in the SRAMs. All of these rest on the SRAMs' figures and are estimates.
+* DRC: no marker in the 76 windows of the sign-off run. The further draws over the windows that
+  the eco changed are in the run records (Release 1.4: the BCW eco).
+* ``make signoff`` writes the patched block's views to ``build/bcw/views`` and its hand-off to
+  ``build/bcw/handoff`` (``make handoff BLOCK=build/bcw``), with the same files, names and
+  sessions as below: each Liberty and SPEF file in a session of its own for its corner, and the
+  Liberty files from the constraints without driving cells.
 
 Hand-off views
 ==============

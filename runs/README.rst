@@ -311,6 +311,16 @@ routed.
      - 0
      - 0 routing
      - not read
+   * - 32
+     - eco patch of 5cd1af5
+     - ``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--release`` of a clean checkout of 4b4c499 with
+       an empty build folder; release sign-off run, SIGNOFF PASS
+     - +2.23
+     - 0
+     - +0.07
+     - 0
+     - 0 routing, 0 deck markers in 76 windows
+     - 17,150 cells without taps and fill, 3,915 macros (sign-off)
 
 Area is that of every placed instance with the macros, as ``report_design_area`` gives it. The
 records of the deciding runs are these.
@@ -340,7 +350,7 @@ records of the deciding runs are these.
   RTL the cause of the ``rtl`` check's mismatch.
 * Synthesis and CI time gives the faster synthesis with an unchanged netlist and the CI times.
 * Release 1.4: the BCW eco gives the change, the eco stage, its trials on run 22's build, runs 23
-  and 25 to 31 and the changes that followed each.
+  and 25 to 31 and the changes that followed each, and run 32, which signed off release 1.4.
 
 Releases
 ========
@@ -381,14 +391,12 @@ commit that only adds the run's record has the same flow inputs.
      - 22
      - ``SIGNOFF PASS`` with 29 checks passed, setup +3.07 ps at SS
    * - 1.4
-     - not released
-     -
-     - 25 to 30
-     - not signed off: run 25 failed ``slack``, ``frozen``, ``lvs``, ``drc`` and ``electrical``,
-       runs 26 and 27 ``slack`` (hold -12.6 and -20.0 ps at FF) and ``electrical``, and run 27's
-       clock spread missed; run 29's block ended ``SIGNOFF PASS`` but its final stage ended by
-       hand on run 27's large gate copies, and run 30 was killed for memory (Release 1.4: the BCW
-       eco)
+     - the commit that records run 32
+     - 4b4c499
+     - 32
+     - ``SIGNOFF PASS`` of the release run (``--release``) with 31 checks passed, setup +2.23 ps at
+       SS, hold +0.07 ps at FF, 1,975 cells added and none moved; the project's checks and the
+       hand-off passed. Runs 23 to 31 did not make the release (Release 1.4: the BCW eco)
 
 RTL freeze
 ==========

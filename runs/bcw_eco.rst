@@ -509,26 +509,177 @@ of the 378 windows (1,976 cells and 3,979 nets changed), 187 of them drawn by th
 seed, and 249 windows drawn in all; it failed on the other 88, as it should. The seeds added 53,
 48, 40 and 32 new windows, so a dozen or more draws are needed to reach every changed window.
 
+Run 32
+======
+
+Run 32 is ``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--release`` of a clean clone of ``4b4c499``
+with an empty build folder, on another newly set-up machine, from 00:39 to 05:09. The flag makes
+the patched block's sign-off run the release run, in which nothing may be open, so that one run
+gives both the verdict of ``make signoff`` and that of ``signoff run
+signoff/goppingen_msd_bcw.toml --release``; the pending list was empty. Nothing ran beside it but
+CI 23 during its eco, and the DRC draws below and the drawing of the routed picture during its
+sign-off run.
+
+Release 1.3's stages were built again from the committed files and came out as in runs 22 and 31
+up to a hair: the synthesised netlist has the digest of run 20 (``fdc22336``), the last placement
+after the tree has 589,542.1 um of HPWL (run 31: 589,542.9), and the detailed route fell from
+33,162 violations to none in seven iterations (run 31: 33,181). The patched copy synthesised to
+98,418 cells (``137aa926``), and the plan again holds 303 new registers, 3 changed ones and 1,415
+cone cells.
+
+The eco added 1,959 cells and removed 3, with 29 gate copies and 9 leaf buffers, moved no start
+cell, swapped 35 cells' Vt and estimated +3.3 ps of setup and +8.1 ps of hold. Its route had no
+stop this time and ended with no violation in its first pass (8,297 violations to none in six
+iterations), so the final stage's second route in a session of its own was not needed.
+
+The final stage's extraction read setup at +2.2 ps and hold at -5.8 ps, with 16 nets into
+endpoints under 5 ps of hold and one net over the slew limit. The routed repair moved that net's
+driver to its fastest Vt and put 16 hold buffers on the 16 nets, with no cell moved; their route
+went from 11 violations to none, and on the new extraction hold was +0.1 ps with nothing over a
+limit. No Vt swap after the route was needed. The block has 1,975 cells added against at most
+2,113, and no start cell moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run 32
+     - Eco estimate
+     - Routed
+     - After the repair
+   * - Setup at SS (ps)
+     - +3.3
+     - +2.2
+     - +2.2
+   * - Hold (ps)
+     - +8.1
+     - -5.8
+     - +0.1
+   * - Cells added
+     - 1,959
+     - 1,959
+     - 1,975
+
+The sign-off run, 03:29 to 04:52 at eight threads, ended as follows. Its ``rtl`` check ran beside
+the others and took 4,877 s of the run's 4,960 s.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 910 s
+   PASS  drc          3 of 3 items passed, 1328 s
+   PASS  rtl          7 of 7 items passed, 4877 s
+           note: not a full proof: 37 of 66481 compare points rest on 20000 random cycles
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 81 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS goppingen_msd_bcw: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its report gives ``release: true`` and nothing not run. Its main figures:
+
+* Setup +2.23 ps at SS, +216.0 ps at TT and +313.2 ps at FF; hold +21.7 ps at SS, +9.9 ps at TT
+  and +0.07 ps at FF, alike in both modes. The worst setup path runs from
+  ``g_slice[1].decoder.decoder.held_shift[0]_reg`` to ``g_slice[1].decoder.packer.record_data[56]_reg``,
+  and the worst hold path at FF into the scan input of
+  ``g_slice[2].substream.config_entry[1][32]_reg``, a new flop of the configuration entries.
+  Paths through the SRAM macros rest on their typical-only views and are estimates.
+* Clock slew at the flops 40.8 ps at TT against 60 ps; port skew 20.7 ps at SS against 55.6 ps.
+* No pin over a slew or capacitance limit (worst slew 291 ps at SS against 320 ps).
+* Goals: 1,975 cells added (at most 2,113), no start cell moved, ``bin_rate_ratio`` 0.9934,
+  the die 36,290 um2 as frozen. ``frozen`` found no change to ports, pins, pin order, outline,
+  placement or clock tree beyond the listed exceptions.
+* Coverage 98.86% of lines and 96.37% of branches; mutants 26 of 30 (85% needed) and 15 of 20 in
+  control logic (70% needed). None of the nine survivors lies on a line that the patch changes.
+* Static IR drop 1.64% on VDD and 2.09% on VSS on the workload; 122.0 mW on the workload at TT,
+  101.9 mW of it in the SRAMs; both estimates, since they rest on the SRAMs' figures.
+* 748,694 um of wire and 1,242,234 vias, no router violation, no open or short; 76 windows of the
+  deck with no marker that stock blocks do not make too.
+* ``record`` passed against the figures of run 29 in ``runs/signoff.csv`` (setup 2.09 ps, wire
+  750,141 um, 122.05 mW), all within 2%, so the file was left as it is.
+
+The project's checks, which the same ``make`` then ran on the patched block, passed:
+
+.. code-block:: text
+
+   outline: pass            54.49% used, outline 5.0000 : 1
+   cell_mix: pass, SLVT 8066 of 107115 cells, 7.53% against at most 28%
+   clock_report: pass       spread 61.5 ps at SS, 55.9 at FF, 52.7 at TT; insertion 320.2 ps at SS
+   hold_share: pass         3236 buffers, 235.9 of 17149.6 um2, 1.38%; worst hold 0.1 ps at FF
+   ir_map: pass             VDD 1.93%, VSS 2.39% with both SRAM power counts (estimate)
+   scan_shift: pass         16 chains of 1,302 to 1,352 flops, 257 to 307 bits each, none wrong
+   xcheck: passed           1362 cycles checked, 0 unknown
+
+``make bcw_compare`` after the run held the eco's estimate and the final stage's routed
+extraction against sign-off's SS parasitics, path by path for the 20 worst endpoints of each
+(the review of release 1.3, second finding). The eco's estimate, which takes its new and changed
+nets from the placement, was 1.0 ps optimistic at the worst endpoint (3.27 ps against 2.23 ps),
+and its 20 endpoints moved by -4.46 to +8.13 ps, mean -0.26 ps. The final stage's own extraction
+equals sign-off's on all 20 of its endpoints.
+
+.. code-block:: text
+
+   endpoint                                                  estimate extracted   change
+   g_slice[0].decoder.decoder.held_then_bypass_reg/D             3.27     11.40     8.13
+   g_slice[2].decoder.decoder.store.held_decay1[12]_reg/D        3.70      3.77     0.07
+   g_slice[1].decoder.packer.record_data[56]_reg/D               5.60      2.23    -3.37
+   g_slice[0].decoder.sequencer.advanced_top[22]_reg/D           6.93      2.93    -4.00
+   20 endpoints in both: change from -4.46 to 8.13 ps, mean -0.26 ps; 0 not in the extracted list
+   worst: estimate 3.27 ps, extracted 2.23 ps
+
+``make handoff BLOCK=build/bcw`` then wrote the hand-off with its digests, and ``make`` ended with
+status 0. The clock spread at SS, 61.5 ps, is lower than the 72.3 ps that the clock report gave by
+hand on run 31's block; the two blocks differ in their eco placements and hold buffers, and the
+cause of the 11 ps was not looked into.
+
+DRC draws
+---------
+
+12 draws of the deck on run 32's GDS (``signoff run signoff/goppingen_msd_bcw.toml --only drc
+--seed N -j 3``, each with its own ``--out``), with seeds 1 to 8 and 25 to 28, ran during and after the
+sign-off run, up to five at a time, in 1224 to 1355 s each. Each passed, with no marker
+in its 76 windows beyond the rules that stock blocks break. ``make bcw_drc_windows`` with them found
+2011 cells new, moved or resized and 3507 nets with new wiring, in 276 of the 378 windows.
+The sign-off run and the draws checked 337 windows together, 257 of the changed ones, and
+the target failed on the other 19, as it should. The draws after the first eight added
+fewer than ten new windows each, so the windows that are left need many more draws. These changed
+windows are checked by no draw (column and row of the 42 by 9 windows of about 10 um, counted from
+the die's lower left,
+the first changed cell or net in each):
+
+.. code-block:: text
+
+   column  0 row 3   net g_slice\[0\].decoder.decoder.bypass.step, 1 changes
+   column  2 row 6  cell bcw_093500, 64 changes
+   column  3 row 3  cell bcw_095277, 44 changes
+   column  5 row 2   net net9754, 1 changes
+   column  5 row 6  cell bcw_144641, 155 changes
+   column  5 row 7   net _034574_, 28 changes
+   column  5 row 8   net _055208_, 4 changes
+   column 10 row 2   net fanout_tree_416_net, 2 changes
+   column 15 row 6   net _005414_, 27 changes
+   column 17 row 8   net net1788, 1 changes
+   column 20 row 0   net _052933_, 2 changes
+   column 20 row 1   net _052933_, 2 changes
+   column 20 row 2   net _052933_, 2 changes
+   column 20 row 3   net _084820_, 3 changes
+   column 21 row 2   net _052933_, 2 changes
+   column 22 row 0   net _052933_, 2 changes
+   column 26 row 6   net _003950_, 26 changes
+   column 31 row 4   net _009054_, 27 changes
+   column 36 row 2   net fanout_tree_1199_net, 1 changes
+
 Open
 ====
 
-* Release 1.4 is not signed off. Run 29's block passed sign-off, but its final stage ended by
-  hand and its tree has the large gate copies; run 30, with the small copies, was killed for
-  memory in its final stage's route. The next step is ``make signoff`` of the present commit on
-  run 25's release stages, with nothing beside its routes.
-* The clock spread misses on run 27's tree (84.5 ps at SS), which run 29 keeps; the small copies
-  of run 30 gave 72.1 ps in run 26. The project's other checks (outline, cell mix, IR map, scan
-  shift, four-state check) and ``make handoff`` have not run on a patched block since run 27.
-* A clone must not take a commit that changes the eco's inputs while its ``make signoff`` runs:
-  the project checks' stamps then begin the eco again, as in run 29.
-* A ``make signoff`` of a clean checkout takes about seven hours on this machine at eight threads:
-  about three for release 1.3's stages, one for the eco, one for the final stage with its routed
-  repair, and two for the sign-off run, whose ``rtl`` check alone took 6,826 s in run 27. Runs 25
-  to 30 reused release 1.3's stages from run 25, which the stamps found current.
-* The draws of DRC windows with ``--seed`` on the patched block, which must cover every window
-  that holds a cell or a wire that the eco changed, have not run on a block that could be
-  released. ``make bcw_drc_windows`` on run 26 found such changes in 234 of the 378 windows, 54 of
-  them in the sign-off run's draw, and failed on the other 180 as it should.
-* ``signoff run signoff/goppingen_msd_bcw.toml --release``, the hand-off of the patched block, its
-  routed picture and its figures in the README and the integration notes wait for a signed-off
-  run.
+Release 1.4 is signed off by run 32. What stays open:
+
+* DRC: 19 of the 276 windows that the eco changed are checked by no draw of the deck (Run 32, DRC draws); the sign-off run and 12 draws with ``--seed`` found no marker in the other 257.
+* ``rtl`` proves 66,444 of the 66,481 compare points and rests the other 37 on 20,000 random
+  cycles in 64 runs, as in release 1.3; it is not a full proof.
+* The clock report gave 72.3 ps of spread at SS on run 31's block and 61.5 ps on run 32's. The two
+  blocks differ in their eco placements (1,953 and 1,959 cells added) and hold buffers, and the
+  cause of the difference was not looked into; both are under 80 ps.
+* The eco's route stopped on a pin without an access point twice in run 31 and not in run 32. The
+  final stage's second route in a session of its own, which mended run 31, did not run in run 32,
+  so it has run once only, in run 31.
+* The worst hold slack of the patched block at FF is +0.07 ps, inside the block alone; a parent's
+  flat timing has no margin there (integration notes, Release 1.4).
