@@ -391,7 +391,7 @@ commit that only adds the run's record has the same flow inputs.
      - 22
      - ``SIGNOFF PASS`` with 29 checks passed, setup +3.07 ps at SS
    * - 1.4
-     - the commit that records run 32
+     - 547b8ee
      - 4b4c499
      - 32
      - ``SIGNOFF PASS`` of the release run (``--release``) with 31 checks passed, setup +2.23 ps at

@@ -58,8 +58,9 @@ or on the statement of work's SRAM power are estimates.
 
 ## Status
 
-Release 1.4 is signed off, and so is release 1.3. Release 1.4 is the commit that records run 32
-(run records, Releases); its flow inputs are those of `4b4c499`.
+Release 1.4 is signed off, and so is release 1.3. Release 1.4 is commit `547b8ee`, which records
+run 32 (run records, Releases); its flow inputs are those of `4b4c499`, the commit that run 32
+built and signed off. Later commits add only records.
 
 - Run 32, `make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--release` of a clean checkout of `4b4c499`
   with an empty build folder and an empty pending list, rebuilt release 1.3's block as in runs 22
@@ -94,6 +95,7 @@ releases 1.1 and 1.2 (run records, Closure).
 
 Every release is named by its commit, since tags do not travel with every copy of the
 repository; the run records (Releases) give each release's commit, flow inputs, run and verdict.
+Release 1.4 is commit `547b8ee`, which records run 32; its flow inputs are those of `4b4c499`.
 Release 1.3 is commit `5408518`, which records run 22; its flow inputs are those of `87a0496`.
 Release 1.2 is commit `0b702f1`, which records run 21; its flow inputs are those of `1bf11d4`.
 Release 1.1 is commit `ff57569`, whose flow inputs are those of runs 19 and 20 (`bc18919`).
