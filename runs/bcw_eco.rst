@@ -633,13 +633,13 @@ cause of the 11 ps was not looked into.
 DRC draws
 ---------
 
-17 draws of the deck on run 32's GDS (``signoff run signoff/goppingen_msd_bcw.toml --only drc
---seed N -j 3``, each with its own ``--out``), with seeds 1 to 10, 25 to 30 and 37, ran during and after the
+22 draws of the deck on run 32's GDS (``signoff run signoff/goppingen_msd_bcw.toml --only drc
+--seed N -j 3``, each with its own ``--out``), with seeds 1 to 12, 25 to 32, 37 and 39, ran during and after the
 sign-off run, up to five at a time, in about 20 to 27 minutes each. Each passed, with no marker
 in its 76 windows beyond the rules that stock blocks break. ``make bcw_drc_windows`` with them found
 2011 cells new, moved or resized and 3507 nets with new wiring, in 276 of the 378 windows.
-The sign-off run and the draws checked 345 windows together, 263 of the changed ones, and
-the target failed on the other 13, as it should. The draws after the first eight added
+The sign-off run and the draws checked 348 windows together, 265 of the changed ones, and
+the target failed on the other 11, as it should. The draws after the first eight added
 fewer than ten new windows each, so the windows that are left need many more draws. These changed
 windows are checked by no draw (column and row of the 42 by 9 windows of about 10 um, counted from
 the die's lower left,
@@ -647,10 +647,8 @@ the first changed cell or net in each):
 
 .. code-block:: text
 
-   column  0 row 3   net g_slice\[0\].decoder.decoder.bypass.step, 1 changes
    column  5 row 2   net net9754, 1 changes
    column  5 row 6  cell bcw_144641, 155 changes
-   column  5 row 7   net _034574_, 28 changes
    column  5 row 8   net _055208_, 4 changes
    column 20 row 0   net _052933_, 2 changes
    column 20 row 1   net _052933_, 2 changes
@@ -666,7 +664,7 @@ Open
 
 Release 1.4 is signed off by run 32. What stays open:
 
-* DRC: 13 of the 276 windows that the eco changed are checked by no draw of the deck (Run 32, DRC draws); the sign-off run and 17 draws with ``--seed`` found no marker in the other 263.
+* DRC: 11 of the 276 windows that the eco changed are checked by no draw of the deck (Run 32, DRC draws); the sign-off run and 22 draws with ``--seed`` found no marker in the other 265.
 * ``rtl`` proves 66,444 of the 66,481 compare points and rests the other 37 on 20,000 random
   cycles in 64 runs, as in release 1.3; it is not a full proof.
 * The clock report gave 72.3 ps of spread at SS on run 31's block and 61.5 ps on run 32's. The two

@@ -46,7 +46,7 @@ or on the statement of work's SRAM power are estimates.
 | Clock slew at flops | 60 ps at TT | 40.8 ps | 35.8 ps | sign-off `clocks` |
 | Hold buffers | under 10% of cell area | 1.38% (3,236 buffers, 235.9 of 17,149.6 um2) | 1.34% | `checks/hold_share` |
 | Static IR drop | 3% per rail | VDD 1.64%, VSS 2.09% on the workload (sign-off); VDD 1.93%, VSS 2.39% with both SRAM power counts (own map); estimates | VDD 1.64%, VSS 2.08% (sign-off) | sign-off `ir`, `checks/ir_map` |
-| DRC | none | no marker in 76 of 378 windows at sign-off, nor in 17 more draws with `--seed`; together 345 windows, 263 of the 276 that the eco changed; the other 13 changed windows are not checked (run records, Release 1.4: the BCW eco) | no marker in 76 windows at sign-off and 333 with thirteen more draws | sign-off `drc` and its `--seed` draws |
+| DRC | none | no marker in 76 of 378 windows at sign-off, nor in 22 more draws with `--seed`; together 348 windows, 265 of the 276 that the eco changed; the other 11 changed windows are not checked (run records, Release 1.4: the BCW eco) | no marker in 76 windows at sign-off and 333 with thirteen more draws | sign-off `drc` and its `--seed` draws |
 | LVS and routing | clean | clean; 748,694 um of wire, 1,242,234 vias | clean | sign-off `lvs`, `routing` |
 | Frozen ports, pins, outline, placement and clock tree | unchanged but the listed exceptions | unchanged | | sign-off `frozen` |
 | Equivalence, final against synthesised netlist | proved | proved | proved | sign-off `equiv` |
@@ -74,7 +74,7 @@ built and signed off. Later commits add only records.
 - The eco's placement estimate was 1.0 ps optimistic at the worst endpoint against sign-off's
   extraction, and the final stage's own extraction equalled sign-off's on its 20 worst endpoints
   (`make bcw_compare`, run records).
-- DRC: the sign-off run and 17 draws with `--seed` (1 to 10, 25 to 30 and 37) found no marker. Together they checked 345 of the 378 windows and 263 of the 276 windows that hold a cell or a wire that the eco changed; the other 13 changed windows are not checked by any draw, and the run records name them.
+- DRC: the sign-off run and 22 draws with `--seed` (1 to 12, 25 to 32, 37 and 39) found no marker. Together they checked 348 of the 378 windows and 265 of the 276 windows that hold a cell or a wire that the eco changed; the other 11 changed windows are not checked by any draw, and the run records name them.
 - `signoff/pending` is empty.
 
 Open, and listed in the run records (Release 1.4: the BCW eco, Open): the DRC windows that no draw
