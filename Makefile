@@ -81,7 +81,7 @@ $(STAMPS)/%_timing: $(STAMPS)/% FORCE
 	@$(STAMP) $@ $< flow/timing.tcl constraints/func.sdc $(FLOW_TCL)
 $(STAMPS)/image: $(STAMPS)/place FORCE
 	@$(STAMP) $@ $< flow/placement_image.py checks/floorplan_check.py
-$(STAMPS)/routed_image: $(STAMPS)/bcw_gds FORCE
+$(STAMPS)/routed_image: $(STAMPS)/gds FORCE
 	@$(STAMP) $@ $< flow/routed_image.py
 
 # stages
@@ -211,7 +211,6 @@ $(eval $(call view_rules,$(BUILD),$(STAMPS)/views,$(FINAL)))
 # Every view, the pin order and the clock and IR reports of one final database, named after the
 # design and the corner or mode. The reports come from the last project_checks on that database,
 # whatever their verdict, and a missing file stops the target.
-# BLOCK is the build folder of the block judged: the released one, or the eco's.
 BLOCK ?= $(BUILD)
 BLOCK_FINAL := $(BLOCK)/final/$(DESIGN).odb
 BLOCK_GDS := $(BLOCK)/final/$(DESIGN).gds
@@ -240,10 +239,9 @@ $(IMAGE): $(STAMPS)/image | $(PLACE)
 	mkdir -p $(@D)
 	$(KLAYOUT_PYTHON) flow/placement_image.py $(BUILD)/place/$(DESIGN).def $@ --width 1200
 
-# the picture is of the released block, release 1.4's patched one
-$(ROUTED_IMAGE): $(STAMPS)/routed_image | $(BCW_GDS)
+$(ROUTED_IMAGE): $(STAMPS)/routed_image | $(GDS)
 	mkdir -p $(@D)
-	$(KLAYOUT_PYTHON) flow/routed_image.py $(BCW_GDS) $@ --design $(DESIGN) --def $(BCW)/final/$(DESIGN).def --width 1200
+	$(KLAYOUT_PYTHON) flow/routed_image.py $(GDS) $@ --design $(DESIGN) --def $(BUILD)/final/$(DESIGN).def --width 1200
 
 # checks up to global placement
 flow_ci: $(GLOBAL_PLACE) $(foreach stage,floorplan global_place,$(BUILD)/$(stage)/reports/constraints_func.txt)
@@ -254,119 +252,20 @@ clean_flow:
 	rm -rf $(STAMPS) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/global_place $(BUILD)/place \
 	  $(BUILD)/repair $(BUILD)/scan $(BUILD)/cts $(BUILD)/postcts $(BUILD)/global_route $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(VIEWS)
 
-# release 1.4
-# The change of the BCW index is an eco on release 1.3's routed block. Its patch in eco/ is applied
-# to a copy of the RTL, model, bench and cases, the copy is synthesised with the released script,
-# and the cones of the changed registers are copied into the released database.
-BCW := $(BUILD)/bcw
-BCW_SRC := $(BCW)/src
-BCW_SYNTH := $(BCW)/synth/$(DESIGN).v
-BCW_PLAN := $(BCW)/plan.tcl
-BCW_ECO := $(BCW)/eco/$(DESIGN).odb
-BCW_FINAL := $(BCW)/final/$(DESIGN).odb
-BCW_GDS := $(BCW)/final/$(DESIGN).gds
-BCW_VIEW_FILES := $(patsubst $(VIEWS)/%,$(BCW)/views/%,$(VIEW_FILES))
-BCW_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/* model/*.py tests/cases/*/*))
-MACRO_LIBS := $(foreach macro,fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
-
-$(STAMPS)/bcw_src: FORCE
-	@$(STAMP) $@ eco/bcw.patch $(BCW_COPIED)
-$(STAMPS)/bcw_synth: $(STAMPS)/bcw_src FORCE
-	@$(STAMP) $@ $< flow/synth.tcl -- ENGINES=$(ENGINES) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) CLOCK_GATE_MIN_FLOPS=$(CLOCK_GATE_MIN_FLOPS)
-$(STAMPS)/bcw_plan: $(STAMPS)/bcw_synth $(STAMPS)/synth FORCE
-	@$(STAMP) $@ $(STAMPS)/bcw_synth $(STAMPS)/synth flow/eco_cones.py
-$(STAMPS)/bcw_eco: $(STAMPS)/bcw_plan $(STAMPS)/final $(STAMPS)/views FORCE
-	@$(STAMP) $@ $(STAMPS)/bcw_plan $(STAMPS)/final $(STAMPS)/views flow/bcw_eco.tcl flow/spef_without.py $(SDC) $(FLOW_TCL)
-$(STAMPS)/bcw_final: $(STAMPS)/bcw_eco FORCE
-	@$(STAMP) $@ $< flow/bcw_final.tcl flow/bcw_fix.tcl flow/eco_route.tcl flow/bcw_extract.tcl flow/eco_vt.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_TCL)
-$(STAMPS)/bcw_gds: $(STAMPS)/bcw_final FORCE
-	@$(STAMP) $@ $< flow/gds.py
-$(STAMPS)/bcw_views: $(STAMPS)/bcw_final FORCE
-	@$(STAMP) $@ $< flow/views.tcl $(SDC) $(FLOW_TCL)
-
-.PHONY: bcw_src bcw_synth bcw_eco bcw_final bcw_gds bcw_views
-bcw_src: $(BCW_SRC)/patched
-bcw_synth: $(BCW_SYNTH)
-bcw_eco: $(BCW_ECO)
-bcw_final: $(BCW_FINAL)
-bcw_gds: $(BCW_GDS)
-bcw_views: $(BCW_VIEW_FILES)
-
-$(BCW_SRC)/patched: $(STAMPS)/bcw_src
-	rm -rf $(BCW_SRC) && mkdir -p $(BCW_SRC)
-	cp -r rtl tb model tests $(BCW_SRC)/
-	patch -p1 -s -d $(BCW_SRC) < eco/bcw.patch
-	touch $@
-
-$(BCW_SYNTH): $(STAMPS)/bcw_synth | $(BCW_SRC)/patched
-	mkdir -p $(@D)
-	SYNTH_DIR=$(@D) RTL_FILES="$$(ls $(BCW_SRC)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" LD_PRELOAD=$(JEMALLOC) \
-	  yosys -c flow/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	grep -E "cells$$|Chip area|sequential" $(@D)/cells.txt
-
-$(BCW_PLAN): $(STAMPS)/bcw_plan | $(BCW_SYNTH) $(SYNTH)
-	$(PYTHON) flow/eco_cones.py $(SYNTH) $(BCW_SYNTH) $(BCW)/plan.json --tcl $@ --liberty $(BCW)/synth/lib \
-	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS) \
-	  --macros fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28 2>&1 | tee $(BCW)/plan.log
-
-$(BCW_ECO): $(STAMPS)/bcw_eco | $(BCW_PLAN) $(FINAL) $(VIEWS)/$(DESIGN)_SS.spef $(VIEWS)/$(DESIGN)_FF.spef
-	mkdir -p $(@D)
-	BUILD=$(BCW) RELEASE_DB=$(FINAL) RELEASE_VIEWS=$(VIEWS) ECO_PLAN=$(BCW_PLAN) PYTHON=$(PYTHON) \
-	  $(OPENROAD) flow/bcw_eco.tcl 2>&1 | tee $(BCW)/eco/eco.log
-
-$(BCW_FINAL): $(STAMPS)/bcw_final | $(BCW_ECO)
-	mkdir -p $(@D)
-	BUILD=$(BCW) $(OPENROAD) flow/bcw_final.tcl 2>&1 | tee $(@D)/final.log
-
-$(BCW_GDS): $(STAMPS)/bcw_gds | $(BCW_FINAL)
-	$(KLAYOUT_PYTHON) flow/gds.py $(BCW)/final/$(DESIGN).def $@ --design $(DESIGN) 2>&1 | tee $(BCW)/final/gds.log
-
-$(eval $(call view_rules,$(BCW),$(STAMPS)/bcw_views,$(BCW_FINAL)))
-
-# The eco's setup estimate and its final stage's extraction, against sign-off's extraction of the
-# same layout, endpoint by endpoint for the twenty worst of each. Run after make signoff.
-BCW_COMPARE := $(BCW)/compare
-.PHONY: bcw_compare bcw_drc_windows
-bcw_compare:
-	mkdir -p $(BCW_COMPARE)
-	ECO_DB=$(BCW_FINAL) ECO_SPEF=$(BCW)/signoff/full/parasitics/SS.spef ECO_REPORT=$(BCW_COMPARE)/worst_signoff.txt \
-	  $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(BCW_COMPARE)/timing.log
-	$(PYTHON) flow/eco_compare.py $(BCW)/eco/reports/worst_estimate.txt $(BCW_COMPARE)/worst_signoff.txt 20 | tee $(BCW_COMPARE)/estimate.txt
-	$(PYTHON) flow/eco_compare.py $(BCW)/final/reports/worst_routed.txt $(BCW_COMPARE)/worst_signoff.txt 20 | tee $(BCW_COMPARE)/routed.txt
-
-# The windows that hold a cell or a wire that the eco changed, and whether the DRC draws of the
-# sign-off run and of DRC_FOLDERS (signoff run --only drc --seed N --out FOLDER) covered them all.
-LEF_FILES := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-  $(foreach macro,fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
-bcw_drc_windows:
-	$(PYTHON) flow/eco_changes.py $(FINAL:.odb=.def) $(BCW_FINAL:.odb=.def) $(BCW)/changes.txt --lef $(LEF_FILES)
-	$(KLAYOUT_PYTHON) flow/drc_windows.py 42 9 $(BCW)/signoff/full/drc $(addsuffix /drc,$(DRC_FOLDERS)) --need $(BCW)/changes.txt
-
 # sign-off
-# The full run builds release 1.3's block and the eco of release 1.4 on it from the sources, then
-# judges the patched block, runs the project's own checks on it and collects its hand-off. Every
-# step runs even when one before it fails, and the target fails if any did. Release 1.3's own
-# sign-off is the target signoff_release. Both are kept out of ci, because a build takes hours.
-# SIGNOFF_FLAGS=--release makes the patched block's run the release run, in which nothing may be
-# open, so that one run of about two hours gives both verdicts.
+# The full run builds the block from the sources, judges it, runs the project's own checks on it
+# and collects its hand-off. Every step runs even when one before it fails, and the target fails
+# if any did. It is kept out of ci, because a build takes hours. SIGNOFF_FLAGS=--release makes it
+# the release run, in which nothing may be open.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff_release project_checks
-signoff: $(BCW_GDS) $(BCW_VIEW_FILES)
+.PHONY: signoff project_checks
+signoff: $(GDS) views
 	status=0; \
-	$(SIGNOFF_BCW) $(SIGNOFF_FLAGS) --out $(BCW)/signoff/full || status=1; \
-	$(MAKE) project_checks BLOCK=$(BCW) BLOCK_RTL=$(BCW_SRC)/rtl BLOCK_CASES=$(BCW_SRC)/tests/cases || status=1; \
-	$(MAKE) handoff BLOCK=$(BCW) || status=1; \
-	exit $$status
-
-signoff_release: $(GDS) views
-	status=0; \
-	$(SIGNOFF) --out $(BUILD)/signoff/full || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) project_checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
-BLOCK_RTL ?= rtl
-BLOCK_CASES ?= tests/cases
 project_checks: $(BLOCK_FINAL) $(BLOCK_VIEWS)/$(DESIGN)_SS.spef $(BLOCK_VIEWS)/$(DESIGN)_FF.spef $(BLOCK_VIEWS)/$(DESIGN).v
 	status=0; \
 	$(PYTHON) checks/outline $(FLOORPLAN) $(CHECKS_OUT)/outline --threads $(THREADS) || status=1; \
@@ -375,24 +274,21 @@ project_checks: $(BLOCK_FINAL) $(BLOCK_VIEWS)/$(DESIGN)_SS.spef $(BLOCK_VIEWS)/$
 	$(PYTHON) checks/hold_share $(BLOCK_FINAL) $(CHECKS_OUT)/hold_share --spef SS=$(BLOCK_VIEWS)/$(DESIGN)_SS.spef --spef FF=$(BLOCK_VIEWS)/$(DESIGN)_FF.spef --threads $(THREADS) || status=1; \
 	$(PYTHON) checks/ir_map $(BLOCK_FINAL) constraints/func.sdc $(CHECKS_OUT)/ir_map --spef $(BLOCK_VIEWS)/$(DESIGN)_SS.spef --threads $(THREADS) || status=1; \
 	$(PYTHON) checks/scan_shift $(BLOCK_VIEWS)/$(DESIGN).v $(CHECKS_OUT)/scan_shift --chains $(BLOCK)/scan/reports/chains.txt || status=1; \
-	$(PYTHON) tb/xcheck/run.py --rtl $(BLOCK_RTL) --case $(BLOCK_CASES)/handoff_phases --out $(CHECKS_OUT)/xcheck || status=1; \
+	$(PYTHON) tb/xcheck/run.py --rtl rtl --case tests/cases/handoff_phases --out $(CHECKS_OUT)/xcheck || status=1; \
 	exit $$status
 
 # tests
 # Each sign-off run gets its own folder, because a run empties the folder it writes to.
 SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(THREADS)
-SIGNOFF_BCW := signoff run signoff/$(DESIGN)_bcw.toml -j $(THREADS)
 .PHONY: model bench xcheck early ci
-# The function checks judge the patched RTL of release 1.4, and the model checks both releases' cases.
-model: $(BCW_SRC)/patched
+model:
 	$(PYTHON) model/selftest.py
-	$(PYTHON) $(BCW_SRC)/model/selftest.py
 
-bench: $(BCW_SRC)/patched
-	$(SIGNOFF_BCW) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+bench:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-xcheck: $(BCW_SRC)/patched
-	$(PYTHON) tb/xcheck/run.py --rtl $(BCW_SRC)/rtl --case $(BCW_SRC)/tests/cases/handoff_phases --out $(BUILD)/xcheck
+xcheck:
+	$(PYTHON) tb/xcheck/run.py --rtl rtl --case tests/cases/handoff_phases --out $(BUILD)/xcheck
 
 early: $(GLOBAL_PLACE)
 	$(SIGNOFF) --early $(BUILD)/global_place/$(DESIGN).odb --out $(BUILD)/signoff/early

@@ -2,16 +2,17 @@ from config import ENGINES, RowConfig, SLICE_B, SLICE_I, SLICE_P
 from contexts import BASE, CONTEXT_COUNT
 from policy import Policy
 from rows import Sequence
+from weights import WeightTable, WeightedPrediction, flags, weigh
 
 INTER_PRED_IDC_0 = BASE["inter_pred_idc"]
 
 
 def slice_config(base, slice_type, **changes):
     if slice_type == SLICE_I:
-        changes = dict(dict(num_ref_idx_l0=0, num_ref_idx_l1=0, smvd_allowed=0, bcw_allowed=0, mvd_l1_zero=0),
+        changes = dict(dict(num_ref_idx_l0=0, num_ref_idx_l1=0, smvd_allowed=0, bcw_enable=0, mvd_l1_zero=0),
                        **changes)
     elif slice_type == SLICE_P:
-        changes = dict(dict(num_ref_idx_l1=0, smvd_allowed=0, bcw_allowed=0), **changes)
+        changes = dict(dict(num_ref_idx_l1=0, smvd_allowed=0, bcw_enable=0), **changes)
         if not base.num_ref_idx_l0:
             changes.setdefault("num_ref_idx_l0", 2)
     return base.copy(slice_type=slice_type, **changes)
@@ -240,7 +241,211 @@ def contexts_all(seed):
                   lambda r, p=picture: Policy(seed * 100 + 10 * p + r, split_weight=deep, split_kinds=quad_heavy,
                                               south_max=6),
                   lambda coder: min(small_quad_splits(coder)) >= 4)
+
+    weighted_slices(sequence, seed)
     return sequence
+
+
+# bcw_idx under prediction weight tables
+
+class WeightPolicy(Policy):
+    """Mostly AMVP CUs, mostly bi-predicted, with weights for the reference indices of each list and MVDs of list
+    0 that are zero with a given probability."""
+
+    def __init__(self, seed, ref_weights=None, zero_l0=0.0, **knobs):
+        knobs.setdefault("split_weight", {64: 0.9, 32: 0.6, 16: 0.45, 8: 0.3})
+        knobs.setdefault("cu_weights", {"skip": 1, "merge": 1, "amvp": 6, "intra": 1})
+        knobs.setdefault("coded_probability", 0.3)
+        knobs.setdefault("south_max", 6)
+        weights = {"inter_pred_idc": {0: 1, 1: 1, 2: 5}, "inter_affine_flag": {0: 4, 1: 1}}
+        weights.update(knobs.pop("weights", {}))
+        Policy.__init__(self, seed, weights=weights, **knobs)
+        self.ref_weights = ref_weights or {}
+        self.zero_l0 = zero_l0
+
+    def pick(self, coder, name, options, info):
+        reference_list = info.get("reference_list")
+        if name == "ref_idx" and reference_list in self.ref_weights:
+            return self.weighted(options, self.ref_weights[reference_list])
+        if name == "mvd" and reference_list == 0 and self.chance(self.zero_l0):
+            return (0, 0)
+        return Policy.pick(self, coder, name, options, info)
+
+
+def list_mask(config, reference_list):
+    return config.weighted_l1 if reference_list else config.weighted_l0
+
+
+def last_weight(coder, reference_list):
+    """Weight bit of the last coded reference index of the list in the row (None when none is coded): the value
+    that a weight latched when ref_idx is decoded would still hold at the start of the next row."""
+    for cu in reversed(coder.amvp_cus):
+        if cu["ref_coded"][reference_list]:
+            return (list_mask(coder.config, reference_list) >> cu["ref_idx"][reference_list]) & 1
+    return None
+
+
+def bi_cus(coder, symmetric=None, large=None):
+    """AMVP PRED_BI CUs of the row, with or without SMVD and of at least 256 samples or fewer."""
+    return [cu for cu in coder.amvp_cus if cu["pred"] == 2
+            and (symmetric is None or (cu["kind"] == 8) == symmetric)
+            and (large is None or (cu["width"] * cu["height"] >= 256) == large)]
+
+
+def decided_by(coder, reference_list):
+    """CUs whose bcw_idx is decided by the weight of this list alone: no SMVD, 256 samples or more and the
+    reference of the other list unweighted."""
+    other = 1 - reference_list
+    return [cu for cu in bi_cus(coder, symmetric=False, large=True)
+            if not (list_mask(coder.config, other) >> cu["ref_idx"][other]) & 1]
+
+
+def tight(coder, weighted, ref_idx_l1=14):
+    """ref_idx_l1 = 14 of 15 (its last bins bypass), mvp_l1_flag under mvd_l1_zero with MvdL0 zero, then bcw_idx
+    (or, weighted, no bcw_idx): no amvr_flag between mvp_l1_flag and bcw_idx. Other values of ref_idx_l1 end in
+    other bins: a context-coded bin alone, or with one bypass bin on the same request."""
+    return [cu for cu in bi_cus(coder, symmetric=False, large=True)
+            if cu["kind"] == 7 and cu["ref_idx"][1] == ref_idx_l1 and cu["ref_coded"][1] and cu["mvds_zero"]
+            and not cu["amvr_coded"] and cu["weighted"] == weighted and cu["bcw_coded"] == (not weighted)
+            and coder.config.mvd_l1_zero]
+
+
+def variety(coder):
+    """AMVP and SMVD PRED_BI CUs above and below 256 samples, those of 256 and more both weighted and not."""
+    found = set()
+    for symmetric in (False, True):
+        for cu in bi_cus(coder, symmetric=symmetric, large=True):
+            found.add((symmetric, "large", cu["weighted"]))
+        if bi_cus(coder, symmetric=symmetric, large=False):
+            found.add((symmetric, "small"))
+    return found
+
+
+def weighted_slices(sequence, seed):
+    """B slices whose tables weight some references of each list and not others, appended to contexts_all.
+
+    Rows go to engines round robin, so the rows below are numbered from the first of them (row 11 of the case,
+    engine 2). The rows with one active reference in a list follow a row of their engine whose last coded
+    reference index of that list had the opposite weight."""
+    base = RowConfig(pic_width=256, pic_height=448, ctu_log2_minus5=1, min_cb_log2=2, min_qt_log2=4,
+                     max_bt_log2=6, max_tt_log2=5, max_mtt_depth=3, num_ref_idx_l0=4, num_ref_idx_l1=3,
+                     max_num_merge_cand=5, max_num_subblock_merge_cand=3, max_num_gpm_merge_cand=4)
+    explicit = dict(weighted_pred=1, weighted_bipred=1, in_ph=0)
+    first = len(sequence.rows)
+    seeds = iter(range(seed * 100 + 50, seed * 100 + 100))
+
+    def add(picture, config, wp, ref_idx_sym, accept, row, slice_start, attempts=400, **knobs):
+        config = weigh(config.copy(ctu_row=row, slice_start=slice_start), wp, ref_idx_sym)
+        added = sequence.add_row(picture, config, WeightPolicy(next(seeds), **knobs), accept, attempts=attempts)
+        added.weights = (wp, ref_idx_sym)
+
+    # picture 3, slice W1: list 0 weighted at 1 (luma) and 2 (chroma), list 1 at 0 (luma); the SMVD pair (0, 1) is
+    # unweighted although reference index 0 of list 1 is weighted
+    w1 = WeightedPrediction(table=WeightTable(luma_l0=flags(4, 1), chroma_l0=flags(4, 2), luma_l1=flags(3, 0),
+                                              chroma_l1=flags(3)), **explicit)
+    config = slice_config(base, SLICE_B)
+    # first + 0, engine 2: leaves list 1 weighted for row first + 3
+    add(3, config, w1, (0, 1), lambda coder: len(variety(coder)) >= 5 and last_weight(coder, 1) == 1, 0, 1)
+    # first + 1, engine 0: leaves list 0 weighted for row first + 4
+    add(3, config, w1, (0, 1), lambda coder: len(variety(coder)) >= 5 and last_weight(coder, 0) == 1, 1, 0)
+
+    # slice W2: list 0 weighted at 1 (chroma), list 1 at 2 (luma) and 3 (chroma); the SMVD pair (1, 0) is weighted
+    # although both reference indices 0 are not
+    w2 = WeightedPrediction(table=WeightTable(luma_l0=flags(3), chroma_l0=flags(3, 1), luma_l1=flags(4, 2),
+                                              chroma_l1=flags(4, 3)), **explicit)
+    config = slice_config(base, SLICE_B, num_ref_idx_l0=3, num_ref_idx_l1=4, cabac_init_flag=1)
+    # first + 2, engine 1: leaves list 1 unweighted for row first + 5
+    add(3, config, w2, (1, 0), lambda coder: len(variety(coder)) >= 5 and last_weight(coder, 1) == 0, 2, 1)
+
+    # one active reference in one list, decided by index 0 of that list alone in at least two CUs
+    def single(reference_list, leaves=None):
+        def accept(coder):
+            if len(decided_by(coder, reference_list)) < 2:
+                return False
+            return leaves is None or last_weight(coder, leaves[0]) == leaves[1]
+        return accept
+
+    # first + 3, engine 2: list 1 index 0 unweighted after row first + 0 left list 1 weighted; leaves list 0
+    # unweighted for row first + 6
+    s2 = WeightedPrediction(table=WeightTable(luma_l0=flags(3, 2), chroma_l0=flags(3), luma_l1=flags(1),
+                                              chroma_l1=flags(1)), **explicit)
+    add(3, slice_config(base, SLICE_B, num_ref_idx_l0=3, num_ref_idx_l1=1), s2, (0, 0), single(1, (0, 0)), 3, 1,
+        ref_weights={0: {0: 3, 1: 3, 2: 1}})
+    # first + 4, engine 0: list 0 index 0 unweighted after row first + 1 left list 0 weighted
+    s4 = WeightedPrediction(table=WeightTable(luma_l0=flags(1), chroma_l0=flags(1), luma_l1=flags(3),
+                                              chroma_l1=flags(3, 1)), **explicit)
+    add(3, slice_config(base, SLICE_B, num_ref_idx_l0=1, num_ref_idx_l1=3), s4, (0, 1), single(0), 4, 1,
+        ref_weights={1: {0: 3, 1: 1, 2: 3}})
+    # first + 5, engine 1: list 1 index 0 weighted (chroma) after row first + 2 left list 1 unweighted
+    s1 = WeightedPrediction(table=WeightTable(luma_l0=flags(3, 2), chroma_l0=flags(3), luma_l1=flags(1),
+                                              chroma_l1=flags(1, 0)), **explicit)
+    add(3, slice_config(base, SLICE_B, num_ref_idx_l0=3, num_ref_idx_l1=1), s1, (0, 0), single(1), 5, 1,
+        ref_weights={0: {0: 3, 1: 3, 2: 1}})
+    # first + 6, engine 2: list 0 index 0 weighted (luma) after row first + 3 left list 0 unweighted
+    s3 = WeightedPrediction(table=WeightTable(luma_l0=flags(1, 0), chroma_l0=flags(1), luma_l1=flags(2, 1),
+                                              chroma_l1=flags(2)), **explicit)
+    add(3, slice_config(base, SLICE_B, num_ref_idx_l0=1, num_ref_idx_l1=2), s3, (0, 0), single(0), 6, 1,
+        ref_weights={1: {0: 3, 1: 1}})
+
+    # picture 4: fifteen references in each list, mvd_l1_zero, and CUs with ref_idx_l1 = 14 whose MvdL0 is zero,
+    # so that bcw_idx (or cu_coded_flag) follows mvp_l1_flag straight after the bypass bins of ref_idx_l1
+    long_lists = slice_config(base.copy(pic_height=128), SLICE_B, num_ref_idx_l0=15, num_ref_idx_l1=15,
+                              mvd_l1_zero=1, smvd_allowed=0)
+    long_refs = {0: {index: 3 if index in (0, 14) else 1 for index in range(15)},
+                 1: {index: 12 if index == 14 else 1 for index in range(15)}}
+    # first + 7, engine 0: list 1 index 14 unweighted and 0 and 13 weighted, list 0 index 14 weighted (bit 113).
+    # Index 0 of each list 1 table is weighted unlike index 14, so that a weight read from the reference index
+    # before ref_idx_l1 has reached it (cleared to 0 at the CU start) shows.
+    t1 = WeightedPrediction(table=WeightTable(luma_l0=flags(15, 3, 9), chroma_l0=flags(15, 14),
+                                              luma_l1=flags(15, 0, 13), chroma_l1=flags(15)), **explicit)
+    add(4, long_lists.copy(no_backward_pred=1), t1, (0, 0),
+        lambda coder: len(tight(coder, 0)) >= 2 and any(cu["ref_idx"][0] == 14 for cu in bi_cus(coder, large=True)),
+        0, 1, ref_weights=long_refs, zero_l0=0.6)
+    # first + 8, engine 1: list 1 index 14 weighted (chroma, bit 63), list 0 index 14 unweighted
+    t2 = WeightedPrediction(table=WeightTable(luma_l0=flags(15, 5), chroma_l0=flags(15), luma_l1=flags(15, 2),
+                                              chroma_l1=flags(15, 14)), **explicit)
+    add(4, long_lists, t2, (0, 0), lambda coder: len(tight(coder, 1)) >= 2, 1, 1, ref_weights=long_refs, zero_l0=0.6)
+
+    # picture 5: the picture header's table with pps_weighted_bipred_flag = 0 sets luma_weight_l0_flag[1] (and
+    # [3], beyond NumRefIdxActive[0] of the B slice); list 1 has no flags. A 16x16 PRED_BI CU with ref_idx_l0 = 1
+    # codes no bcw_idx.
+    in_ph = WeightedPrediction(weighted_pred=1, weighted_bipred=0, in_ph=1,
+                               table=WeightTable(luma_l0=flags(4, 1, 3), chroma_l0=flags(4)))
+    ph_picture = base.copy(pic_height=128)
+
+    def ph_case(coder):
+        return any(cu["width"] == cu["height"] == 16 and cu["kind"] == 7 and cu["ref_idx"][0] == 1
+                   and not cu["bcw_coded"] for cu in bi_cus(coder)) and len(decided_by(coder, 0)) >= 2
+
+    # first + 9, engine 2: B slice, SMVD pair (1, 0) weighted through the picture header's list 0
+    add(5, slice_config(ph_picture, SLICE_B, num_ref_idx_l0=3, num_ref_idx_l1=2), in_ph, (1, 0), ph_case, 0, 1)
+    # first + 10, engine 0: P slice of the same picture, whose packet carries bcw_enable and the list 0 mask
+    add(5, slice_config(ph_picture, SLICE_P, num_ref_idx_l0=4, bcw_enable=1), in_ph, (0, 0),
+        lambda coder: len(coder.amvp_cus) >= 4, 1, 1)
+
+    # picture 6: sps_bcw_enabled_flag = 0 in a B slice with a table, so no CU codes bcw_idx
+    # first + 11, engine 1
+    add(6, slice_config(ph_picture.copy(pic_height=64), SLICE_B, bcw_enable=0), w1, (0, 1),
+        lambda coder: len(bi_cus(coder, large=True)) >= 4 and not any(cu["bcw_coded"] for cu in coder.amvp_cus),
+        0, 1)
+
+    # picture 7: the same tight sequence with ref_idx_l1 ending in its context-coded bin 1 (1 of 3 or 4), in that
+    # bin with bypass bin 2 on the same request (2 and 3 of 4), or in bin 1 with value 2 of 3. Each list 1 weight
+    # differs from the weight of index 0 (a cleared stored index) or of index 1 (the index after bin 0) or both.
+    short_lists = slice_config(base.copy(pic_height=128), SLICE_B, num_ref_idx_l0=2, mvd_l1_zero=1, smvd_allowed=0)
+    # first + 12, engine 2: four references in list 1, 1 and 3 weighted
+    t3 = WeightedPrediction(table=WeightTable(luma_l0=flags(2), chroma_l0=flags(2), luma_l1=flags(4, 1),
+                                              chroma_l1=flags(4, 3)), **explicit)
+    add(7, short_lists.copy(num_ref_idx_l1=4), t3, (0, 0),
+        lambda coder: all(tight(coder, weighted, ref) for ref, weighted in ((1, 1), (2, 0), (3, 1))), 0, 1,
+        ref_weights={1: {0: 1, 1: 3, 2: 3, 3: 3}}, zero_l0=0.7)
+    # first + 13, engine 0: three references in list 1, 2 weighted
+    t4 = WeightedPrediction(table=WeightTable(luma_l0=flags(2), chroma_l0=flags(2), luma_l1=flags(3),
+                                              chroma_l1=flags(3, 2)), **explicit)
+    add(7, short_lists.copy(num_ref_idx_l1=3), t4, (0, 0),
+        lambda coder: all(tight(coder, weighted, ref) for ref, weighted in ((1, 0), (2, 1))), 1, 1,
+        ref_weights={1: {0: 1, 1: 3, 2: 3}}, zero_l0=0.7)
+    assert len(sequence.rows) == first + 14
 
 
 def small_quad_splits(coder):

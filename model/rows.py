@@ -49,13 +49,15 @@ class Sequence:
         row.record_counts = coder.record_counts
         row.ctu0_used = coder.ctu0_used
         row.used = coder.used
+        row.amvp_cus = coder.amvp_cus
         self.snapshot = coder.snapshot
         self.rows.append(row)
         return row
 
 
-def decode(rows, bit_streams=None):
-    """Decode every row again from its bits and check it against the generator. Returns per-row results."""
+def decode(rows, bit_streams=None, coder_class=RowCoder):
+    """Decode every row again from its bits and check it against the generator. Returns per-row results.
+    coder_class lets a check decode with a deliberately different syntax rule."""
     results = []
     picture = None
     picture_map = None
@@ -67,8 +69,8 @@ def decode(rows, bit_streams=None):
             picture_map = PictureMap(config.pic_width, config.pic_height)
             snapshot = None
         bits = row.bits if bit_streams is None else bit_streams[row.number]
-        coder = RowCoder(config, picture_map, start_contexts(config, snapshot), bits=bits,
-                         south_scripts=row.south_scripts)
+        coder = coder_class(config, picture_map, start_contexts(config, snapshot), bits=bits,
+                            south_scripts=row.south_scripts)
         coder.row()
         if coder.records != row.records:
             raise StreamError("row %d: records differ from the generator" % row.number)

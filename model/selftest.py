@@ -7,12 +7,14 @@ import tempfile
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cabac import Context, Decoder, Encoder, StreamError, unpack_state
-from cases import CASES, flushed_length, small_quad_splits
-from config import ENGINES, RowConfig, SLICE_B
+from cases import CASES, bi_cus, decided_by, flushed_length, last_weight, small_quad_splits, tight, variety
+from config import ENGINES, LAYOUT, WIDTHS, RowConfig, SLICE_B, SLICE_I, SLICE_P
 from contexts import BASE, CONTEXTS, CONTEXT_COUNT, init_context, init_type
 from generate import handoff_bins, write_case
 from policy import Policy
 from rows import Sequence, decode
+from syntax import RowCoder, PictureMap, start_contexts
+from weights import WeightTable, WeightedPrediction, flags, masks
 
 CONTRACT_ORDER = [
     ("split_cu_flag", 0, 9), ("split_qt_flag", 9, 6), ("mtt_split_cu_vertical_flag", 15, 5),
@@ -87,6 +89,98 @@ def config_round_trip():
     word = config.pack()
     assert word < (1 << 99)
     assert RowConfig.unpack(word) == config
+
+    # the pieces of the fields fill the 128 bits once each, and every field is covered bit by bit
+    used = 0
+    covered = {}
+    for name, low, width, field_low in LAYOUT:
+        piece = ((1 << width) - 1) << low
+        assert not used & piece, name
+        used |= piece
+        covered[name] = covered.get(name, 0) | (((1 << width) - 1) << field_low)
+    assert used == (1 << 128) - 1
+    assert all(covered[name] == (1 << width) - 1 for name, width in WIDTHS.items())
+
+    # the release 1.4 fields at their bits
+    plain = RowConfig(num_ref_idx_l0=15, num_ref_idx_l1=15, bcw_enable=0, smvd_allowed=1, mmvd_enable=0,
+                      ciip_enable=0, gpm_enable=0, max_num_gpm_merge_cand=0, affine_enable=0, affine_6param_enable=0,
+                      amvr_enable=0, affine_amvr_enable=0)
+    reference = plain.pack()
+    for changes, bits in ((dict(bcw_enable=1), [97]), (dict(weighted_smvd=1), [62]), (dict(weighted_l1=1 << 14), [63]),
+                          (dict(weighted_l1=1), [114]), (dict(weighted_l1=1 << 13), [127]),
+                          (dict(weighted_l0=1), [99]), (dict(weighted_l0=1 << 14), [113]),
+                          (dict(weighted_l0=0x5555, weighted_l1=0x2AAA), [99 + i for i in range(0, 15, 2)]
+                           + [114 + i for i in range(1, 14, 2)])):
+        word = plain.copy(**changes).pack()
+        assert word ^ reference == sum(1 << bit for bit in bits), (changes, hex(word ^ reference))
+    randomness = random.Random(5)
+    for _ in range(500):
+        count = (randomness.randint(1, 15), randomness.randint(1, 15))
+        config = plain.copy(num_ref_idx_l0=count[0], num_ref_idx_l1=count[1], bcw_enable=randomness.randint(0, 1),
+                            weighted_l0=randomness.getrandbits(count[0]), weighted_l1=randomness.getrandbits(count[1]),
+                            weighted_smvd=randomness.randint(0, 1), ctu_row=randomness.randint(0, 255))
+        assert RowConfig.unpack(config.pack()) == config
+
+    # a mask bit beyond NumRefIdxActive, and an SMVD bit without SMVD, are refused
+    for bad in (plain.copy(num_ref_idx_l0=3, weighted_l0=0b1000), plain.copy(num_ref_idx_l1=14, weighted_l1=1 << 14),
+                plain.copy(smvd_allowed=0, weighted_smvd=1)):
+        try:
+            bad.pack()
+        except AssertionError:
+            continue
+        raise AssertionError("packed a configuration with a mask bit out of range: %s" % bad)
+    return "128 bits, 500 random masks, 3 bad configurations refused"
+
+
+def refused(function, *arguments):
+    try:
+        function(*arguments)
+    except ValueError as error:
+        return str(error)
+    raise AssertionError("accepted a table that cannot be coded: %s" % (arguments,))
+
+
+def weight_masks():
+    both = (3, 2)
+    # the picture header's table with pps_weighted_bipred_flag = 0: list 0 flags as coded, list 1 has none, and
+    # the flag at index 3 lies beyond NumRefIdxActive[0] of the B slice
+    in_ph = WeightedPrediction(weighted_pred=1, weighted_bipred=0, in_ph=1,
+                               table=WeightTable(luma_l0=flags(4, 1, 3), chroma_l0=flags(4)))
+    assert masks(in_ph, SLICE_B, both, 1) == dict(weighted_l0=0b010, weighted_l1=0, weighted_smvd=0)
+    assert masks(in_ph, SLICE_B, both, 1, 1, (1, 0)) == dict(weighted_l0=0b010, weighted_l1=0, weighted_smvd=1)
+    assert masks(in_ph, SLICE_P, (4, 0), 1) == dict(weighted_l0=0b1010, weighted_l1=0, weighted_smvd=0)
+    assert masks(in_ph, SLICE_I, (0, 0), 1) == dict(weighted_l0=0, weighted_l1=0, weighted_smvd=0)
+    # the same PPS flags with the table in the slice header: a B slice has no table
+    in_sh = WeightedPrediction(weighted_pred=1, weighted_bipred=0, in_ph=0,
+                               table=WeightTable(luma_l0=flags(3, 1), chroma_l0=flags(3)))
+    assert masks(in_sh, SLICE_B, both, 1) == dict(weighted_l0=0, weighted_l1=0, weighted_smvd=0)
+    assert masks(in_sh, SLICE_P, (3, 0), 1) == dict(weighted_l0=0b010, weighted_l1=0, weighted_smvd=0)
+    # slice header table of a B slice: luma or chroma flag per index, and the SMVD pair
+    explicit = WeightedPrediction(weighted_pred=0, weighted_bipred=1, table=WeightTable(
+        luma_l0=flags(3, 2), chroma_l0=flags(3, 0), luma_l1=flags(2), chroma_l1=flags(2, 1)))
+    assert masks(explicit, SLICE_B, both, 1) == dict(weighted_l0=0b101, weighted_l1=0b10, weighted_smvd=0)
+    assert masks(explicit, SLICE_B, both, 1, 1, (1, 0)) == dict(weighted_l0=0b101, weighted_l1=0b10, weighted_smvd=0)
+    assert masks(explicit, SLICE_B, both, 1, 1, (1, 1))["weighted_smvd"] == 1
+    assert masks(explicit, SLICE_B, both, 1, 1, (0, 0))["weighted_smvd"] == 1
+    assert masks(explicit, SLICE_P, (3, 0), 1) == dict(weighted_l0=0, weighted_l1=0, weighted_smvd=0)
+    # a shorter picture header list leaves the rest 0; chroma format 0 codes no chroma flag
+    short = WeightedPrediction(weighted_pred=1, weighted_bipred=1, in_ph=1,
+                               table=WeightTable(luma_l0=flags(1, 0), luma_l1=flags(15, 14)))
+    assert masks(short, SLICE_B, (15, 15), 0) == dict(weighted_l0=1, weighted_l1=1 << 14, weighted_smvd=0)
+    assert masks(None, SLICE_B, both, 1) == dict(weighted_l0=0, weighted_l1=0, weighted_smvd=0)
+
+    # tables that pred_weight_table() cannot code are refused
+    errors = [
+        refused(masks, WeightedPrediction(weighted_pred=1, weighted_bipred=0, in_ph=1, table=WeightTable(
+            luma_l0=flags(2, 1), chroma_l0=flags(2), luma_l1=flags(2, 0), chroma_l1=flags(2))), SLICE_B, both, 1),
+        refused(masks, WeightedPrediction(weighted_bipred=1, table=WeightTable(
+            luma_l0=flags(2, 1), chroma_l0=flags(2), luma_l1=flags(2), chroma_l1=flags(2))), SLICE_B, both, 1),
+        refused(masks, short, SLICE_B, (15, 15), 1),
+        refused(masks, WeightedPrediction(weighted_bipred=1), SLICE_B, both, 1),
+        refused(masks, in_ph, SLICE_B, both, 1, 1, (3, 0)),
+    ]
+    return "R20 case from its table: weighted_l0 0b010, weighted_l1 0; %d bad tables refused (%s)" % (
+        len(errors), errors[0])
 
 
 def build_all():
@@ -258,6 +352,197 @@ def case_content():
     return "long ref_idx and bcw_idx, QP 0 and 63, 16 CTUs per row of bank_conflicts, row ends 0 to 16 bits before a word"
 
 
+def weighted_rows():
+    """The rows of contexts_all with prediction weight tables (rows 11 to 24)."""
+    rows = BUILT["contexts_all"].rows
+    new = [row for row in rows if hasattr(row, "weights")]
+    assert [row.number for row in new] == list(range(11, 25)), [row.number for row in new]
+    by_number = {row.number: row for row in rows}
+
+    # every mask comes from the row's table, none is set by hand
+    for row in new:
+        wp, ref_idx_sym = row.weights
+        config = row.config
+        assert masks(wp, config.slice_type, (config.num_ref_idx_l0, config.num_ref_idx_l1), config.chroma_format,
+                     config.smvd_allowed, ref_idx_sym) == dict(weighted_l0=config.weighted_l0,
+                                                              weighted_l1=config.weighted_l1,
+                                                              weighted_smvd=config.weighted_smvd), row.number
+
+    # lists weighted at some indices and not at others, AMVP and SMVD CUs above and below 256 samples
+    partly = [set(), set()]
+    found = set()
+    for row in new:
+        config = row.config
+        for reference_list, mask, count in ((0, config.weighted_l0, config.num_ref_idx_l0),
+                                            (1, config.weighted_l1, config.num_ref_idx_l1)):
+            if config.slice_type == SLICE_B and 0 < mask < (1 << count) - 1:
+                partly[reference_list].add(row.number)
+        if config.bcw_enable and config.slice_type == SLICE_B:
+            found |= variety(row)
+    assert partly[0] & partly[1], partly
+    wanted = {(symmetric, "large", weighted) for symmetric in (False, True) for weighted in (0, 1)}
+    wanted |= {(symmetric, "small") for symmetric in (False, True)}
+    assert found >= wanted, wanted - found
+
+    # one active reference in a list, index 0 weighted and unweighted, after a row of the same engine whose last
+    # coded reference index of that list had the opposite weight
+    single = set()
+    for row in new:
+        config = row.config
+        previous = by_number.get(row.number - ENGINES)
+        for reference_list, count, mask in ((0, config.num_ref_idx_l0, config.weighted_l0),
+                                            (1, config.num_ref_idx_l1, config.weighted_l1)):
+            if count == 1 and config.slice_type == SLICE_B and config.bcw_enable:
+                assert previous is not None and last_weight(previous, reference_list) == 1 - (mask & 1), row.number
+                assert len(decided_by(row, reference_list)) >= 2, row.number
+                single.add((reference_list, mask & 1))
+    assert single == {(0, 0), (0, 1), (1, 0), (1, 1)}, single
+
+    # ref_idx_l1 = 14 of 15, mvp_l1_flag under mvd_l1_zero with MvdL0 zero, then bcw_idx; and the same CU with list
+    # 1 index 14 weighted (bit 63), which codes no bcw_idx
+    long_rows = [row for row in new if row.config.num_ref_idx_l1 == 15 and row.config.mvd_l1_zero]
+    coded = sum(len(tight(row, 0)) for row in long_rows if not (row.config.weighted_l1 >> 14) & 1)
+    skipped = sum(len(tight(row, 1)) for row in long_rows if (row.config.weighted_l1 >> 14) & 1)
+    assert coded >= 2 and skipped >= 2, (coded, skipped)
+    # index 0 of list 1, the value of a reference index cleared at the CU start, has the other weight
+    assert all(((row.config.weighted_l1 >> 14) ^ row.config.weighted_l1) & 1 for row in long_rows)
+    # the same sequence with ref_idx_l1 ending in bin 1 alone, or with one bypass bin, weighted and not
+    short = [row for row in new if row.config.mvd_l1_zero and row.config.num_ref_idx_l1 in (3, 4)]
+    ends = {(row.config.num_ref_idx_l1, ref, weighted) for row in short for ref in (1, 2, 3) for weighted in (0, 1)
+            if tight(row, weighted, ref)}
+    assert {(4, 1, 1), (4, 2, 0), (4, 3, 1), (3, 1, 0), (3, 2, 1)} <= ends, ends
+
+    # the picture header's table with pps_weighted_bipred_flag = 0 and luma_weight_l0_flag[1]: a 16x16 PRED_BI CU
+    # with ref_idx_l0 = 1 codes no bcw_idx
+    r20 = [row for row in new if row.weights[0].in_ph and not row.weights[0].weighted_bipred
+           and row.config.slice_type == SLICE_B and row.weights[0].table.luma_l0[1]]
+    assert r20 and any(cu["width"] == cu["height"] == 16 and cu["kind"] == 7 and cu["ref_idx"][0] == 1
+                       and not cu["bcw_coded"] for row in r20 for cu in bi_cus(row))
+
+    # a configuration change between two rows of one engine
+    for engine in range(ENGINES):
+        configs = [row.config for row in new if row.engine == engine]
+        assert any(a.copy(ctu_row=0, slice_start=0) != b.copy(ctu_row=0, slice_start=0)
+                   for a, b in zip(configs, configs[1:]))
+    return ("rows 11 to 24, masks from their tables; %d ref_idx_l1 = 14 CUs with bcw_idx after mvp_l1_flag, %d "
+            "weighted at index 14" % (coded, skipped))
+
+
+class Release13Coder(RowCoder):
+    """The release 1.3 rule: bcw_idx whenever bcw_enable (bcw_allowed) is set, whatever the weights."""
+
+    def weighted(self, ref_idx, symmetric):
+        return 0
+
+
+def stale_coder(stale):
+    """A coder whose weight for a list with one active reference is the one left by the row before."""
+
+    class StaleCoder(RowCoder):
+        def weighted(self, ref_idx, symmetric):
+            if symmetric:
+                return self.config.weighted_smvd
+            counts = (self.config.num_ref_idx_l0, self.config.num_ref_idx_l1)
+            bits = [(mask >> index) & 1 for mask, index in ((self.config.weighted_l0, ref_idx[0]),
+                                                             (self.config.weighted_l1, ref_idx[1]))]
+            for reference_list in (0, 1):
+                if counts[reference_list] == 1 and stale[reference_list] is not None:
+                    bits[reference_list] = stale[reference_list]
+            return bits[0] | bits[1]
+
+    return StaleCoder
+
+
+class EarlyCoder(RowCoder):
+    """A coder that, where bcw_idx follows mvp_l1_flag at once (mvd_l1_zero, PRED_BI, MvdL0 zero), weighs list 1 by
+    reference index 0, the value of a stored index before ref_idx_l1 reaches it."""
+
+    @staticmethod
+    def seen(ref_idx_l1):
+        return 0
+
+    def amvp(self, x0, y0, width, height):
+        self.early = True
+        return RowCoder.amvp(self, x0, y0, width, height)
+
+    def mvd_coding(self, info):
+        mvd = RowCoder.mvd_coding(self, info)
+        self.early = self.early and mvd == (0, 0)
+        return mvd
+
+    def weighted(self, ref_idx, symmetric):
+        if self.config.mvd_l1_zero and self.early and not symmetric:
+            ref_idx = (ref_idx[0], self.seen(ref_idx[1]))
+        return RowCoder.weighted(self, ref_idx, symmetric)
+
+
+class AfterBin0Coder(EarlyCoder):
+    """The same, with the stored index as bin 0 of ref_idx_l1 leaves it."""
+
+    @staticmethod
+    def seen(ref_idx_l1):
+        return min(ref_idx_l1, 1)
+
+
+def decode_alone(row, coder_class):
+    """Decode a row that starts a slice by itself. Returns an error text, or None when it matches."""
+    config = row.config
+    assert config.slice_start
+    try:
+        coder = coder_class(config, PictureMap(config.pic_width, config.pic_height), start_contexts(config, None),
+                            bits=row.bits, south_scripts=row.south_scripts)
+        coder.row()
+    except (StreamError, AssertionError, KeyError, IndexError, ValueError) as error:
+        return "%s: %s" % (type(error).__name__, error)
+    if coder.records != row.records:
+        return "records differ"
+    return None
+
+
+def weight_faults_detected():
+    """Decoding the weighted rows with a wrong bcw_idx rule must fail: the release 1.3 rule in every row that has a
+    weighted PRED_BI CU of 256 samples or more, and a weight left by the row before in every row with one active
+    reference in a list."""
+    rows = BUILT["contexts_all"].rows
+    new = [row for row in rows if hasattr(row, "weights")]
+    texts = []
+    for row in new:
+        expected = any(cu["weighted"] for cu in bi_cus(row, large=True)) and row.config.bcw_enable
+        if not row.config.slice_start:
+            continue
+        error = decode_alone(row, Release13Coder)
+        assert bool(error) == bool(expected), (row.number, error)
+        if error:
+            texts.append("row %d %s" % (row.number, error))
+        assert decode_alone(row, RowCoder) is None, row.number
+    try:
+        decode(rows, coder_class=Release13Coder)
+    except StreamError:
+        pass
+    else:
+        raise AssertionError("contexts_all decodes under the release 1.3 rule")
+    stale_caught = 0
+    for row in new:
+        counts = (row.config.num_ref_idx_l0, row.config.num_ref_idx_l1)
+        if 1 not in counts or row.config.slice_type != SLICE_B or not row.config.bcw_enable:
+            continue
+        previous = rows[row.number - ENGINES]
+        stale = tuple(last_weight(previous, x) if counts[x] == 1 else None for x in (0, 1))
+        assert decode_alone(row, stale_coder(stale)) is not None, row.number
+        stale_caught += 1
+    early_caught = 0
+    after_bin0 = 0
+    for row in new:
+        if row.config.mvd_l1_zero:
+            assert decode_alone(row, EarlyCoder) is not None, row.number
+            early_caught += 1
+            after_bin0 += decode_alone(row, AfterBin0Coder) is not None
+    assert early_caught == 4 and after_bin0 >= 3, (early_caught, after_bin0)
+    return ("release 1.3 rule caught in %d rows, first %s; stale weights caught in %d rows, list 1 weights read "
+            "before ref_idx_l1 in %d rows (after its bin 0 in %d)" % (len(texts), texts[0], stale_caught, early_caught,
+                                                           after_bin0))
+
+
 def small_quad_coverage(rows):
     totals = [[0, 0, 0] for _ in range(ENGINES)]
     for row, coder in zip(rows, decode(rows)):
@@ -286,6 +571,9 @@ if __name__ == "__main__":
     check("workload shape", workload_shape)
     check("case content", case_content)
     check("8x8 quad splits", lambda: small_quad_coverage(BUILT["contexts_all"].rows))
+    check("prediction weight masks", weight_masks)
+    check("weighted rows of contexts_all", weighted_rows)
+    check("wrong bcw_idx rules are detected", weight_faults_detected)
     failed = 0
     for name, passed, detail in results:
         failed += not passed

@@ -112,6 +112,7 @@ class RowCoder:
         self.used = set()
         self.quad_splits = []
         self.qt_flag_neighbours = []
+        self.amvp_cus = []
         self.ctu_x = 0
 
     # bins
@@ -626,20 +627,25 @@ class RowCoder:
         record["inter_pred_idc"] = pred
         points = 1 + affine + affine_type
         mvds = []
+        # a reference index that is not coded is 0 (clause 7.4.12.5); SMVD uses RefIdxSymL0 and RefIdxSymL1
+        ref_idx = [0, 0]
+        ref_coded = [False, False]
         for reference_list, count in ((0, config.num_ref_idx_l0), (1, config.num_ref_idx_l1)):
             if pred == (PRED_L1 if reference_list == 0 else PRED_L0):
                 continue
+            list_info = dict(info, reference_list=reference_list)
             if count > 1 and not symmetric:
-                record["ref_idx_l%d" % reference_list] = self.truncated_rice(
-                    self.pick("ref_idx", list(range(count)), **info), count - 1,
+                ref_idx[reference_list] = record["ref_idx_l%d" % reference_list] = self.truncated_rice(
+                    self.pick("ref_idx", list(range(count)), **list_info), count - 1,
                     [BASE["ref_idx"], BASE["ref_idx"] + 1])
+                ref_coded[reference_list] = True
             if reference_list == 1 and config.mvd_l1_zero and pred == PRED_BI:
                 pass
             else:
                 for point in range(points):
                     if reference_list == 1 and symmetric and point == 0:
                         continue
-                    mvds.append(self.mvd_coding(info))
+                    mvds.append(self.mvd_coding(list_info))
             record["mvp_l%d_flag" % reference_list] = self.regular(BASE["mvp_flag"], self.pick("mvp_flag", [0, 1], **info))
         record["mvds"] = mvds
 
@@ -655,11 +661,24 @@ class RowCoder:
                     precision = self.truncated_rice(None if choice is None else choice - 1, 2,
                                                     [BASE["amvr_precision_idx"], BASE["amvr_precision_idx"] + 1])
                 record["amvr"] = precision + 1
-        if config.bcw_allowed and pred == PRED_BI and width * height >= 256:
+        weighted = self.weighted(ref_idx, symmetric) if pred == PRED_BI else 0
+        bcw_coded = bool(config.bcw_enable and pred == PRED_BI and width * height >= 256 and not weighted)
+        if bcw_coded:
             cap = 4 if config.no_backward_pred else 2
             record["bcw_idx"] = self.truncated_rice(self.pick("bcw_idx", list(range(cap + 1)), **info), cap,
                                                     [BASE["bcw_idx"]])
+        self.amvp_cus.append(dict(width=width, height=height, pred=pred, kind=kind, ref_idx=tuple(ref_idx),
+                                  ref_coded=tuple(ref_coded), weighted=weighted, bcw_coded=bcw_coded,
+                                  mvds_zero=not nonzero, amvr_coded=nonzero and bool(
+                                      (config.amvr_enable and not affine) or (config.affine_amvr_enable and affine))))
         return record, affine
+
+    def weighted(self, ref_idx, symmetric):
+        """1 when a reference of a PRED_BI CU has a weight flag set in the table in force (clause 7.3.11.5)."""
+        config = self.config
+        if symmetric:
+            return config.weighted_smvd
+        return ((config.weighted_l0 >> ref_idx[0]) | (config.weighted_l1 >> ref_idx[1])) & 1
 
     def mvd_coding(self, info):
         target = self.pick("mvd", None, **info)

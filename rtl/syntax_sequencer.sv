@@ -316,7 +316,6 @@ module syntax_sequencer (
     affine_amvr <= row_config[94];
     smvd_allowed <= row_config[95];
     mvd_l1_zero <= row_config[96];
-    bcw_allowed <= row_config[97];
     no_backward_pred <= row_config[98];
     slice_b <= (row_config[1:0] == 2'd0);
     slice_i <= (row_config[1:0] == 2'd2);
@@ -2052,6 +2051,74 @@ module syntax_sequencer (
       if (inflight_element == E_G0X || inflight_element == E_G0Y)
         mvd_nonzero <= mvd_nonzero || response_bin;
     end
+  end
+
+  // reference indices of the CU, 0 unless coded
+  logic [3:0] cu_ref_l0;
+  logic [3:0] cu_ref_l1;
+
+  always_ff @(posedge clk) begin
+    if (cu_init || (slow_leaf && !slow_leaf_skip)) begin
+      cu_ref_l0 <= 4'd0;
+      cu_ref_l1 <= 4'd0;
+    end else if (response_valid && inflight_valid) begin
+      case (inflight_element)
+        E_REF0: begin
+          if (cu_list)
+            cu_ref_l1 <= {3'b0, response_bin};
+          else
+            cu_ref_l0 <= {3'b0, response_bin};
+        end
+        E_REF1: begin
+          if (cu_list)
+            cu_ref_l1 <= 4'd1 + {1'b0, tr_value};
+          else
+            cu_ref_l0 <= 4'd1 + {1'b0, tr_value};
+        end
+        E_TR_REST: begin
+          if (inflight_tr_field == TR_REF && cu_list)
+            cu_ref_l1 <= 4'(response_value + 18'd3);
+          else if (inflight_tr_field == TR_REF)
+            cu_ref_l0 <= 4'(response_value + 18'd3);
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // bcw_idx condition from registered values: bcw_enable and the weights of the CU's two references, or of its SMVD
+  // pair. bcw_idx can be decided in the cycle after the response of ref_idx_l1's bypass tail, so while that tail is in
+  // flight list 1's weight is selected by the response value, which the stored index takes at the response.
+  logic [15:0] weighted_l0;
+  logic [15:0] weighted_l1;
+  logic        ref_l1_tail;
+  logic        weight_l0;
+  logic        weight_l1;
+
+  always_comb begin
+    weighted_l0 = {1'b0, row_config[113:99]};
+    weighted_l1 = {1'b0, row_config[63], row_config[127:114]};
+    ref_l1_tail = inflight_valid && inflight_element == E_TR_REST && inflight_tr_field == TR_REF && cu_list;
+    weight_l0 = weighted_l0[cu_ref_l0];
+    weight_l1 = ref_l1_tail ? weighted_l1[4'(response_value + 18'd3)] : weighted_l1[cu_ref_l1];
+  end
+
+  always_ff @(posedge clk) begin
+    bcw_allowed <= row_config[97] && (cu_smvd ? !row_config[62] : !weight_l0 && !weight_l1);
+  end
+
+  // the steps that can reach bcw_idx read the weights of the stored reference indices
+  logic bcw_read;
+  logic bcw_stored;
+
+  always_comb begin
+    bcw_read = take_step && (element == E_MVP || element == E_AMVR || element == E_AMVR_P0 || element == E_AMVR_P1);
+    bcw_stored = row_config[97] && (cu_smvd ? !row_config[62] : !weighted_l0[cu_ref_l0] && !weighted_l1[cu_ref_l1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (!bcw_read || bcw_allowed == bcw_stored);
   end
 
   always_ff @(posedge clk) begin

@@ -72,3 +72,10 @@ max = 1.0
 figure = "die_area_um2"
 min = 36290.0
 max = 36291.0
+
+# outline: a rectangle five times as wide as tall, measured on the die that the neighbours see
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 4.99
+max = 5.01

@@ -59,3 +59,20 @@ reason = "reserved bits 47:44 of each engine's state word, sent as 0 by the inte
 what = "unread_input"
 names = ["link_in_state[44]", "link_in_state[45]", "link_in_state[46]", "link_in_state[47]", "link_in_state[92]", "link_in_state[93]", "link_in_state[94]", "link_in_state[95]", "link_in_state[140]", "link_in_state[141]", "link_in_state[142]", "link_in_state[143]"]
 reason = "reserved bits 47:44 of each engine's returned state word, ignored by the interface specification (State link)"
+
+# faults in the BCW selection, planted in a copy of the RTL that the bench runs
+[[fault]]
+patch = "tests/cases/faults/bcw_tail_forward.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/bcw_index_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/bcw_bit63_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/bcw_smvd_ignored.patch"
+fails = "bench"

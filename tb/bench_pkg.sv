@@ -23,8 +23,16 @@ package bench_pkg;
     endcase
   endfunction
 
+  // folder that holds the case folders: +cases=DIR, tests/cases unless given
+  function automatic string cases_folder();
+    string folder;
+    folder = "tests/cases";
+    void'($value$plusargs("cases=%s", folder));
+    return folder;
+  endfunction
+
   function automatic string case_file(string name);
-    return $sformatf("tests/cases/%s/%s", case_name(), name);
+    return $sformatf("%s/%s/%s", cases_folder(), case_name(), name);
   endfunction
 
   function automatic bit file_readable(string name);
