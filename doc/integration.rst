@@ -4,10 +4,10 @@ Goppingen-MSD integration notes
 
 Goppingen-MSD is one flat hard block in ASAP7 with one clock, ``clk`` at 900 MHz, and one reset,
 ``rst_n``. It sits in a strip between the bitstream front end to the north and the motion-vector
-derivation and residual decoder to the south. The die is a rectangle five times as wide as it is
-tall, 417.420 by 86.940 um, fixed at RTL freeze. The block holds three engines, 17 SRAM macros and
-98,184 standard cells after synthesis in runs 17 to 22, against 97,673 at RTL freeze (run records,
-RTL freeze and Closure). Signals are routed on M2 to M7, and M8 and M9 carry the supply.
+derivation and residual decoder to the south. The die is 417.420 by 86.940 um (4.80 : 1) and its
+core 413.100 by 82.620 um (5 : 1), fixed at RTL freeze. The block holds three engines, 17 SRAM
+macros and 98,184 standard cells after synthesis in runs 17 to 22, against 97,673 at RTL freeze (run
+records, RTL freeze and Closure). Signals are routed on M2 to M7, and M8 and M9 carry the supply.
 
 Release 1.4 (commit ``547b8ee``) and release 1.3 (commit ``5408518``) are both signed off. Release 1.4 decodes
 ``bcw_idx`` by the weights of each CU's own references, and is release 1.3's routed block with an
@@ -206,6 +206,8 @@ packet).
   reset across slices and pictures, row r goes to engine r mod ``ENGINES``, and each engine's
   packets keep the order of its rows.
 * Start the first row after a reset with ``slice_start`` = 1.
+* Never make one engine's packets wait for another engine's records or states. Row r starts each
+  CTU only after row r - 1 has retired it, also at a slice or picture start.
 * Send ``bcw_enable`` as ``sps_bcw_enabled_flag`` and the weight masks ``weighted_l0``,
   ``weighted_l1`` and ``weighted_smvd`` of every row's slice, taken from the luma and chroma weight
   flags of the prediction weight table in force for the slice, in the picture header or the slice

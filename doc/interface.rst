@@ -9,8 +9,9 @@ port. Wherever the south neighbour has syntax of its own to decode, the engine h
 decoder state over the state link and resumes with the state that comes back.
 
 The block has no programmable registers. Everything a row needs arrives in the configuration
-packet ahead of it. Widths are given for ``ENGINES`` = 3, the value built. A per-engine bus of W bits per engine is
-``ENGINES`` x W bits wide and holds engine k in bits [k*W +: W].
+packet ahead of it. ``ENGINES`` is 3. The RTL takes it as a parameter, but no other value is
+verified or signed off, and the throughput of the plan holds for three engines. A per-engine bus of
+W bits per engine is ``ENGINES`` x W bits wide and holds engine k in bits [k*W +: W].
 
 Ports
 =====
@@ -160,7 +161,9 @@ A data packet holds 1 to 16 beats of one engine's substream. A configuration pac
 2 beats with ``s_axis_tuser`` = 1 on both. ``s_axis_tdest`` and ``s_axis_tuser`` are constant
 within a packet. Beats of packets for different engines may be interleaved, down to single beats,
 and the front end may order the packets of different engines freely, but every engine's own
-packets arrive in the order of its rows.
+packets arrive in the order of its rows. Row r starts each CTU only after row r - 1 has retired it,
+also at a slice or picture start, so the front end must never make one engine's packets wait for
+another engine's records or states.
 
 ``s_axis_tready`` never depends on the state of the FIFOs. Flow control is done by
 ``s_axis_space``, and a front end that follows the rule below never finds a FIFO full.
@@ -467,8 +470,8 @@ The AMVP kinds (7 to 10) use these fields.
      - 0 to 4, 0 when not coded
    * - 40 + 36 i
      - MVD i
-     - 18-bit x then 18-bit y of the i-th ``mvd_coding`` call, two's complement, the coded lMvd
-       before any AMVR shift
+     - x in bits [40 + 36 i +: 18] and y in bits [58 + 36 i +: 18] of the i-th ``mvd_coding``
+       call, each two's complement, the coded lMvd before any AMVR shift
 
 State link
 ==========
@@ -551,8 +554,11 @@ engine, the first returned in cycle t and the second with ``link_out_valid`` fir
 with R context-coded and terminate engine bins and B bypass engine bins decoded between them. Then
 u - t is at most 7 + S + 2 R + B. This holds when both hand-offs lie in one CTU (the second is not
 a CTU-start hand-off), every CU decoded between them lies below the CTU's top row (y > 0 in its
-record, so that no line-buffer read is waited for), ``rec_ready`` is high, and the substream reaches
-at least two words past the returned position. The hand-off run checks this sum.
+record, so that no line-buffer read is waited for), ``rec_ready`` is high, and the words of the row
+up to word (P_in >> 6) + 2 were accepted at the stream port at least six cycles before the return.
+When the CU of the second hand-off codes no engine bin and follows another CU decoded after the
+first hand-off, the hand-off also waits for that CU's record to leave the record packer, at most
+one cycle for each beat of that record. The hand-off run checks this sum.
 
 Internal state
 ==============

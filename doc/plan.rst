@@ -9,9 +9,9 @@ the motion-vector derivation to the south. Intra, residual and in-loop filter sy
 south neighbour, so the engine hands its arithmetic decoder state over the state link at those
 points and resumes with the state that comes back.
 
-The block is one flat level in ASAP7 at 900 MHz, about 95,000 standard cells and 17 SRAM macros in
-a strip five times as wide as it is tall. Its ports, formats and ordering rules are given in the
-interface specification.
+The block is one flat level in ASAP7 at 900 MHz, about 95,000 standard cells and 17 SRAM macros. The
+die is 417.420 by 86.940 um (4.80 : 1) and its core 413.100 by 82.620 um (5 : 1), fixed at RTL
+freeze. Its ports, formats and ordering rules are given in the interface specification.
 
 Units
 =====
@@ -102,11 +102,11 @@ One engine decodes one context-coded bin every two cycles or two bypass bins a c
 ``bin_rate_ratio`` measures this in the workload run. For the worst engine and row it is the cycles
 of the row's window divided by 2 x (context-coded and terminate bins) + 0.5 x (bypass bins) of the
 same window, and it must stay at or below 1.0. The window opens with the first record of the row's
-second CTU and closes with its last record (the interface specification, Supported syntax, Bin
-rate window). The workload's rows are inter CUs without hand-offs, each row holds more bins than
-the row above so that no row waits on its predecessor, every FIFO is kept supplied and every ready
-input is held high. Hand-offs are bounded separately (the interface specification, Hand-off
-turnaround).
+second CTU and closes with its last record (the interface specification, Supported syntax, Bin rate
+window). The workload's rows are inter CUs without hand-offs, every CTU of a row is credited more
+cycles than the CTU above it so that no row waits on its predecessor, every FIFO is kept supplied
+and every ready input is held high. Hand-offs are bounded separately (the interface specification,
+Hand-off turnaround).
 
 A row of 128x128 skip CTUs is the hardest case for the line buffer. Such a CTU has five or six
 context-coded bins (``split_cu_flag``, ``cu_skip_flag``, ``merge_subblock_flag``,

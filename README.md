@@ -5,7 +5,8 @@ wavefront parallel processing. Three engines each decode one CTU row at a time f
 substream and send one CU record per coding unit to the motion-vector derivation to the south.
 Intra, residual and in-loop filter syntax stay with the south neighbour, which receives the
 arithmetic decoder state over a 48-bit state link and returns it. The block is one flat level in
-ASAP7 at 900 MHz with 17 SRAM macros, in a strip five times as wide as it is tall.
+ASAP7 at 900 MHz with 17 SRAM macros. The die is 417.420 by 86.940 um (4.80 : 1) and its core
+413.100 by 82.620 um (5 : 1), fixed at RTL freeze.
 
 Release 1.4 decodes `bcw_idx` by the weights of each CU's own two references, as H.266 does, where
 release 1.3 read one flag for the slice (plan, Change after release 1.3). The change is an eco on
