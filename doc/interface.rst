@@ -615,9 +615,12 @@ Row order
 Every engine publishes ``row_sequence`` (8 bits, its row number mod 256) and
 ``row_retired_columns`` (0 to 2,048, the number of 4-sample columns from x = 0 that its row has
 retired). A CTU is retired when its line-buffer writes are done and, for CTU 0, when its snapshot
-is written. A finished row shows 2,048. At reset engine k publishes sequence k - ``ENGINES`` mod 256
-with 2,048 columns. When an engine takes the configuration of its next row it publishes that row's
-number with 0 columns.
+is written. A finished row shows 2,048, but only once the engine of the row before it shows 2,048
+columns or a later sequence. A row therefore waits for the columns of its predecessor within its
+own width while it decodes, and its end waits for the end of its predecessor, which keeps the order
+transitive when a picture is narrower than the one before it. At reset engine k publishes sequence
+k - ``ENGINES`` mod 256 with 2,048 columns. When an engine takes the configuration of its next row
+it publishes that row's number with 0 columns.
 
 Row r may start CTU x, or read the line buffer for it, only when the engine of row r - 1 shows
 sequence r - 1 with at least (x + 1) * CtbSizeY / 4 columns retired, or shows a later sequence
