@@ -9,6 +9,10 @@ import re
 import sys
 import tomllib
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from openroad_session import PendingRows, goal_bounds
+from openroad_session import Unreadable as SessionUnreadable
+
 # targets
 UTILISATION = 0.54
 UTILISATION_TOLERANCE = 0.01
@@ -155,16 +159,20 @@ def unit_index(name):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
+        self.pending = pending
         self.failures = 0
 
     def figure(self, name, value, target, passed):
-        self.failures += 0 if passed else 1
-        print(f"{'pass' if passed else 'FAIL'}  {name:<34} {value:<28} {target}")
+        result, fails = self.pending.judge(name, passed)
+        self.failures += 1 if fails else 0
+        word, _, remark = result.partition(", ")
+        print(f"{word:<4}  {name:<34} {value:<28} {target}" + (f"  ({remark})" if remark else ""))
 
 
 def check(arguments):
-    report = Report()
+    report = Report(PendingRows(arguments.pending, "floorplan"))
+    die_aspect_min, die_aspect_max = goal_bounds(arguments.limits, "die_aspect_ratio")
     settings = read_settings(arguments.config)
     engines = arguments.engines
     platform = os.path.join(arguments.flow_home, "platforms", "asap7", "lef")
@@ -205,8 +213,11 @@ def check(arguments):
     report.figure("die", f"{die_ux - die_lx:.3f} x {die_uy - die_ly:.3f} um", f"core + 2 x {margin}",
                   math.isclose(die_ux - die_lx, core_w + 2 * margin, abs_tol=0.01)
                   and math.isclose(die_uy - die_ly, core_h + 2 * margin, abs_tol=0.01))
-    report.figure("outline", f"{core_w / core_h:.3f} : 1", f"{ASPECT} : 1 within {ASPECT_TOLERANCE:.0%}",
+    report.figure("core aspect", f"{core_w / core_h:.3f} : 1", f"{ASPECT} : 1 within {ASPECT_TOLERANCE:.0%}",
                   abs(core_w / core_h / ASPECT - 1) <= ASPECT_TOLERANCE)
+    die_aspect = (die_ux - die_lx) / (die_uy - die_ly)
+    report.figure("die aspect", f"{die_aspect:.3f} : 1", f"{die_aspect_min} to {die_aspect_max} : 1",
+                  die_aspect_min <= die_aspect <= die_aspect_max)
 
     # utilisation
     cell_area = 0.0
@@ -432,7 +443,10 @@ def check(arguments):
     for problem in problems[:10]:
         print(f"      {problem}")
 
-    return report.failures
+    report.failures += len(report.pending.unknown())
+    for note in report.pending.notes:
+        print(note)
+    return report
 
 
 def main():
@@ -442,15 +456,21 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--engines", type=int, required=True)
     parser.add_argument("--limits", default="signoff/goppingen_msd.limits.toml")
+    parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     arguments = parser.parse_args()
     try:
-        failures = check(arguments)
-    except (Unreadable, OSError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
+        report = check(arguments)
+    except (Unreadable, SessionUnreadable, OSError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL  cannot read a figure: {error}")
         sys.exit(1)
-    print(f"floorplan check: {'FAIL, ' + str(failures) + ' figures missed' if failures else 'pass'}")
-    sys.exit(1 if failures else 0)
+    if report.failures:
+        print(f"floorplan check: FAIL ({report.failures} failed)")
+    elif report.pending.open:
+        print(f"floorplan check: OPEN, every miss is on the pending list ({', '.join(report.pending.open)})")
+    else:
+        print("floorplan check: pass")
+    sys.exit(1 if report.failures else 0)
 
 
 if __name__ == "__main__":

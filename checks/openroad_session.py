@@ -1,7 +1,9 @@
 import concurrent.futures
 import glob
 import os
+import re
 import subprocess
+import tomllib
 
 KIT_CELL_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 KIT_VTS = ("RVT", "LVT", "SLVT")
@@ -187,3 +189,66 @@ def print_table(headers, rows, handle=None):
     lines.append("  ".join("-" * width for width in widths))
     lines += ["  ".join(value.ljust(width) for value, width in zip(row, widths)) for row in cells]
     print("\n".join(lines), file=handle)
+
+
+# limits
+def goal_bounds(path, figure):
+    try:
+        with open(path, "rb") as handle:
+            goals = tomllib.load(handle).get("goal", [])
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Unreadable(f"limits {path}: {error}") from None
+    for goal in goals:
+        if goal.get("figure") == figure and "min" in goal and "max" in goal:
+            return float(goal["min"]), float(goal["max"])
+    raise Unreadable(f"limits {path} have no goal {figure} with a min and a max")
+
+
+# Rows of the pending list whose key has no colon are the project's own, and sign-off leaves them
+# alone. A check takes the rows named after it (outline_die_aspect for the outline check) and
+# judges them as sign-off judges its own: a listed miss stays open, and a listed pass is a stale row
+# that fails the check, as does a row that names no figure of the check.
+class PendingRows:
+    def __init__(self, path, check):
+        self.prefix = check + "_"
+        self.rows = {}
+        self.judged = set()
+        self.open = []
+        self.notes = []
+        try:
+            with open(path) as handle:
+                lines = handle.read().splitlines()
+        except OSError as error:
+            raise Unreadable(f"pending list {path}: {error}") from None
+        for line in lines:
+            words = line.split(None, 1)
+            if not words or words[0].startswith("#") or ":" in words[0] or not words[0].startswith(self.prefix):
+                continue
+            if len(words) < 2:
+                raise Unreadable(f"pending row {words[0]} gives no figure or cause")
+            self.rows[words[0]] = words[1].strip()
+
+    def key(self, figure):
+        return self.prefix + re.sub(r"[^a-z0-9]+", "_", figure.lower()).strip("_")
+
+    def judge(self, figure, passed):
+        """The result word for one figure and whether it fails the check."""
+        key = self.key(figure)
+        self.judged.add(key)
+        listed = key in self.rows
+        if passed and listed:
+            self.notes.append(f"stale pending row {key}: the figure passes, so the row must go")
+            return "FAIL, stale row", True
+        if passed:
+            return "pass", False
+        if listed:
+            self.open.append(key)
+            self.notes.append(f"pending {key}: {self.rows[key]}")
+            return "FAIL, pending", False
+        return "FAIL", True
+
+    def unknown(self):
+        """Rows named after the check that name none of its figures, each a failure."""
+        keys = sorted(set(self.rows) - self.judged)
+        self.notes += [f"pending row {key} names no figure of this check" for key in keys]
+        return keys
