@@ -39,6 +39,7 @@ or on the statement of work's SRAM power are estimates.
 | Cells added by the eco | no more than the resynthesised cones need: at most 2,113 | 1,975, no start cell moved | | sign-off `goals` |
 | SRAM macros | 20 at four engines | 17 at three engines | 17 | synthesis |
 | Outline | frozen at RTL freeze | 417.420 x 86.940 um die, core 413.100 x 82.620 um, 54.49% used | the same | `checks/outline`, sign-off `goals` and `frozen` |
+| Die aspect ratio (`die_aspect_ratio`, die width over height) | 4.99 to 5.01 | 4.801, missed; the outline is frozen at RTL freeze, so the miss stands in `signoff/pending` | 4.801 | sign-off `goals`, `checks/outline`, `checks/floorplan_check.py` |
 | Line and branch coverage | 90% | 98.86% and 96.37% | 98.8% and 96.3% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 in control; the four survivors of the full draw are release 1.3's, reached by no legal input (run records, Closure), and no survivor lies on a line that the patch changes | 26 of 30, 15 of 20 | sign-off `mutants` |
 | SLVT cells | at most 28% | 7.53% (8,066 of 107,115 cells) | 7.65% | `checks/cell_mix` |
