@@ -17,7 +17,13 @@ KIND_AMVP, KIND_SMVD, KIND_AFFINE4, KIND_AFFINE6 = 7, 8, 9, 10
 SOUTH_CONTEXTS = 8
 SOUTH_INIT = [(20, 4, 7), (64, 5, 8), (100, 4, 8), (40, 3, 7), (90, 5, 9), (10, 4, 6), (127, 5, 8), (60, 2, 6)]
 
-MVD_LIMIT = 1 << 15
+# lMvd runs from -2^17 to 2^17 - 1
+MVD_RANGE = 1 << 17
+
+# limited k-th order Exp-Golomb code of abs_mvd_minus2 (H.266, clause 9.3.3)
+MVD_RICE = 1
+MVD_PREFIX_LIMIT = 15
+MVD_ESCAPE_LENGTH = 17
 
 
 def log2(value):
@@ -160,16 +166,19 @@ class RowCoder:
             result += 1
         return result
 
-    def exp_golomb1(self, value):
-        k = 1
-        result = 0
-        while True:
-            bin_value = None if value is None else int(value - result >= (1 << k))
+    def limited_exp_golomb(self, value, k, prefix_limit, escape_length):
+        # prefix of ones, closed by a 0 below the limit; at the limit the suffix is the escape
+        prefix = 0
+        while prefix < prefix_limit:
+            bin_value = None if value is None else int((value >> k) > (2 << prefix) - 2)
             if not self.bypass(bin_value):
                 break
-            result += 1 << k
-            k += 1
-        return result + self.fixed(None if value is None else value - result, k)
+            prefix += 1
+        length = escape_length if prefix == prefix_limit else prefix + k
+        base = ((1 << prefix) - 1) << k
+        if value is not None and value - base >= 1 << length:
+            raise ValueError("%d does not fit the limited Exp-Golomb code" % value)
+        return base + self.fixed(None if value is None else value - base, length)
 
     def pick(self, name, options, **info):
         if not self.encoding:
@@ -695,10 +704,11 @@ class RowCoder:
                 m = magnitudes[index]
                 value = 1
                 if greater1[index]:
-                    value = 2 + self.exp_golomb1(None if m is None else m - 2)
+                    value = 2 + self.limited_exp_golomb(None if m is None else m - 2, MVD_RICE, MVD_PREFIX_LIMIT,
+                                                        MVD_ESCAPE_LENGTH)
                 negative = self.bypass(None if target is None else int(target[index] < 0))
-                if value > MVD_LIMIT:
-                    raise StreamError("mvd magnitude out of the supported range")
+                if value > MVD_RANGE or (value == MVD_RANGE and not negative):
+                    raise StreamError("mvd outside -2^17 to 2^17 - 1")
                 result[index] = -value if negative else value
         return tuple(result)
 
