@@ -1,3 +1,5 @@
+import random
+
 from config import ENGINES, RowConfig, SLICE_B, SLICE_I, SLICE_P
 from contexts import BASE, CONTEXT_COUNT
 from policy import Policy
@@ -539,6 +541,235 @@ def row_ends(seed):
     return sequence
 
 
+# reference lists of 10 and 11 entries, where ref_idx has 9 or 10 bins
+
+class ReferenceOrderPolicy(Policy):
+    """Reference indices taken in turn from a list per reference list, restarted with every attempt at the row."""
+
+    def __init__(self, seed, orders, **knobs):
+        Policy.__init__(self, seed, **knobs)
+        self.orders = orders
+        self.coder = None
+
+    def pick(self, coder, name, options, info):
+        if coder is not self.coder:
+            self.coder = coder
+            self.taken = [0, 0]
+        if name == "ref_idx":
+            reference_list = info["reference_list"]
+            order = self.orders[reference_list]
+            value = order[self.taken[reference_list] % len(order)]
+            self.taken[reference_list] += 1
+            return value
+        return Policy.pick(self, coder, name, options, info)
+
+
+def coded_references(coder, reference_list):
+    return {cu["ref_idx"][reference_list] for cu in coder.amvp_cus if cu["ref_coded"][reference_list]}
+
+
+def ref_idx_cmax(seed):
+    sequence = Sequence()
+    base = RowConfig(pic_width=128, pic_height=96, ctu_log2_minus5=0, min_cb_log2=3, min_qt_log2=3, max_bt_log2=5,
+                     max_tt_log2=5, max_mtt_depth=2)
+    # the first AMVP CU of row 0 codes ref_idx_l0 = 3 of 10
+    rows = [(SLICE_P, 10, 0, [3, 9, 0, 8, 1, 7, 2, 6, 4, 5], []),
+            (SLICE_B, 11, 10, [4, 10, 3, 0, 9, 1, 8, 2, 7, 5, 6], [5, 9, 3, 0, 8, 1, 7, 2, 6, 4]),
+            (SLICE_B, 10, 11, [6, 3, 9, 0, 8, 1, 7, 2, 5, 4], [3, 10, 4, 0, 9, 1, 8, 2, 7, 5, 6])]
+    for row, (slice_type, count_l0, count_l1, order_l0, order_l1) in enumerate(rows):
+        config = slice_config(base, slice_type, ctu_row=row, num_ref_idx_l0=count_l0, num_ref_idx_l1=count_l1)
+
+        def accept(coder, counts=(count_l0, count_l1)):
+            return all(coded_references(coder, x) == set(range(counts[x])) for x in (0, 1) if counts[x])
+
+        sequence.add_row(0, config, ReferenceOrderPolicy(seed * 100 + row, [order_l0, order_l1], no_intra=True,
+                                                         split_weight={32: 0.8, 16: 0.6, 8: 0.2},
+                                                         cu_weights={"skip": 1, "amvp": 8},
+                                                         coded_probability=0.0,
+                                                         weights={"sym_mvd_flag": {0: 3, 1: 1}}),
+                         accept, attempts=400)
+    return sequence
+
+
+# a row of one-bin skip CUs that fills the record FIFO
+
+def record_fill(seed):
+    sequence = Sequence()
+    config = slice_config(RowConfig(pic_width=256, pic_height=32, ctu_log2_minus5=0, min_cb_log2=3, min_qt_log2=3,
+                                    max_bt_log2=5, max_tt_log2=5, max_mtt_depth=0, max_num_merge_cand=1,
+                                    max_num_subblock_merge_cand=0, max_num_gpm_merge_cand=0, mmvd_enable=0,
+                                    gpm_enable=0),
+                          SLICE_P, num_ref_idx_l0=1)
+    sequence.add_row(0, config, Policy(seed * 100, split_weight={32: 1.0, 16: 1.0}, cu_weights={"skip": 1},
+                                       no_intra=True, coded_probability=0.0))
+    return sequence
+
+
+# a picture one CTU wide between two wider ones
+
+def narrow_picture(seed):
+    sequence = Sequence()
+    base = slice_config(RowConfig(pic_width=128, pic_height=64, ctu_log2_minus5=0, min_cb_log2=3, min_qt_log2=3,
+                                  max_bt_log2=5, max_tt_log2=5, max_mtt_depth=2), SLICE_B)
+    coarse = dict(split_weight={32: 0.0}, cu_weights={"amvp": 1}, no_intra=True, coded_probability=0.0)
+    medium = dict(split_weight={32: 1.0, 16: 0.5, 8: 0.3}, cu_weights={"skip": 1, "amvp": 1}, no_intra=True,
+                  coded_probability=0.0)
+    fine = dict(split_weight={32: 1.0, 16: 1.0}, split_kinds={"qt": 1}, cu_weights={"skip": 1}, no_intra=True,
+                coded_probability=0.0)
+    # picture P with SAO: one CU per CTU in row 0, so that its bottom entries differ from row 3's
+    picture_p = base.copy(sao_enable=1)
+    sequence.add_row(0, picture_p.copy(ctu_row=0, slice_start=1), Policy(seed * 100, **coarse))
+    sequence.add_row(0, picture_p.copy(ctu_row=1, slice_start=0), Policy(seed * 100 + 1, **medium))
+    # picture Q, one CTU
+    sequence.add_row(1, base.copy(pic_width=32, pic_height=32, ctu_row=0, slice_start=1),
+                     Policy(seed * 100 + 2, **medium))
+    # picture R: 8x8 skip CUs in row 3
+    sequence.add_row(2, base.copy(ctu_row=0, slice_start=1), Policy(seed * 100 + 3, **fine))
+    sequence.add_row(2, base.copy(ctu_row=1, slice_start=0), Policy(seed * 100 + 4, **medium))
+    return sequence
+
+
+# abs_mvd_minus2 at the escape of its code
+
+class MvdScriptPolicy(Policy):
+    """MVDs taken in turn from a list, restarted with every attempt at the row."""
+
+    def __init__(self, seed, mvds, **knobs):
+        Policy.__init__(self, seed, **knobs)
+        self.mvds = mvds
+        self.coder = None
+
+    def pick(self, coder, name, options, info):
+        if coder is not self.coder:
+            self.coder = coder
+            self.taken = 0
+        if name == "mvd":
+            value = self.mvds[self.taken % len(self.mvds)]
+            self.taken += 1
+            return value
+        return Policy.pick(self, coder, name, options, info)
+
+
+ESCAPE_MVDS = [(131071, -65536), (65535, 65534), (-131072, 5), (-131072, -131072), (131071, -131071),
+               (-65537, 98304), (-2, 131070)]
+
+
+def mvd_escape(seed):
+    sequence = Sequence()
+    config = slice_config(RowConfig(pic_width=64, pic_height=32, ctu_log2_minus5=0, min_cb_log2=3, min_qt_log2=3,
+                                    max_bt_log2=5, max_tt_log2=5, max_mtt_depth=2), SLICE_P, num_ref_idx_l0=1)
+    sequence.add_row(0, config, MvdScriptPolicy(seed * 100, ESCAPE_MVDS, split_weight={32: 1.0, 16: 0.5},
+                                                cu_weights={"amvp": 1}, no_intra=True, coded_probability=0.0),
+                     lambda coder: len(coder.amvp_cus) >= len(ESCAPE_MVDS), attempts=100)
+    return sequence
+
+
+# bin rate rows: MVDs of +-2 in both components, and short skip CUs at the top edge
+
+def credited_cycles(coder):
+    """Cycles credited to one CTU of a row of identical CTUs: 2 a context-coded bin, 0.5 a bypass bin."""
+    counts = coder.counts
+    return (2.0 * counts["regular"] + 0.5 * counts["bypass"]) / coder.config.ctus_in_row()
+
+
+def rising_rows(sequence, picture, configs, make_policy, step, limit, attempts=200):
+    """Rows of identical CTUs, each CTU credited at least step times as many cycles as a CTU of the row above and
+    at most limit times. Returns the credited cycles per CTU of each row."""
+    costs = []
+    previous = [sequence.rows[-1].cost] if sequence.rows and hasattr(sequence.rows[-1], "cost") else []
+    for config in configs:
+        bounds = (previous[-1] * step, previous[-1] * limit) if previous else (0.0, float("inf"))
+        for attempt in range(attempts):
+            try:
+                row = sequence.add_row(picture, config, make_policy(len(sequence.rows), attempt),
+                                       lambda coder: bounds[0] <= credited_cycles(coder) <= bounds[1], attempts=1)
+            except RuntimeError:
+                continue
+            break
+        else:
+            raise RuntimeError("row %d: no CTU within %.2f to %.2f times the row above" % (
+                len(sequence.rows), step, limit))
+        row.cost = credited_cycles_of(row)
+        previous.append(row.cost)
+        costs.append(row.cost)
+    return costs
+
+
+def credited_cycles_of(row):
+    return (2.0 * row.counts["regular"] + 0.5 * row.counts["bypass"]) / row.config.ctus_in_row()
+
+
+class PairPolicy(Policy):
+    """AMVP CUs whose MVD components are all +-2."""
+
+    def pick_mvd(self):
+        return tuple(2 * self.random.choice((-1, 1)) for _ in range(2))
+
+
+def mvd_rate(seed):
+    sequence = Sequence()
+    base = RowConfig(pic_width=2048, pic_height=192, ctu_log2_minus5=1, min_cb_log2=3, min_qt_log2=4, max_bt_log2=6,
+                     max_tt_log2=5, max_mtt_depth=2, sao_enable=0, alf_enable=0)
+    config = slice_config(base, SLICE_B)
+    densities = [{64: 1.0, 32: 0.3}, {64: 1.0, 32: 0.5, 16: 0.1}, {64: 1.0, 32: 0.7, 16: 0.2}]
+
+    def make_policy(row, attempt):
+        return PairPolicy(seed * 1000 + 10 * row + attempt, split_weight=densities[row], reseed_per_ctu=attempt,
+                          cu_weights={"amvp": 1}, no_intra=True, coded_probability=0.0)
+
+    rising_rows(sequence, 0, [config.copy(ctu_row=row, slice_start=int(row == 0)) for row in range(3)], make_policy,
+                1.15, 1.4)
+    return sequence
+
+
+class EdgePolicy(Policy):
+    """Every 64x64 CTU quad-split. The two upper 32x32 nodes split TT_VER, each with a skip CU as its first child
+    and AMVP CUs after it, and the two lower nodes split as the row's list says. MVD components are 0 or +-1."""
+
+    def __init__(self, seed, lower_splits, **knobs):
+        Policy.__init__(self, seed, **knobs)
+        self.lower_splits = lower_splits
+
+    def pick(self, coder, name, options, info):
+        if name == "cu":
+            first = not info["y0"] & 63 and not info["x0"] & 31 and info["width"] == 8
+            return "skip" if first else "amvp"
+        return Policy.pick(self, coder, name, options, info)
+
+    def pick_split(self, coder, options, info):
+        x, y, width, height = info["x0"] & 63, info["y0"] & 63, info["width"], info["height"]
+        if width == 64:
+            return "qt"
+        if width == 32 and height == 32:
+            return "tt_ver" if y == 0 else self.lower_splits[x // 32]
+        return "none"
+
+    def pick_mvd(self):
+        return tuple(self.random.choice((-1, 0, 0, 1)) for _ in range(2))
+
+
+def edge_rate(seed):
+    sequence = Sequence()
+    base = RowConfig(pic_width=2048, pic_height=256, ctu_log2_minus5=1, min_cb_log2=3, min_qt_log2=5, max_bt_log2=5,
+                     max_tt_log2=5, max_mtt_depth=2, max_num_merge_cand=1, max_num_subblock_merge_cand=0,
+                     max_num_gpm_merge_cand=0, gpm_enable=0, mmvd_enable=0, affine_enable=0, affine_6param_enable=0,
+                     affine_amvr_enable=0, amvr_enable=1, sao_enable=0, alf_enable=0)
+    config = slice_config(base, SLICE_P, num_ref_idx_l0=9)
+    lower = ["none", "bt_ver", "bt_hor", "tt_ver", "tt_hor"]
+
+    def make_policy(row, attempt):
+        choice = random.Random(seed * 1000 + 10 * row + attempt)
+        return EdgePolicy(seed * 1000 + 10 * row + attempt, [choice.choice(lower), choice.choice(lower)],
+                          reseed_per_ctu=attempt, no_intra=True, coded_probability=0.0)
+
+    # one-bin skip CUs, then skip CUs that end with merge_subblock_flag
+    rising_rows(sequence, 0, [config.copy(ctu_row=row, slice_start=int(row == 0)) for row in range(4)], make_policy,
+                1.01, 1.1)
+    subblock = config.copy(pic_height=192, max_num_subblock_merge_cand=1)
+    rising_rows(sequence, 1, [subblock.copy(ctu_row=row, slice_start=int(row == 0)) for row in range(3)],
+                make_policy, 1.01, 1.1)
+    return sequence
+
 CASES = {
     "workload": (workload, 1),
     "mixed": (mixed, 2),
@@ -549,4 +780,10 @@ CASES = {
     "slow_above": (slow_above, 7),
     "bank_conflicts": (bank_conflicts, 8),
     "row_ends": (row_ends, 9),
+    "ref_idx_cmax": (ref_idx_cmax, 10),
+    "record_fill": (record_fill, 11),
+    "narrow_picture": (narrow_picture, 12),
+    "mvd_escape": (mvd_escape, 13),
+    "mvd_rate": (mvd_rate, 14),
+    "edge_rate": (edge_rate, 15),
 }

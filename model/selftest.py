@@ -7,13 +7,14 @@ import tempfile
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cabac import Context, Decoder, Encoder, StreamError, unpack_state
-from cases import CASES, bi_cus, decided_by, flushed_length, last_weight, small_quad_splits, tight, variety
+from cases import (CASES, ESCAPE_MVDS, bi_cus, coded_references, credited_cycles_of, decided_by, flushed_length,
+                   last_weight, small_quad_splits, tight, variety)
 from config import ENGINES, LAYOUT, WIDTHS, RowConfig, SLICE_B, SLICE_I, SLICE_P
 from contexts import BASE, CONTEXTS, CONTEXT_COUNT, init_context, init_type
 from generate import handoff_bins, write_case
 from policy import Policy
 from rows import Sequence, decode
-from syntax import RowCoder, PictureMap, start_contexts
+from syntax import MVD_ESCAPE_LENGTH, MVD_PREFIX_LIMIT, MVD_RICE, RowCoder, PictureMap, start_contexts
 from weights import WeightTable, WeightedPrediction, flags, masks
 
 CONTRACT_ORDER = [
@@ -428,6 +429,157 @@ def weighted_rows():
             "weighted at index 14" % (coded, skipped))
 
 
+class BinString(RowCoder):
+    """Bypass bins of one binarisation, written to or read from a list."""
+
+    def __init__(self, bins=None):
+        self.bins = [] if bins is None else list(bins)
+        self.encoding = bins is None
+        self.counts = {"regular": 0, "bypass": 0, "terminate": 0}
+
+    def bypass(self, value=None):
+        if self.encoding:
+            self.bins.append(value)
+            return value
+        return self.bins.pop(0)
+
+
+def exp_golomb1(value):
+    bins = []
+    k = 1
+    while value >= 1 << k:
+        bins.append(1)
+        value -= 1 << k
+        k += 1
+    return bins + [0] + [(value >> bit) & 1 for bit in range(k - 1, -1, -1)]
+
+
+def mvd_binarisation():
+    # EG1 up to 14 leading ones; the escape after 15 ones starts with the 0 that would close EG1's prefix
+    largest = (1 << 17) - 2
+    values = list(range(300)) + list(range(65500, 65600)) + list(range(largest - 100, largest + 1))
+    values += random.Random(3).sample(range(largest), 2000)
+    for value in values:
+        coder = BinString()
+        coder.limited_exp_golomb(value, MVD_RICE, MVD_PREFIX_LIMIT, MVD_ESCAPE_LENGTH)
+        assert BinString(coder.bins).limited_exp_golomb(None, MVD_RICE, MVD_PREFIX_LIMIT, MVD_ESCAPE_LENGTH) == value
+        if value < largest:
+            assert coder.bins == exp_golomb1(value), value
+    escape = BinString()
+    escape.limited_exp_golomb(largest, MVD_RICE, MVD_PREFIX_LIMIT, MVD_ESCAPE_LENGTH)
+    assert escape.bins == [1] * 16 + [0] * 16 and exp_golomb1(largest) == [1] * 16 + [0] + [0] * 17
+    return "%d values; abs_mvd_minus2 = 2^17 - 2 takes 32 bins, 34 as EG1" % len(values)
+
+
+class Eg1Coder(RowCoder):
+    """abs_mvd_minus2 read as the EG1 code without a prefix limit."""
+
+    def limited_exp_golomb(self, value, k, prefix_limit, escape_length):
+        return RowCoder.limited_exp_golomb(self, value, k, 64, escape_length)
+
+
+def decode_row(row, picture_map, snapshot=None, coder_class=RowCoder):
+    coder = coder_class(row.config, picture_map, start_contexts(row.config, snapshot), bits=row.bits,
+                        south_scripts=row.south_scripts)
+    try:
+        coder.row()
+    except (StreamError, AssertionError, KeyError, IndexError, ValueError) as error:
+        return coder, "%s: %s" % (type(error).__name__, error)
+    return coder, None
+
+
+def new_cases():
+    texts = []
+
+    # ref_idx with 9 and 10 bins, every value of both lists
+    rows = BUILT["ref_idx_cmax"].rows
+    lengths = set()
+    for row in rows:
+        for reference_list, count in enumerate((row.config.num_ref_idx_l0, row.config.num_ref_idx_l1)):
+            if count:
+                assert coded_references(row, reference_list) == set(range(count)), (row.number, reference_list)
+                lengths.add((reference_list, count))
+    assert lengths >= {(0, 10), (0, 11), (1, 10), (1, 11)}, lengths
+    first = rows[0].amvp_cus[0]
+    assert rows[0].config.num_ref_idx_l0 == 10 and first["ref_idx"][0] == 3 and first["ref_coded"][0]
+    assert not any(row.encoder_handoffs for row in rows)
+    texts.append("ref_idx_cmax lists %s" % sorted(lengths))
+
+    # one row of engine 0, one-bin skip CUs of 8x8
+    rows = BUILT["record_fill"].rows
+    row = rows[0]
+    assert len(rows) == 1 and not row.encoder_handoffs and len(row.records) >= 100
+    assert all(record["skip"] and record["log2_width"] == record["log2_height"] == 3 for record in row.records)
+    nodes = 5 * row.config.ctus_in_row()
+    assert row.counts["bypass"] == 0 and row.counts["regular"] == len(row.records) + nodes
+    texts.append("record_fill %d records" % len(row.records))
+
+    # the narrow picture, and row 1's CTU 2 reading row 3's bottom entries
+    rows = BUILT["narrow_picture"].rows
+    assert [row.config.pic_width for row in rows] == [128, 128, 32, 128, 128]
+    assert [row.picture for row in rows] == [0, 0, 1, 2, 2]
+    assert [row.config.slice_start for row in rows] == [1, 0, 1, 1, 0]
+    assert [row.config.sao_enable for row in rows] == [1, 1, 0, 0, 0]
+    assert [has_record for _, _, has_record in rows[1].encoder_handoffs] == [False] * 4
+    assert not any(has_record for row in rows for _, _, has_record in row.encoder_handoffs)
+    upper_map = PictureMap(128, 64)
+    upper, error = decode_row(rows[0], upper_map)
+    assert error is None
+    lower_map = PictureMap(128, 64)
+    assert decode_row(rows[3], lower_map)[1] is None
+    wrong = []
+    for first_column in (64, 72):
+        swapped = PictureMap(128, 64)
+        swapped.units = dict(upper_map.units)
+        for x in range(first_column, 96, 4):
+            swapped.units[7 * swapped.columns + (x >> 2)] = lower_map.get(x, 28)
+        coder, error = decode_row(rows[1], swapped, upper.snapshot)
+        assert error or coder.records != rows[1].records, first_column
+        wrong.append(error or "records differ")
+    texts.append("narrow_picture row 1 with row 3's entries above CTU 2: %s" % wrong[0])
+
+    # an MVD component of -2^17, where EG1 and the limited code part
+    rows = BUILT["mvd_escape"].rows
+    row = rows[0]
+    components = [value for record in row.records for mvd in record.get("mvds", []) for value in mvd]
+    assert -(1 << 17) in components and (1 << 17) - 1 in components and -(1 << 16) - 1 in components
+    coder, error = decode_row(row, PictureMap(row.config.pic_width, row.config.pic_height), coder_class=Eg1Coder)
+    assert error or coder.records != row.records
+    escape = next(index for index, record in enumerate(row.records)
+                  if any(-(1 << 17) in mvd for mvd in record.get("mvds", [])))
+    assert coder.records[:escape] == row.records[:escape] and coder.records[escape:escape + 1] != row.records[escape:escape + 1]
+    assert [mvd for record in row.records[:2] for mvd in record["mvds"]][:2] == ESCAPE_MVDS[:2]
+    texts.append("mvd_escape read as EG1 parts at record %d (%s)" % (escape, error or "records differ"))
+
+    # bin rate rows: no hand-offs, identical CTUs, each row's CTUs credited more than the row above's
+    for name, step in (("mvd_rate", 1.15), ("edge_rate", 1.01)):
+        rows = BUILT[name].rows
+        costs = [credited_cycles_of(row) for row in rows]
+        assert all(later >= step * earlier for earlier, later in zip(costs, costs[1:])), (name, costs)
+        assert all(row.config.pic_width == 2048 and not row.encoder_handoffs for row in rows)
+        assert all(record["kind"] >= 2 for row in rows for record in row.records)
+        for row in rows:
+            ctus = row.config.ctus_in_row()
+            per_ctu = [[] for _ in range(ctus)]
+            for record, (ctu_x, _) in zip(row.records, row.record_counts):
+                per_ctu[ctu_x].append(record.beats())
+            assert all(records == per_ctu[1] for records in per_ctu[2:]), (name, row.number)
+        texts.append("%s credited cycles per CTU %s" % (name, " ".join("%.1f" % cost for cost in costs)))
+    rows = BUILT["mvd_rate"].rows
+    assert all(abs(value) == 2 for row in rows for record in row.records for mvd in record["mvds"] for value in mvd)
+    rows = BUILT["edge_rate"].rows
+    assert all(row.config.num_ref_idx_l0 == 9 and row.config.max_num_merge_cand == 1 and row.config.amvr_enable
+               for row in rows)
+    assert {row.config.max_num_subblock_merge_cand for row in rows} == {0, 1}
+    assert all(value in (-1, 0, 1) for row in rows for record in row.records for mvd in record.get("mvds", [])
+               for value in mvd)
+    for row in rows:
+        starts = [record for record in row.records if record["y"] == 0 and record["x"] in (0, 8)]
+        assert len(starts) == 2 * row.config.ctus_in_row()
+        assert all(record["skip"] and record["log2_width"] == 3 and record["log2_height"] == 5 for record in starts)
+    return "; ".join(texts)
+
+
 class Release13Coder(RowCoder):
     """The release 1.3 rule: bcw_idx whenever bcw_enable (bcw_allowed) is set, whatever the weights."""
 
@@ -570,6 +722,8 @@ if __name__ == "__main__":
     check("hand-off bit phases", handoff_phase_coverage)
     check("workload shape", workload_shape)
     check("case content", case_content)
+    check("abs_mvd_minus2 binarisation", mvd_binarisation)
+    check("ref_idx, record, row order, escape and rate cases", new_cases)
     check("8x8 quad splits", lambda: small_quad_coverage(BUILT["contexts_all"].rows))
     check("prediction weight masks", weight_masks)
     check("weighted rows of contexts_all", weighted_rows)
