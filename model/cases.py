@@ -62,7 +62,7 @@ def workload(seed):
         mmvd_share = 0.1 * row_index
         policy = Policy(seed * 100 + row_index, split_weight=density, no_intra=True,
                         cu_weights={"skip": 6, "amvp": 1 if row_index >= 3 else 0},
-                        coded_probability=0.0, mvd_style="one", fixed={"merge_idx": 1},
+                        coded_probability=0.0, mvd_style="pairs", fixed={"merge_idx": 1},
                         weights={"mmvd_merge_flag": {0: 1 - mmvd_share, 1: mmvd_share},
                                  "merge_subblock_flag": {0: 4, 1: 1}, "regular_merge_flag": {0: 1, 1: 4}})
         sequence.add_row(0, config, policy, accept, attempts=200)

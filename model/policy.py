@@ -86,7 +86,9 @@ class Policy:
         return self.random.randint(5000, 1 << 15)
 
     def pick_mvd(self):
-        if self.mvd_style == "one":
+        if self.mvd_style == "pairs" and self.chance(0.5):
+            return tuple(max(2, self.pick_magnitude()) * self.random.choice((-1, 1)) for _ in range(2))
+        if self.mvd_style in ("one", "pairs"):
             value = self.pick_magnitude() * self.random.choice((-1, 1))
             return (value, 0) if self.chance(0.5) else (0, value)
         components = []

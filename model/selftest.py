@@ -333,8 +333,11 @@ def workload_shape():
     assert kinds >= {2, 3, 5, 6, 7, 8, 9, 10}, kinds
     assert any(record["log2_width"] == record["log2_height"] == 3 for row in rows for record in row.records)
     assert all(record["merge_idx"] == 1 for row in rows for record in row.records if record["kind"] == 2)
-    assert all((x == 0) != (y == 0) for row in rows for record in row.records for x, y in record.get("mvds", []))
-    return "bins per row %s" % totals
+    mvds = [mvd for row in rows for record in row.records for mvd in record.get("mvds", [])]
+    pairs = [(x, y) for x, y in mvds if x and y]
+    assert all((x == 0) != (y == 0) or min(abs(x), abs(y)) >= 2 for x, y in mvds)
+    assert len(pairs) >= 20, len(pairs)
+    return "bins per row %s; %d of %d MVDs with two components of magnitude 2 or more" % (totals, len(pairs), len(mvds))
 
 
 def case_content():
