@@ -4,6 +4,7 @@ from config import ENGINES, RowConfig, SLICE_B, SLICE_I, SLICE_P
 from contexts import BASE, CONTEXT_COUNT
 from policy import Policy
 from rows import Sequence
+from syntax import PictureMap, RowCoder, start_contexts
 from weights import WeightTable, WeightedPrediction, flags, weigh
 
 INTER_PRED_IDC_0 = BASE["inter_pred_idc"]
@@ -28,6 +29,47 @@ def add_slice(sequence, picture, config, first_row, count, policy_for_row, accep
 
 # workload
 
+def credited(counts):
+    """Cycles credited to bins: 2 a context-coded bin, 0.5 a bypass bin."""
+    return 2.0 * counts["regular"] + 0.5 * counts["bypass"]
+
+
+def ctu_costs(coder):
+    """Cycles credited to each CTU of a row, from the bin counts at its records (a row or its coder)."""
+    last = {}
+    for ctu_x, counts in coder.record_counts:
+        last[ctu_x] = credited(counts)
+    totals = [last[x] for x in range(coder.config.ctus_in_row())]
+    return [total - previous for total, previous in zip(totals, [0.0] + totals[:-1])]
+
+
+def ctu_cost(config, knobs, seed):
+    """Cycles credited to a CTU whose policy is seeded with seed. The syntax of a CTU depends on its own choices
+    alone, so a picture one CTU wide gives the figure."""
+    single = config.copy(pic_width=config.ctu_size, ctu_row=0, slice_start=1)
+    coder = RowCoder(single, PictureMap(single.pic_width, single.pic_height), start_contexts(single, None),
+                     policy=Policy(0, reseed_per_ctu=seed, **knobs))
+    coder.row()
+    return credited(coder.counts)
+
+
+def ahead_of(above, pool, randomness):
+    """Seeds and costs of a row's CTUs from a pool of (cost, seed). Each CTU is credited more cycles than the CTU
+    above it, and the CTUs up to x together at least as many as those of the row above from 1 to x + 1, so that
+    the row never waits for the row above."""
+    seeds = []
+    costs = []
+    for x in range(len(above)):
+        reach = sum(above[1:x + 2]) - sum(costs)
+        fitting = sorted(entry for entry in pool if entry[0] > above[x] and entry[0] >= reach)
+        if not fitting:
+            raise RuntimeError("no CTU of the pool is credited more than %.1f and %.1f cycles" % (above[x], reach))
+        cost, seed = randomness.choice(fitting[:(len(fitting) + 1) // 2])
+        seeds.append(seed)
+        costs.append(cost)
+    return seeds, costs
+
+
 def workload(seed):
     sequence = Sequence()
     base = RowConfig(pic_width=1024, pic_height=1280, ctu_log2_minus5=2, min_cb_log2=3, min_qt_log2=4,
@@ -44,28 +86,23 @@ def workload(seed):
         {128: 1.0, 64: 0.85, 32: 0.55, 16: 0.3},
         {128: 1.0, 64: 1.0, 32: 0.7, 16: 0.45},
     ]
-    previous = [0]
-
-    def total(coder):
-        return coder.counts["regular"] + coder.counts["bypass"]
-
-    def accept(coder):
-        if total(coder) <= previous[0]:
-            return False
-        previous[0] = total(coder)
-        return True
-
+    randomness = random.Random(seed)
+    above = [0.0] * base.ctus_in_row()
     for row_index, density in enumerate(densities):
         slice_type = SLICE_P if row_index < 5 else SLICE_B
         config = slice_config(base, slice_type, ctu_row=row_index, slice_start=int(row_index in (0, 5)),
                               num_ref_idx_l0=2, num_ref_idx_l1=2 if slice_type == SLICE_B else 0)
         mmvd_share = 0.1 * row_index
-        policy = Policy(seed * 100 + row_index, split_weight=density, no_intra=True,
-                        cu_weights={"skip": 6, "amvp": 1 if row_index >= 3 else 0},
-                        coded_probability=0.0, mvd_style="pairs", fixed={"merge_idx": 1},
-                        weights={"mmvd_merge_flag": {0: 1 - mmvd_share, 1: mmvd_share},
-                                 "merge_subblock_flag": {0: 4, 1: 1}, "regular_merge_flag": {0: 1, 1: 4}})
-        sequence.add_row(0, config, policy, accept, attempts=200)
+        knobs = dict(split_weight=density, no_intra=True, cu_weights={"skip": 6, "amvp": 1 if row_index >= 3 else 0},
+                     coded_probability=0.0, mvd_style="pairs", fixed={"merge_idx": 1},
+                     weights={"mmvd_merge_flag": {0: 1 - mmvd_share, 1: mmvd_share},
+                              "merge_subblock_flag": {0: 4, 1: 1}, "regular_merge_flag": {0: 1, 1: 4}})
+        first = seed * 100000 + row_index * 1000
+        pool = [(ctu_cost(config, knobs, ctu_seed), ctu_seed) for ctu_seed in range(first, first + 300)]
+        seeds, costs = ahead_of(above, pool, randomness)
+        row = sequence.add_row(0, config, Policy(0, reseed_per_ctu=seeds, **knobs))
+        assert ctu_costs(row) == costs, (row_index, ctu_costs(row), costs)
+        above = costs
     return sequence
 
 
@@ -666,37 +703,25 @@ def mvd_escape(seed):
 
 # bin rate rows: MVDs of +-2 in both components, and short skip CUs at the top edge
 
-def credited_cycles(coder):
-    """Cycles credited to one CTU of a row of identical CTUs: 2 a context-coded bin, 0.5 a bypass bin."""
-    counts = coder.counts
-    return (2.0 * counts["regular"] + 0.5 * counts["bypass"]) / coder.config.ctus_in_row()
-
-
 def rising_rows(sequence, picture, configs, make_policy, step, limit, attempts=200):
-    """Rows of identical CTUs, each CTU credited at least step times as many cycles as a CTU of the row above and
-    at most limit times. Returns the credited cycles per CTU of each row."""
-    costs = []
-    previous = [sequence.rows[-1].cost] if sequence.rows and hasattr(sequence.rows[-1], "cost") else []
+    """Rows of identical CTUs, each CTU credited at least step times and at most limit times as many cycles as a
+    CTU of the row above. make_policy(row, attempt) gives the policy of an attempt at a row."""
     for config in configs:
-        bounds = (previous[-1] * step, previous[-1] * limit) if previous else (0.0, float("inf"))
+        above = max(ctu_costs(sequence.rows[-1])) if sequence.rows else 0.0
+        row_number = len(sequence.rows)
+
+        def accept(coder):
+            costs = ctu_costs(coder)
+            return min(costs) == max(costs) and (not above or step * above <= costs[0] <= limit * above)
+
         for attempt in range(attempts):
             try:
-                row = sequence.add_row(picture, config, make_policy(len(sequence.rows), attempt),
-                                       lambda coder: bounds[0] <= credited_cycles(coder) <= bounds[1], attempts=1)
+                sequence.add_row(picture, config, make_policy(row_number, attempt), accept, attempts=1)
             except RuntimeError:
                 continue
             break
         else:
-            raise RuntimeError("row %d: no CTU within %.2f to %.2f times the row above" % (
-                len(sequence.rows), step, limit))
-        row.cost = credited_cycles_of(row)
-        previous.append(row.cost)
-        costs.append(row.cost)
-    return costs
-
-
-def credited_cycles_of(row):
-    return (2.0 * row.counts["regular"] + 0.5 * row.counts["bypass"]) / row.config.ctus_in_row()
+            raise RuntimeError("row %d: no CTU within %.2f to %.2f times the row above" % (row_number, step, limit))
 
 
 class PairPolicy(Policy):
@@ -724,16 +749,20 @@ def mvd_rate(seed):
 
 class EdgePolicy(Policy):
     """Every 64x64 CTU quad-split. The two upper 32x32 nodes split TT_VER, each with a skip CU as its first child
-    and AMVP CUs after it, and the two lower nodes split as the row's list says. MVD components are 0 or +-1."""
+    and AMVP CUs after it, and the two lower nodes split as the row's pair says. Reference indices are 0 or 1, so
+    that ref_idx codes no bypass bin, and MVD components are taken from a list."""
 
-    def __init__(self, seed, lower_splits, **knobs):
+    def __init__(self, seed, lower_splits, components, **knobs):
         Policy.__init__(self, seed, **knobs)
         self.lower_splits = lower_splits
+        self.components = components
 
     def pick(self, coder, name, options, info):
         if name == "cu":
             first = not info["y0"] & 63 and not info["x0"] & 31 and info["width"] == 8
             return "skip" if first else "amvp"
+        if name == "ref_idx":
+            return self.weighted(options, {0: 1, 1: 1})
         return Policy.pick(self, coder, name, options, info)
 
     def pick_split(self, coder, options, info):
@@ -745,7 +774,7 @@ class EdgePolicy(Policy):
         return "none"
 
     def pick_mvd(self):
-        return tuple(self.random.choice((-1, 0, 0, 1)) for _ in range(2))
+        return tuple(self.random.choice(self.components) for _ in range(2))
 
 
 def edge_rate(seed):
@@ -755,19 +784,21 @@ def edge_rate(seed):
                      max_num_gpm_merge_cand=0, gpm_enable=0, mmvd_enable=0, affine_enable=0, affine_6param_enable=0,
                      affine_amvr_enable=0, amvr_enable=1, sao_enable=0, alf_enable=0)
     config = slice_config(base, SLICE_P, num_ref_idx_l0=9)
-    lower = ["none", "bt_ver", "bt_hor", "tt_ver", "tt_hor"]
+    lower = [("none", "none"), ("none", "bt_ver"), ("bt_ver", "bt_ver"), ("bt_ver", "tt_ver"), ("tt_ver", "tt_ver")]
 
-    def make_policy(row, attempt):
-        choice = random.Random(seed * 1000 + 10 * row + attempt)
-        return EdgePolicy(seed * 1000 + 10 * row + attempt, [choice.choice(lower), choice.choice(lower)],
-                          reseed_per_ctu=attempt, no_intra=True, coded_probability=0.0)
+    def policies(first_level, components):
+        start = len(sequence.rows)
+        return lambda row, attempt: EdgePolicy(seed * 1000 + 10 * row + attempt, lower[first_level + row - start],
+                                               components, reseed_per_ctu=attempt, no_intra=True,
+                                               coded_probability=0.0)
 
-    # one-bin skip CUs, then skip CUs that end with merge_subblock_flag
-    rising_rows(sequence, 0, [config.copy(ctu_row=row, slice_start=int(row == 0)) for row in range(4)], make_policy,
-                1.01, 1.1)
+    # picture 0: skip CUs that end with merge_subblock_flag, MVDs of 0
     subblock = config.copy(pic_height=192, max_num_subblock_merge_cand=1)
-    rising_rows(sequence, 1, [subblock.copy(ctu_row=row, slice_start=int(row == 0)) for row in range(3)],
-                make_policy, 1.01, 1.1)
+    rising_rows(sequence, 0, [subblock.copy(ctu_row=row, slice_start=int(row == 0)) for row in range(3)],
+                policies(0, (0,)), 1.01, 1.5)
+    # picture 1: one-bin skip CUs, MVD components of 0 and +-1 with AMVR
+    rising_rows(sequence, 1, [config.copy(ctu_row=row, slice_start=int(row == 0)) for row in range(4)],
+                policies(1, (-1, 0, 0, 1)), 1.01, 1.5)
     return sequence
 
 CASES = {

@@ -34,7 +34,8 @@ class Policy:
     def pick(self, coder, name, options, info):
         if self.reseed_per_ctu is not None and coder.ctu_x != self.current_ctu:
             self.current_ctu = coder.ctu_x
-            self.random.seed(self.reseed_per_ctu)
+            seeds = self.reseed_per_ctu
+            self.random.seed(seeds[coder.ctu_x] if isinstance(seeds, list) else seeds)
         if name == "split":
             return self.pick_split(coder, options, info)
         if name == "cu":

@@ -7,7 +7,7 @@ import tempfile
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cabac import Context, Decoder, Encoder, StreamError, unpack_state
-from cases import (CASES, ESCAPE_MVDS, bi_cus, coded_references, credited_cycles_of, decided_by, flushed_length,
+from cases import (CASES, ESCAPE_MVDS, bi_cus, coded_references, ctu_costs, decided_by, flushed_length,
                    last_weight, small_quad_splits, tight, variety)
 from config import ENGINES, LAYOUT, WIDTHS, RowConfig, SLICE_B, SLICE_I, SLICE_P
 from contexts import BASE, CONTEXTS, CONTEXT_COUNT, init_context, init_type
@@ -325,6 +325,11 @@ def workload_shape():
     rows = BUILT["workload"].rows
     totals = [row.counts["regular"] + row.counts["bypass"] for row in rows]
     assert all(later > earlier for earlier, later in zip(totals, totals[1:])), totals
+    # every CTU credited more cycles than the CTU above it, and no row waiting for the row above
+    costs = [ctu_costs(row) for row in rows]
+    for above, below in zip(costs, costs[1:]):
+        assert all(lower > upper for upper, lower in zip(above, below)), (above, below)
+        assert all(sum(below[:x + 1]) >= sum(above[1:x + 2]) for x in range(len(below))), (above, below)
     assert not any(row.encoder_handoffs for row in rows) and len(rows) >= 8
     assert all(record["kind"] >= 2 for row in rows for record in row.records)
     assert all(record["log2_width"] == record["log2_height"] == 7 and record["skip"]
@@ -557,8 +562,9 @@ def new_cases():
     # bin rate rows: no hand-offs, identical CTUs, each row's CTUs credited more than the row above's
     for name, step in (("mvd_rate", 1.15), ("edge_rate", 1.01)):
         rows = BUILT[name].rows
-        costs = [credited_cycles_of(row) for row in rows]
-        assert all(later >= step * earlier for earlier, later in zip(costs, costs[1:])), (name, costs)
+        costs = [ctu_costs(row) for row in rows]
+        assert all(min(row) == max(row) for row in costs), name
+        assert all(lower[0] >= step * upper[0] for upper, lower in zip(costs, costs[1:])), (name, costs)
         assert all(row.config.pic_width == 2048 and not row.encoder_handoffs for row in rows)
         assert all(record["kind"] >= 2 for row in rows for record in row.records)
         for row in rows:
@@ -566,8 +572,8 @@ def new_cases():
             per_ctu = [[] for _ in range(ctus)]
             for record, (ctu_x, _) in zip(row.records, row.record_counts):
                 per_ctu[ctu_x].append(record.beats())
-            assert all(records == per_ctu[1] for records in per_ctu[2:]), (name, row.number)
-        texts.append("%s credited cycles per CTU %s" % (name, " ".join("%.1f" % cost for cost in costs)))
+            assert all(records == per_ctu[0] for records in per_ctu[1:]), (name, row.number)
+        texts.append("%s credited cycles per CTU %s" % (name, " ".join("%.1f" % row[0] for row in costs)))
     rows = BUILT["mvd_rate"].rows
     assert all(abs(value) == 2 for row in rows for record in row.records for mvd in record["mvds"] for value in mvd)
     rows = BUILT["edge_rate"].rows
