@@ -63,13 +63,13 @@
       "+test=reset +seed=5",
       "+test=slices",
       "+test=filters",
-      "+test=handoff",
+      "+test=handoff,far_return",
       "+test=bank_conflicts",
       "+test=slow_above",
       "+test=interleave",
       "+test=contexts",
       "+test=row_ends",
-      "+test=far_return"
+      "+test=ref_idx_cmax,record_fill,narrow_picture,mvd_escape,mvd_rate,edge_rate"
     ]
   },
   "spec": "doc/interface.rst",

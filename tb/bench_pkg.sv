@@ -2,14 +2,43 @@
 
 package bench_pkg;
 
-  // case folder of the run: +case=NAME wins over the folder that +test implies
-  function automatic string case_name();
+  // +test=NAME runs one test, +test=NAME,NAME,... runs them in turn, each from a reset
+  function automatic int test_count();
+    string list;
+    int count;
+    list = "workload";
+    void'($value$plusargs("test=%s", list));
+    count = 1;
+    for (int i = 0; i < list.len(); i++)
+      count += int'(list[i] == ",");
+    return count;
+  endfunction
+
+  function automatic string test_name(int index);
+    string list;
+    int start;
+    int found;
+    list = "workload";
+    void'($value$plusargs("test=%s", list));
+    start = 0;
+    found = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (found == index)
+          return list.substr(start, i - 1);
+        found++;
+        start = i + 1;
+      end
+    return "";
+  endfunction
+
+  // case folder of a test: +case=NAME wins over the folder that the test implies
+  function automatic string case_name(int index);
     string test;
     string name;
     if ($value$plusargs("case=%s", name))
       return name;
-    test = "workload";
-    void'($value$plusargs("test=%s", test));
+    test = test_name(index);
     case (test)
       "backpressure": return "mixed";
       "reset": return "mixed";
@@ -31,8 +60,8 @@ package bench_pkg;
     return folder;
   endfunction
 
-  function automatic string case_file(string name);
-    return $sformatf("%s/%s/%s", cases_folder(), case_name(), name);
+  function automatic string case_file(int index, string name);
+    return $sformatf("%s/%s/%s", cases_folder(), case_name(index), name);
   endfunction
 
   function automatic bit file_readable(string name);
@@ -49,22 +78,19 @@ package bench_pkg;
   localparam int FAR_WORDS = 1 << 18;
   localparam logic [47:0] FAR_STEP = 48'(FAR_WORDS) << 24;
 
-  bit far_loaded;
+  int far_index = -1;
   int far_handoff = -1;
   int far_end = -1;
   int far_row = -1;
   int far_word = -1;
 
-  function automatic bit far_return_run();
-    string test;
-    test = "";
-    void'($value$plusargs("test=%s", test));
-    return test == "far_return";
+  function automatic bit far_return_run(int index);
+    return test_name(index) == "far_return";
   endfunction
 
   // first hand-off of engine 0 with a word boundary between the sent and the returned position
   // and another hand-off after it in the same row
-  function automatic void far_plan(int engines);
+  function automatic void far_plan(int engines, int index);
     logic [48:0] sent [16384];
     logic [48:0] back [16384];
     logic [32:0] counts [32768];
@@ -72,21 +98,25 @@ package bench_pkg;
     int last;
     int word;
     int row;
-    if (far_loaded)
+    if (far_index == index)
       return;
-    far_loaded = 1;
+    far_index = index;
+    far_handoff = -1;
+    far_end = -1;
+    far_row = -1;
+    far_word = -1;
     for (int i = 0; i < 16384; i++) begin
       sent[i] = {1'b1, 48'd0};
       back[i] = {1'b1, 48'd0};
     end
     for (int i = 0; i < 32768; i++)
       counts[i] = {1'b1, 32'd0};
-    if (!file_readable(case_file("link_out_0.hex")) || !file_readable(case_file("link_in_0.hex"))
-        || !file_readable(case_file("counts.hex")))
+    if (!file_readable(case_file(index, "link_out_0.hex")) || !file_readable(case_file(index, "link_in_0.hex"))
+        || !file_readable(case_file(index, "counts.hex")))
       return;
-    $readmemh(case_file("link_out_0.hex"), sent);
-    $readmemh(case_file("link_in_0.hex"), back);
-    $readmemh(case_file("counts.hex"), counts);
+    $readmemh(case_file(index, "link_out_0.hex"), sent);
+    $readmemh(case_file(index, "link_in_0.hex"), back);
+    $readmemh(case_file(index, "counts.hex"), counts);
 
     first = 0;
     row = 0;

@@ -65,7 +65,15 @@ module goppingen_msd_tb;
     .scan_out       (scan_out)
   );
 
+  // The record_fill run holds rec_ready[0] low from reset for RECORD_HOLD cycles. The
+  // narrow_picture run holds the return of engine 1's third hand-off, at the start of row 1's
+  // CTU 2, for NARROW_HOLD cycles, which is long enough for rows 2 and 3 to finish when nothing
+  // stops them.
+  localparam int RECORD_HOLD = 3000;
+  localparam int NARROW_HOLD = 2000;
+
   // run settings
+  int test_index;
   string test;
   real period_ns;
   int gap_percent;
@@ -75,7 +83,7 @@ module goppingen_msd_tb;
   int rec_ready_percent;
   int stall_period;
   int stall_length;
-  logic hold_records;
+  logic [ENGINES-1:0] hold_records;
   int link_ready_percent;
   int delay_min;
   int delay_max;
@@ -85,12 +93,11 @@ module goppingen_msd_tb;
   int check_turnaround;
   int check_order;
   int row_gap;
+  int show_ratios;
 
-  initial begin
-    test = "workload";
-    void'($value$plusargs("test=%s", test));
-    period_ns = 1.1111;
-    void'($value$plusargs("period_ns=%f", period_ns));
+  // settings of one test; the plusargs below apply to every test of the run
+  task automatic configure(string name);
+    test = name;
     gap_percent = 0;
     random_order = 1;
     interleave_percent = 0;
@@ -98,7 +105,7 @@ module goppingen_msd_tb;
     rec_ready_percent = 100;
     stall_period = 0;
     stall_length = 0;
-    hold_records = 0;
+    hold_records = '0;
     link_ready_percent = 100;
     delay_min = 0;
     delay_max = 0;
@@ -107,6 +114,7 @@ module goppingen_msd_tb;
     long_delay = 0;
     check_turnaround = 0;
     row_gap = 0;
+    show_ratios = 0;
     case (test)
       "workload": random_order = 0;
       "backpressure": begin
@@ -148,6 +156,19 @@ module goppingen_msd_tb;
         row_gap = 64;
         delay_max = 6;
       end
+      "record_fill": begin
+        hold_records[0] = 1;
+        delay_max = 2;
+      end
+      "narrow_picture": begin
+        row_gap = 1;
+        delay_max = 2;
+        long_delay = NARROW_HOLD;
+      end
+      "mvd_rate", "edge_rate": begin
+        random_order = 0;
+        show_ratios = 1;
+      end
       default: delay_max = 2;
     endcase
     void'($value$plusargs("gap=%d", gap_percent));
@@ -158,6 +179,13 @@ module goppingen_msd_tb;
     void'($value$plusargs("stall_period=%d", stall_period));
     void'($value$plusargs("stall_length=%d", stall_length));
     check_order = rec_ready_percent >= 100;
+  endtask
+
+  initial begin
+    period_ns = 1.1111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    test_index = 0;
+    configure(test_name(0));
   end
 
   // clock
@@ -189,6 +217,7 @@ module goppingen_msd_tb;
     .clk             (clk),
     .rst_n           (rst_n),
     .abandon         (abandon),
+    .test_index      (test_index),
     .gap_percent     (gap_percent),
     .random_order    (random_order),
     .interleave_percent (interleave_percent),
@@ -252,6 +281,7 @@ module goppingen_msd_tb;
       .clk             (clk),
       .rst_n           (rst_n),
       .abandon         (abandon),
+      .test_index      (test_index),
       .ready_percent   (link_ready_percent),
       .delay_min       (delay_min),
       .delay_max       (delay_max),
@@ -278,11 +308,13 @@ module goppingen_msd_tb;
       .clk               (clk),
       .rst_n             (rst_n),
       .abandon           (abandon),
+      .test_index        (test_index),
       .ready_percent     (rec_ready_percent),
       .stall_period      (stall_period),
       .stall_length      (stall_length),
-      .hold              (hold_records),
+      .hold              (hold_records[k]),
       .check_turnaround  (check_turnaround),
+      .show_ratios       (show_ratios),
       .rec_data          (rec_data[k*64 +: 64]),
       .rec_last          (rec_last[k]),
       .rec_valid         (rec_valid[k]),
@@ -328,7 +360,7 @@ module goppingen_msd_tb;
   assign scan_en = 0;
   assign scan_in = 0;
 
-  // what the case holds, from its configuration packets
+  // what the case holds, from its configuration packets and records
   int case_rows;
   int case_pictures;
   int picture_rows [$];
@@ -341,13 +373,21 @@ module goppingen_msd_tb;
   int cabac_init_b_rows;
   int continued_rows;
   int ctu_start_handoffs;
+  logic [3:0] long_lists;
+  int escape_components;
 
-  initial begin
+  task automatic scan_case();
     logic [71:0] beats [262144];
+    logic [65:0] record_beats [65536];
+    logic [255:0] record;
     logic previous_last;
     int previous_log2;
+    int beat;
     logic [63:0] low;
+    logic [63:0] high;
     case_rows = 0;
+    picture_rows.delete();
+    picture_engine.delete();
     ctu_size_changes = 0;
     sao_rows = 0;
     alf_rows = 0;
@@ -356,15 +396,18 @@ module goppingen_msd_tb;
     cabac_init_b_rows = 0;
     continued_rows = 0;
     ctu_start_handoffs = 0;
+    long_lists = 0;
+    escape_components = 0;
     previous_log2 = -1;
     for (int i = 0; i < 262144; i++)
       beats[i] = {3'b111, 69'd0};
-    if (file_readable(case_file("stream.hex")))
-      $readmemh(case_file("stream.hex"), beats);
+    if (file_readable(case_file(test_index, "stream.hex")))
+      $readmemh(case_file(test_index, "stream.hex"), beats);
     previous_last = 1;
     for (int i = 0; i < 262144 && beats[i][71:69] == 3'b000; i++) begin
       if (previous_last && beats[i][68]) begin
         low = beats[i][63:0];
+        high = beats[i + 1][63:0];
         if (low[49:42] == 0) begin
           picture_rows.push_back(0);
           picture_engine.push_back(case_rows % ENGINES);
@@ -382,12 +425,35 @@ module goppingen_msd_tb;
         continued_rows += int'(!low[9]);
         if (filters_enabled(low))
           ctu_start_handoffs += ctus_per_row(low);
+        // num_ref_idx_l0 and num_ref_idx_l1 of 10 and 11
+        long_lists |= {high[23:20] == 11, high[23:20] == 10, high[19:16] == 11, high[19:16] == 10};
         case_rows++;
       end
       previous_last = beats[i][67];
     end
     case_pictures = picture_rows.size();
-  end
+
+    // MVD components of -2^17 in AMVP records
+    for (int k = 0; k < ENGINES; k++) begin
+      for (int i = 0; i < 65536; i++)
+        record_beats[i] = {2'b10, 64'd0};
+      if (file_readable(case_file(test_index, $sformatf("records_%0d.hex", k))))
+        $readmemh(case_file(test_index, $sformatf("records_%0d.hex", k)), record_beats);
+      record = 0;
+      beat = 0;
+      for (int i = 0; i < 65536 && !record_beats[i][65] && beat < 4; i++) begin
+        record[64 * beat +: 64] = record_beats[i][63:0];
+        beat++;
+        if (record_beats[i][64]) begin
+          if (record[19:16] >= 7)
+            for (int m = 0; m < 6; m++)
+              escape_components += int'(record[40 + 36 * m +: 18] == 18'h20000) + int'(record[58 + 36 * m +: 18] == 18'h20000);
+          record = 0;
+          beat = 0;
+        end
+      end
+    end
+  endtask
 
   // port rules
   int cycle;
@@ -612,22 +678,91 @@ module goppingen_msd_tb;
              pending_states, waiting_records);
   endtask
 
-  // main sequence
-  initial begin
+  // engine 0's record beats leaving back to back once its rec_ready hold has ended
+  logic held_released;
+  int held_burst;
+  int held_longest;
+
+  always @(posedge clk) begin
+    if (rst_n && !abandon && held_released && rec_valid[0] && rec_ready[0]) begin
+      held_burst++;
+      if (held_burst > held_longest)
+        held_longest = held_burst;
+    end else begin
+      held_burst = 0;
+    end
+  end
+
+  // narrow_picture: when rows 1 to 3 end against the held return of row 1
+  int narrow_row2_end;
+  int narrow_row3_end;
+  int narrow_return;
+  logic narrow_row2_held;
+
+  always @(posedge clk) begin
+    if (rst_n && !abandon && test == "narrow_picture") begin
+      if (narrow_row2_end < 0 && rows_shown[2] >= 1) begin
+        narrow_row2_end = cycle;
+        narrow_row2_held = states_seen[1] > long_index && states_returned[1] <= long_index;
+      end
+      if (narrow_row3_end < 0 && rows_shown[0] >= 2)
+        narrow_row3_end = cycle;
+      if (narrow_return < 0 && long_index >= 0 && states_returned[1] > long_index)
+        narrow_return = cycle;
+    end
+  end
+
+  task automatic report_ratio();
+    real ratio;
+    int row;
+    ratio = 0.0;
+    row = -1;
+    for (int k = 0; k < ENGINES; k++)
+      if (worst_ratio[k] > ratio) begin
+        ratio = worst_ratio[k];
+        row = worst_row[k];
+      end
+    $display("bench: worst bin rate ratio in row %0d, %0d of %0d windows measured", row, sum(windows_measured), sum(window_rows));
+    if (test == "workload")
+      $display("FIGURE bin_rate_ratio %0.4f", ratio);
+    else
+      $display("bench: bin_rate_ratio %0.4f", ratio);
+    $display("bench: %0d CTU starts waited for the row above", sum(order_waits));
+    claim(sum(window_rows) > 0 && sum(windows_measured) == sum(window_rows), "a bin rate window in every row of two or more CTUs");
+    claim(sum(order_checks) > 0 && sum(order_waits) == 0, "rows that never wait for the row above");
+    if (ratio > 1.0) begin
+      $display("BENCH ERROR: bin rate ratio %0.4f of row %0d is above 1.0", ratio, row);
+      rule_errors++;
+    end
+  endtask
+
+  // one test from a reset: its case is loaded and the settings made before it is called
+  task automatic run_test(int errors_before, output bit passed);
     bit done;
     int limit;
-    rst_n = 0;
-    abandon = 1;
-    clear_progress();
-    #(0.5);
+    for (int n = 0; n <= ENGINES; n++)
+      busy_cycles[n] = 0;
+    for (int k = 0; k < ENGINES; k++)
+      return_waits[k] = 0;
+    held_released = 0;
+    held_longest = 0;
+    narrow_row2_end = -1;
+    narrow_row3_end = -1;
+    narrow_return = -1;
+    narrow_row2_held = 0;
 
     // row 1 stops in a hand-off early in its row, so the rows below wait while row 0 goes on
     if (test == "interleave" && handoffs_total[1] > 0) begin
       long_engine = 1;
       long_index = handoffs_total[1] > 2 ? 2 : 0;
     end
+    // row 1 stops at the start of its CTU 2, while the narrow row 2 and the wide row 3 go on
+    if (test == "narrow_picture") begin
+      long_engine = 1;
+      long_index = 2;
+    end
     limit = 40 * (source_beats_total + record_beats_total()) + 20000 + long_delay;
-    $display("bench: test %s case %s seed %0d period %0.4f ns", test, case_name(), seed_value(), period_ns);
+    $display("bench: test %s case %s seed %0d period %0.4f ns", test, case_name(test_index), seed_value(), period_ns);
     $display("bench: %0d stream beats, gap %0d%%, interleave %0d%%, foreign %0d%%, rec_ready %0d%%, link_out_ready %0d%%, return delay %0d..%0d",
              source_beats_total, gap_percent, interleave_percent, foreign_percent, rec_ready_percent, link_ready_percent,
              delay_min, delay_max);
@@ -638,8 +773,9 @@ module goppingen_msd_tb;
                records_total[k], beats_total[k], handoffs_total[k]);
     if (long_engine >= 0)
       $display("bench: engine %0d holds hand-off %0d for %0d cycles", long_engine, long_index, long_delay);
-    if (total_errors() > 0 || source_beats_total == 0)
-      finish(0);
+    passed = 0;
+    if (total_errors() > errors_before || source_beats_total == 0)
+      return;
 
     step(1);
     reset_block(16);
@@ -655,20 +791,26 @@ module goppingen_msd_tb;
       first_beat_check();
 
       run_case(limit, 35, 0, done);
-      hold_records = 1;
+      hold_records = '1;
       step(3000);
       report_reset();
       claim(!done && |(rec_valid & ~rec_ready), "reset with records queued behind rec_ready");
       reset_block(6);
-      hold_records = 0;
+      hold_records = '0;
       first_beat_check();
       stall_period = 8000;
       stall_length = 4000;
     end
 
+    if (test == "record_fill") begin
+      step(RECORD_HOLD - 2);
+      hold_records[0] = 0;
+      held_released = 1;
+    end
+
     run_case(limit, 0, 0, done);
     if (!done)
-      finish(0);
+      return;
 
     // nothing more may come out
     step(DRAIN_CYCLES);
@@ -694,27 +836,9 @@ module goppingen_msd_tb;
         busy_list.push_back(busy_cycles[n]);
       $display("bench: cycles with 0..%0d engines inside a row: %s", ENGINES, counts_text(busy_list));
     end
-    $display("FIGURE cycles %0d", cycle);
 
     case (test)
-      "workload": begin
-        real ratio;
-        int row;
-        ratio = 0.0;
-        row = -1;
-        for (int k = 0; k < ENGINES; k++)
-          if (worst_ratio[k] > ratio) begin
-            ratio = worst_ratio[k];
-            row = worst_row[k];
-          end
-        $display("bench: worst bin rate ratio in row %0d, %0d of %0d windows measured", row, sum(windows_measured), sum(window_rows));
-        $display("FIGURE bin_rate_ratio %0.4f", ratio);
-        claim(sum(window_rows) > 0 && sum(windows_measured) == sum(window_rows), "a bin rate window in every row of two or more CTUs");
-        if (ratio > 1.0) begin
-          $display("BENCH ERROR: bin rate ratio %0.4f of row %0d is above 1.0", ratio, row);
-          rule_errors++;
-        end
-      end
+      "workload", "mvd_rate", "edge_rate": report_ratio();
       "backpressure": begin
         for (int k = 0; k < ENGINES; k++) begin
           claim(beats_total[k] == 0 || rec_waits[k] > 0, $sformatf("rec_ready low against a record beat of engine %0d", k));
@@ -805,11 +929,65 @@ module goppingen_msd_tb;
           claim(space_limits[k] > 0, $sformatf("s_axis_space of engine %0d low on the data count alone", k));
         end
       end
+      "ref_idx_cmax": begin
+        $display("bench: lists of 10 and 11 references, list 0 %b, list 1 %b", long_lists[1:0], long_lists[3:2]);
+        claim(long_lists == 4'b1111, "rows with 10 and with 11 references in each list");
+      end
+      "record_fill": begin
+        $display("bench: engine 0: rec_ready low for %0d cycles from reset, %0d cycles with a record beat waiting, %0d beats back to back after it rose",
+                 RECORD_HOLD, rec_waits[0], held_longest);
+        claim(rows_total[0] == 1 && rec_waits[0] > 0 && held_longest >= 64,
+              "a full record FIFO of engine 0 behind rec_ready, 64 beats leaving back to back when it rose");
+      end
+      "narrow_picture": begin
+        $display("bench: row 2 finished at cycle %0d, row 3 at cycle %0d, row 1 resumed at cycle %0d", narrow_row2_end,
+                 narrow_row3_end, narrow_return);
+        claim(narrow_row2_held, "row 2, one CTU wide, finished while row 1 waited at the start of its CTU 2");
+        claim(rows_held[1] > 0, "the packets of row 4 held back until row 1 had finished");
+      end
+      "mvd_escape": begin
+        $display("bench: %0d MVD components of -2^17", escape_components);
+        claim(escape_components > 0, "an MVD component of -2^17");
+      end
       default: ;
     endcase
     claim(sum(space_checks) > 0 || sum(handoffs_total) == 0, "s_axis_space checked against a configuration");
+    passed = total_errors() == errors_before;
+  endtask
 
-    finish(total_errors() == 0);
+  // main sequence: the tests of the run in turn
+  initial begin
+    bit passed;
+    bit all_passed;
+    int errors_before;
+    int start;
+    rst_n = 0;
+    abandon = 1;
+    clear_progress();
+    #(0.5);
+
+    all_passed = 1;
+    errors_before = 0;
+    for (int index = 0; index < test_count(); index++) begin
+      if (index > 0) begin
+        rst_n = 0;
+        abandon = 1;
+        errors_before = total_errors();
+        configure(test_name(index));
+        test_index = index;
+        step(1);
+      end
+      scan_case();
+      start = cycle;
+      run_test(errors_before, passed);
+      $display("bench: test %s %s after %0d cycles (%0.1f us)", test, passed ? "passed" : "failed", cycle - start,
+               (cycle - start) * period_ns / 1000.0);
+      if (!passed)
+        $display("BENCH ERROR: test %s failed", test);
+      all_passed &= passed;
+    end
+    $display("FIGURE cycles %0d", cycle);
+    finish(all_passed && total_errors() == 0);
   end
 
 endmodule

@@ -10,11 +10,13 @@ module record_checker #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        abandon,
+  input  int          test_index,
   input  int          ready_percent,
   input  int          stall_period,
   input  int          stall_length,
   input  logic        hold,
   input  int          check_turnaround,
+  input  int          show_ratios,
   input  logic [63:0] rec_data,
   input  logic        rec_last,
   input  logic        rec_valid,
@@ -160,9 +162,9 @@ module record_checker #(
     logic previous_last;
     for (int i = 0; i < STREAM_DEPTH; i++)
       stream[i] = {3'b111, 69'd0};
-    if (!readable(case_file("stream.hex")))
+    if (!readable(case_file(test_index, "stream.hex")))
       return;
-    $readmemh(case_file("stream.hex"), stream);
+    $readmemh(case_file(test_index, "stream.hex"), stream);
     previous_last = 1;
     for (int i = 0; i < STREAM_DEPTH && stream[i][71:69] == 3'b000; i++) begin
       if (previous_last && stream[i][68] && int'(stream[i][66:64]) == INDEX) begin
@@ -182,9 +184,9 @@ module record_checker #(
     int start;
     for (int i = 0; i < COUNTS_DEPTH; i++)
       counts[i] = {1'b1, 32'd0};
-    if (!readable(case_file("counts.hex")))
+    if (!readable(case_file(test_index, "counts.hex")))
       return;
-    $readmemh(case_file("counts.hex"), counts);
+    $readmemh(case_file(test_index, "counts.hex"), counts);
     rows = int'(counts[0][31:0]);
     if (counts[HEADER + 8 * rows - 1][32] || !counts[HEADER + 8 * rows][32]) begin
       $display("BENCH ERROR: counts.hex does not hold %0d rows", rows);
@@ -329,19 +331,44 @@ module record_checker #(
     end
   endtask
 
-  initial begin
+  task automatic load_case();
     int state_count;
-    errors = 0;
     beats_total = 0;
     records_total = 0;
     handoffs_total = 0;
     window_rows = 0;
+    record_first.delete();
+    record_coded_handoff.delete();
+    record_need.delete();
+    record_window_row.delete();
+    record_row.delete();
+    record_ctu.delete();
+    record_ctu_first.delete();
+    record_ctu_last.delete();
+    handoff_last_record.delete();
+    handoff_ctu.delete();
+    handoff_ctu_start.delete();
+    handoff_row.delete();
+    pair_allowance.delete();
+    row_ctus.delete();
+    row_words.delete();
+    row_filters.delete();
+    row_number.delete();
+    row_records.delete();
+    row_start.delete();
+    row_ctu1.delete();
+    row_handoffs.delete();
+    row_window_context.delete();
+    row_window_bypass.delete();
+    row_ctu_log2s.delete();
+    row_last_handoff.delete();
+    row_words_end.delete();
     for (int i = 0; i < DEPTH; i++) begin
       expected[i] = {2'b10, 64'd0};
       states[i] = {1'b1, 48'd0};
     end
-    if (readable(case_file($sformatf("records_%0d.hex", INDEX))))
-      $readmemh(case_file($sformatf("records_%0d.hex", INDEX)), expected);
+    if (readable(case_file(test_index, $sformatf("records_%0d.hex", INDEX))))
+      $readmemh(case_file(test_index, $sformatf("records_%0d.hex", INDEX)), expected);
     while (beats_total < DEPTH && !expected[beats_total][65])
       beats_total++;
 
@@ -359,8 +386,8 @@ module record_checker #(
         row_ctu_count[row_number[j]] = row_ctus[j];
       end
 
-    if (readable(case_file($sformatf("link_out_%0d.hex", INDEX))))
-      $readmemh(case_file($sformatf("link_out_%0d.hex", INDEX)), states);
+    if (readable(case_file(test_index, $sformatf("link_out_%0d.hex", INDEX))))
+      $readmemh(case_file(test_index, $sformatf("link_out_%0d.hex", INDEX)), states);
     state_count = 0;
     while (state_count < DEPTH && !states[state_count][48])
       state_count++;
@@ -372,12 +399,12 @@ module record_checker #(
       $display("BENCH ERROR: link_out_%0d.hex has %0d lines, counts.hex says %0d", INDEX, state_count, counts[2 + ENGINES + INDEX][31:0]);
       errors++;
     end
-    if (readable(case_file($sformatf("link_in_%0d.hex", INDEX))))
-      $readmemh(case_file($sformatf("link_in_%0d.hex", INDEX)), returns);
+    if (readable(case_file(test_index, $sformatf("link_in_%0d.hex", INDEX))))
+      $readmemh(case_file(test_index, $sformatf("link_in_%0d.hex", INDEX)), returns);
     for (int i = 0; i < DEPTH; i++)
       handoff_bins[i] = {1'b1, 32'd0};
-    if (readable(case_file($sformatf("handoff_bins_%0d.hex", INDEX))))
-      $readmemh(case_file($sformatf("handoff_bins_%0d.hex", INDEX)), handoff_bins);
+    if (readable(case_file(test_index, $sformatf("handoff_bins_%0d.hex", INDEX))))
+      $readmemh(case_file(test_index, $sformatf("handoff_bins_%0d.hex", INDEX)), handoff_bins);
     for (int n = 0; n < DEPTH; n++)
       if (handoff_bins[n][32] != (n >= state_count)) begin
         $display("BENCH ERROR: handoff_bins_%0d.hex does not hold one line per hand-off", INDEX);
@@ -386,6 +413,15 @@ module record_checker #(
       end
     if (state_count == handoffs_total)
       allow_pairs();
+  endtask
+
+  initial begin
+    errors = 0;
+    load_case();
+    forever begin
+      @(test_index);
+      load_case();
+    end
   end
 
   // Turnaround between successive hand-offs n - 1 and n of one CTU: from the return of n - 1 to
@@ -501,6 +537,10 @@ module record_checker #(
       return;
     ratio = real'(first_cycle[record_index] - first_cycle[first]) / credit;
     windows_measured++;
+    if (show_ratios != 0)
+      $display("bench: engine %0d row %0d: bin_rate_ratio %0.4f, %0d cycles for %0d context-coded and %0d bypass bins",
+               INDEX, row_number[j], ratio, first_cycle[record_index] - first_cycle[first], row_window_context[j],
+               row_window_bypass[j]);
     if (ratio > worst_ratio) begin
       worst_ratio = ratio;
       worst_row = row_number[j];
@@ -509,12 +549,18 @@ module record_checker #(
 
   // Row order at the ports: row r may start CTU x only after row r - 1 has retired the columns up
   // to the end of CTU x, so with rec_ready held high the first record of CTU x follows the last
-  // record of the CTUs above it.
+  // record of the CTUs above it. Where row r - 1 ends short of those columns, the last earlier row
+  // that reaches them wrote them last, and row r must wait for it too.
   task automatic row_order(int r);
     int row;
     int x;
     int above;
     int own;
+    int first;
+    int last;
+    int reached;
+    int columns;
+    int writer;
     row = row_number[record_row[r]];
     x = record_ctu[r];
     if (row == 0 || row >= MAX_ROWS || x >= MAX_CTUS)
@@ -530,6 +576,25 @@ module record_checker #(
     own = x > 0 ? ctu_done[row][x - 1] : -1;
     if (own >= 0 && ctu_done[row - 1][above] - own > 16)
       order_waits++;
+
+    first = (x << row_ctu_log2[row]) >> 2;
+    last = ((x + 1) << row_ctu_log2[row]) >> 2;
+    reached = (row_ctu_count[row - 1] << row_ctu_log2[row - 1]) >> 2;
+    for (int q = row - 2; q >= 0 && reached < last; q--) begin
+      columns = (row_ctu_count[q] << row_ctu_log2[q]) >> 2;
+      if (columns <= reached)
+        continue;
+      if (columns > first) begin
+        writer = ((((columns < last ? columns : last) << 2) + (1 << row_ctu_log2[q]) - 1) >> row_ctu_log2[q]) - 1;
+        if (ctu_done[q][writer] < 0 || ctu_done[q][writer] >= cycle) begin
+          $display("BENCH ERROR: engine %0d row %0d starts CTU %0d before row %0d, the last row to reach its columns, has shown the last record of its CTU %0d",
+                   INDEX, row, x, q, writer);
+          errors++;
+          return;
+        end
+      end
+      reached = columns;
+    end
   endtask
 
   // s_axis_space[k] must be low while a configuration packet of engine k is open or waiting in its

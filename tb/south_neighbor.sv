@@ -8,6 +8,7 @@ module south_neighbor #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        abandon,
+  input  int          test_index,
   input  int          ready_percent,
   input  int          delay_min,
   input  int          delay_max,
@@ -64,19 +65,18 @@ module south_neighbor #(
     return count;
   endfunction
 
-  initial begin
+  task automatic load_case();
     int return_count;
-    errors = 0;
-    states_total = load(case_file($sformatf("link_out_%0d.hex", INDEX)), expected);
-    return_count = load(case_file($sformatf("link_in_%0d.hex", INDEX)), returned);
+    states_total = load(case_file(test_index, $sformatf("link_out_%0d.hex", INDEX)), expected);
+    return_count = load(case_file(test_index, $sformatf("link_in_%0d.hex", INDEX)), returned);
     if (return_count != states_total) begin
       $display("BENCH ERROR: engine %0d has %0d outgoing and %0d returned states in the case", INDEX, states_total, return_count);
       errors++;
     end
 
     // far return
-    if (far_return_run() && INDEX == 0) begin
-      far_plan(ENGINES);
+    if (far_return_run(test_index) && INDEX == 0) begin
+      far_plan(ENGINES, test_index);
       if (far_handoff < 0) begin
         $display("BENCH ERROR: engine 0 has no hand-off with a word boundary before its return");
         errors++;
@@ -87,6 +87,15 @@ module south_neighbor #(
             expected[n][47:0] += FAR_STEP;
         end
       end
+    end
+  endtask
+
+  initial begin
+    errors = 0;
+    load_case();
+    forever begin
+      @(test_index);
+      load_case();
     end
   end
 

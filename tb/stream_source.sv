@@ -7,6 +7,7 @@ module stream_source #(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               abandon,
+  input  int                 test_index,
   input  int                 gap_percent,
   input  int                 random_order,
   input  int                 interleave_percent,
@@ -65,19 +66,22 @@ module stream_source #(
     return int'(random_state % range);
   endfunction
 
-  // file and packet list
-  initial begin
+  // file and packet list of the test's case
+  task automatic load_case();
     string name;
     int start;
 
-    errors = 0;
     beats_total = 0;
+    packet_first.delete();
+    packet_length.delete();
+    packet_zero.delete();
+    next_packet.delete();
     for (int i = 0; i < DEPTH; i++)
       beats[i] = {3'b111, 69'd0};
-    name = case_file("stream.hex");
+    name = case_file(test_index, "stream.hex");
     if (!file_readable(name)) begin
       $display("BENCH ERROR: cannot read %s", name);
-      errors = 1;
+      errors++;
     end else begin
       $readmemh(name, beats);
     end
@@ -90,8 +94,8 @@ module stream_source #(
 
     for (int i = 0; i < 32768; i++)
       counts[i] = {1'b1, 32'd0};
-    if (file_readable(case_file("counts.hex")))
-      $readmemh(case_file("counts.hex"), counts);
+    if (file_readable(case_file(test_index, "counts.hex")))
+      $readmemh(case_file(test_index, "counts.hex"), counts);
     if (int'(counts[1][31:0]) != beats_total) begin
       $display("BENCH ERROR: stream.hex has %0d lines, counts.hex says %0d", beats_total, counts[1][31:0]);
       errors++;
@@ -133,10 +137,19 @@ module stream_source #(
         next_packet[tail[dest]] = p;
       tail[dest] = p;
     end
-    if (far_return_run())
+    if (far_return_run(test_index))
       insert_far_words();
     for (int d = 0; d < 8; d++)
       head[d] = first_packet[d];
+  endtask
+
+  initial begin
+    errors = 0;
+    load_case();
+    forever begin
+      @(test_index);
+      load_case();
+    end
   end
 
   // Zero words for the far return go into engine 0's packet order before the chosen word of its
@@ -149,7 +162,7 @@ module stream_source #(
     int earlier;
     int later;
     int added;
-    far_plan(ENGINES);
+    far_plan(ENGINES, test_index);
     if (far_handoff < 0)
       return;
     p = first_packet[0];
