@@ -210,7 +210,7 @@ bcw_idx                     TR       no_backward_pred ? 4 : 2          bin 0: 0
 cu_coded_flag               FL       1                                 0
 abs_mvd_greater0_flag       FL       1                                 0
 abs_mvd_greater1_flag       FL       1                                 0
-abs_mvd_minus2              EG1      (none)                            bypass
+abs_mvd_minus2              9.3.3    (none)                            bypass, limited EG1 (below)
 mvd_sign_flag               FL       1                                 bypass
 end_of_subset_one_bit       FL       1                                 terminate
 =========================== ======== ================================= ===================================================
@@ -245,10 +245,12 @@ when more vertical than horizontal splits are allowed, 3 when fewer, and otherwi
 neighbours are available and dA = cbWidth / above CbWidth differs from dL = cbHeight / left CbHeight
 (integer division), in which case it is 1 for dA < dL and 2 for dA > dL.
 
-The MVD magnitude is limited to 2^15 in the cases, so the EG1 code of ``abs_mvd_minus2`` has at most
-14 leading ones. Up to that length it is the same code as the limited k-th order Exp-Golomb form
-with a 15-bin prefix limit and a 17-bit escape that some decoders use for this element, so both
-readings decode the cases alike.
+``abs_mvd_minus2`` uses the limited k-th order Exp-Golomb binarisation of clause 9.3.3 with k = 1,
+maxPreExtLen = 15 and log2TransformRange = 17. Up to 14 leading ones it is the EG1 code, a prefix of
+ones closed by a 0 and a suffix one bit longer than the prefix. After 15 ones no 0 follows, and the
+suffix is a 17-bit escape that holds the value minus 65,534. The escape of every magnitude below 2^17
+begins with a 0, so the two codes differ only for a component of -2^17 (``abs_mvd_minus2`` = 2^17 - 2,
+32 bins in place of 34), the one value of lMvd (-2^17 to 2^17 - 1) with that magnitude.
 
 Hand-offs
 ---------
@@ -290,6 +292,11 @@ closes with the last record of the row. Its bins are the engine bins decoded aft
 the CU of that first record, up to and including the last bin of the CU of the last record. The
 terminate bin of the row lies outside the window, as do the south neighbour's bins. A row with a
 single CTU has no window.
+
+The testbench measures the ratio in every row of ``workload``, ``mvd_rate`` and ``edge_rate``. Their
+rows hold inter CUs without hand-offs, every CTU is credited more cycles than the CTU above it, and
+a row's CTUs up to CTU x together are credited at least as many cycles as the CTUs 1 to x + 1 of the
+row above, so that no row waits for the row above.
 
 Case files
 ----------
@@ -355,9 +362,9 @@ Case            Content
 =============== ========================================================================================
 workload        ten rows of 128x128 CTUs, P then B slice, no intra CU, no coded residual, filters off:
                 three rows of 128x128 skip CUs, then rows of smaller CUs down to 8x8 with regular,
-                MMVD, GPM and subblock merge and every AMVP kind (``cu_coded_flag`` 0, one nonzero
-                component per MVD). CIIP needs a coded CU and does not occur. Skip CUs use
-                ``merge_idx`` 1 and each row holds more bins than the row above.
+                MMVD, GPM and subblock merge and every AMVP kind (``cu_coded_flag`` 0). About half
+                the MVDs have one nonzero component and the others two components of magnitude 2
+                or more. CIIP needs a coded CU and does not occur. Skip CUs use ``merge_idx`` 1.
 mixed           I, P and B slices with intra CUs, coded residuals, local dual trees, ``cabac_init_flag``
                 and ``mvd_l1_zero``, followed by three small pictures in chroma formats 2, 0 and 3 and a
                 picture with 15 and 8 reference pictures and NoBackwardPredFlag, in which ``ref_idx`` and
@@ -393,6 +400,26 @@ bank_conflicts  eight rows of sixteen identical 64x64 CTUs, so all the engines d
 row_ends        rows of 64 x 32 samples whose substreams end 0 to 16 bits before a word boundary, every
                 distance on every engine, then a picture 1536 samples wide with two rows per engine of
                 long motion vector differences, each row longer than a substream FIFO
+ref_idx_cmax    a P slice with ten references, then B slices with eleven and ten references in list 0
+                and ten and eleven in list 1, in which every index of each list is coded, so that
+                ``ref_idx`` has 9 or 10 bins. The first AMVP CU codes ``ref_idx_l0`` = 3.
+record_fill     one row of 128 8x8 skip CUs on engine 0, one bin (``cu_skip_flag``) each and no
+                hand-off. The testbench holds ``rec_ready[0]`` low for 3,000 cycles from reset.
+narrow_picture  CTUs of 32 samples: a picture 128 samples wide with SAO (rows 0 and 1), a picture of one
+                CTU (row 2) and a picture 128 samples wide (rows 3 and 4). Row 0 has one CU per CTU and
+                row 3 8x8 skip CUs, so row 1 decodes its CTU 2 wrongly from row 3's bottom entries. The
+                testbench holds the return of row 1's hand-off at the start of its CTU 2 for 2,000
+                cycles and sends the packets of each row only after its engine's row before has ended.
+mvd_escape      a P slice with one reference whose AMVP CUs carry MVD components of -2^17, 2^17 - 1
+                and others near 2^16, so that ``abs_mvd_minus2`` reaches the escape of its code
+mvd_rate        three rows 2,048 samples wide of identical 64x64 CTUs of AMVP CUs whose MVD components
+                are all +-2, each CTU credited at least 15 % more cycles than a CTU of the row above
+edge_rate       P slices with nine references, AMVR and MaxNumMergeCand 1, in rows 2,048 samples wide
+                of identical 64x64 CTUs. Each CTU is quad-split, and its upper 32x32 nodes split TT_VER
+                with a skip CU as first child and AMVP CUs after it, with ``ref_idx`` 0 or 1. In the
+                first picture MaxNumSubblockMergeCand is 1, so the skip CU ends with
+                ``merge_subblock_flag``, and the MVDs are 0. In the second it is 0, so the skip CU has
+                one bin, and the MVD components are 0 and +-1.
 =============== ========================================================================================
 
 The testbench run ``far_return`` decodes ``handoff_phases`` with one return of engine 0 moved far
