@@ -1,7 +1,10 @@
+import random
+
 from config import ENGINES, RowConfig, SLICE_B, SLICE_I, SLICE_P
 from contexts import BASE, CONTEXT_COUNT
 from policy import Policy
 from rows import Sequence
+from syntax import PictureMap, RowCoder, start_contexts
 from weights import WeightTable, WeightedPrediction, flags, weigh
 
 INTER_PRED_IDC_0 = BASE["inter_pred_idc"]
@@ -26,6 +29,47 @@ def add_slice(sequence, picture, config, first_row, count, policy_for_row, accep
 
 # workload
 
+def credited(counts):
+    """Cycles credited to bins: 2 a context-coded bin, 0.5 a bypass bin."""
+    return 2.0 * counts["regular"] + 0.5 * counts["bypass"]
+
+
+def ctu_costs(coder):
+    """Cycles credited to each CTU of a row, from the bin counts at its records (a row or its coder)."""
+    last = {}
+    for ctu_x, counts in coder.record_counts:
+        last[ctu_x] = credited(counts)
+    totals = [last[x] for x in range(coder.config.ctus_in_row())]
+    return [total - previous for total, previous in zip(totals, [0.0] + totals[:-1])]
+
+
+def ctu_cost(config, knobs, seed):
+    """Cycles credited to a CTU whose policy is seeded with seed. The syntax of a CTU depends on its own choices
+    alone, so a picture one CTU wide gives the figure."""
+    single = config.copy(pic_width=config.ctu_size, ctu_row=0, slice_start=1)
+    coder = RowCoder(single, PictureMap(single.pic_width, single.pic_height), start_contexts(single, None),
+                     policy=Policy(0, reseed_per_ctu=seed, **knobs))
+    coder.row()
+    return credited(coder.counts)
+
+
+def ahead_of(above, pool, randomness):
+    """Seeds and costs of a row's CTUs from a pool of (cost, seed). Each CTU is credited more cycles than the CTU
+    above it, and the CTUs up to x together at least as many as those of the row above from 1 to x + 1, so that
+    the row never waits for the row above."""
+    seeds = []
+    costs = []
+    for x in range(len(above)):
+        reach = sum(above[1:x + 2]) - sum(costs)
+        fitting = sorted(entry for entry in pool if entry[0] > above[x] and entry[0] >= reach)
+        if not fitting:
+            raise RuntimeError("no CTU of the pool is credited more than %.1f and %.1f cycles" % (above[x], reach))
+        cost, seed = randomness.choice(fitting[:(len(fitting) + 1) // 2])
+        seeds.append(seed)
+        costs.append(cost)
+    return seeds, costs
+
+
 def workload(seed):
     sequence = Sequence()
     base = RowConfig(pic_width=1024, pic_height=1280, ctu_log2_minus5=2, min_cb_log2=3, min_qt_log2=4,
@@ -42,28 +86,23 @@ def workload(seed):
         {128: 1.0, 64: 0.85, 32: 0.55, 16: 0.3},
         {128: 1.0, 64: 1.0, 32: 0.7, 16: 0.45},
     ]
-    previous = [0]
-
-    def total(coder):
-        return coder.counts["regular"] + coder.counts["bypass"]
-
-    def accept(coder):
-        if total(coder) <= previous[0]:
-            return False
-        previous[0] = total(coder)
-        return True
-
+    randomness = random.Random(seed)
+    above = [0.0] * base.ctus_in_row()
     for row_index, density in enumerate(densities):
         slice_type = SLICE_P if row_index < 5 else SLICE_B
         config = slice_config(base, slice_type, ctu_row=row_index, slice_start=int(row_index in (0, 5)),
                               num_ref_idx_l0=2, num_ref_idx_l1=2 if slice_type == SLICE_B else 0)
         mmvd_share = 0.1 * row_index
-        policy = Policy(seed * 100 + row_index, split_weight=density, no_intra=True,
-                        cu_weights={"skip": 6, "amvp": 1 if row_index >= 3 else 0},
-                        coded_probability=0.0, mvd_style="one", fixed={"merge_idx": 1},
-                        weights={"mmvd_merge_flag": {0: 1 - mmvd_share, 1: mmvd_share},
-                                 "merge_subblock_flag": {0: 4, 1: 1}, "regular_merge_flag": {0: 1, 1: 4}})
-        sequence.add_row(0, config, policy, accept, attempts=200)
+        knobs = dict(split_weight=density, no_intra=True, cu_weights={"skip": 6, "amvp": 1 if row_index >= 3 else 0},
+                     coded_probability=0.0, mvd_style="pairs", fixed={"merge_idx": 1},
+                     weights={"mmvd_merge_flag": {0: 1 - mmvd_share, 1: mmvd_share},
+                              "merge_subblock_flag": {0: 4, 1: 1}, "regular_merge_flag": {0: 1, 1: 4}})
+        first = seed * 100000 + row_index * 1000
+        pool = [(ctu_cost(config, knobs, ctu_seed), ctu_seed) for ctu_seed in range(first, first + 300)]
+        seeds, costs = ahead_of(above, pool, randomness)
+        row = sequence.add_row(0, config, Policy(0, reseed_per_ctu=seeds, **knobs))
+        assert ctu_costs(row) == costs, (row_index, ctu_costs(row), costs)
+        above = costs
     return sequence
 
 
@@ -539,6 +578,229 @@ def row_ends(seed):
     return sequence
 
 
+# reference lists of 10 and 11 entries, where ref_idx has 9 or 10 bins
+
+class ReferenceOrderPolicy(Policy):
+    """Reference indices taken in turn from a list per reference list, restarted with every attempt at the row."""
+
+    def __init__(self, seed, orders, **knobs):
+        Policy.__init__(self, seed, **knobs)
+        self.orders = orders
+        self.coder = None
+
+    def pick(self, coder, name, options, info):
+        if coder is not self.coder:
+            self.coder = coder
+            self.taken = [0, 0]
+        if name == "ref_idx":
+            reference_list = info["reference_list"]
+            order = self.orders[reference_list]
+            value = order[self.taken[reference_list] % len(order)]
+            self.taken[reference_list] += 1
+            return value
+        return Policy.pick(self, coder, name, options, info)
+
+
+def coded_references(coder, reference_list):
+    return {cu["ref_idx"][reference_list] for cu in coder.amvp_cus if cu["ref_coded"][reference_list]}
+
+
+def ref_idx_cmax(seed):
+    sequence = Sequence()
+    base = RowConfig(pic_width=128, pic_height=96, ctu_log2_minus5=0, min_cb_log2=3, min_qt_log2=3, max_bt_log2=5,
+                     max_tt_log2=5, max_mtt_depth=2)
+    # the first AMVP CU of row 0 codes ref_idx_l0 = 3 of 10
+    rows = [(SLICE_P, 10, 0, [3, 9, 0, 8, 1, 7, 2, 6, 4, 5], []),
+            (SLICE_B, 11, 10, [4, 10, 3, 0, 9, 1, 8, 2, 7, 5, 6], [5, 9, 3, 0, 8, 1, 7, 2, 6, 4]),
+            (SLICE_B, 10, 11, [6, 3, 9, 0, 8, 1, 7, 2, 5, 4], [3, 10, 4, 0, 9, 1, 8, 2, 7, 5, 6])]
+    for row, (slice_type, count_l0, count_l1, order_l0, order_l1) in enumerate(rows):
+        config = slice_config(base, slice_type, ctu_row=row, num_ref_idx_l0=count_l0, num_ref_idx_l1=count_l1)
+
+        def accept(coder, counts=(count_l0, count_l1)):
+            return all(coded_references(coder, x) == set(range(counts[x])) for x in (0, 1) if counts[x])
+
+        sequence.add_row(0, config, ReferenceOrderPolicy(seed * 100 + row, [order_l0, order_l1], no_intra=True,
+                                                         split_weight={32: 0.8, 16: 0.6, 8: 0.2},
+                                                         cu_weights={"skip": 1, "amvp": 8},
+                                                         coded_probability=0.0,
+                                                         weights={"sym_mvd_flag": {0: 3, 1: 1}}),
+                         accept, attempts=400)
+    return sequence
+
+
+# a row of one-bin skip CUs that fills the record FIFO
+
+def record_fill(seed):
+    sequence = Sequence()
+    config = slice_config(RowConfig(pic_width=256, pic_height=32, ctu_log2_minus5=0, min_cb_log2=3, min_qt_log2=3,
+                                    max_bt_log2=5, max_tt_log2=5, max_mtt_depth=0, max_num_merge_cand=1,
+                                    max_num_subblock_merge_cand=0, max_num_gpm_merge_cand=0, mmvd_enable=0,
+                                    gpm_enable=0),
+                          SLICE_P, num_ref_idx_l0=1)
+    sequence.add_row(0, config, Policy(seed * 100, split_weight={32: 1.0, 16: 1.0}, cu_weights={"skip": 1},
+                                       no_intra=True, coded_probability=0.0))
+    return sequence
+
+
+# a picture one CTU wide between two wider ones
+
+def narrow_picture(seed):
+    sequence = Sequence()
+    base = slice_config(RowConfig(pic_width=128, pic_height=64, ctu_log2_minus5=0, min_cb_log2=3, min_qt_log2=3,
+                                  max_bt_log2=5, max_tt_log2=5, max_mtt_depth=2), SLICE_B)
+    coarse = dict(split_weight={32: 0.0}, cu_weights={"amvp": 1}, no_intra=True, coded_probability=0.0)
+    medium = dict(split_weight={32: 1.0, 16: 0.5, 8: 0.3}, cu_weights={"skip": 1, "amvp": 1}, no_intra=True,
+                  coded_probability=0.0)
+    fine = dict(split_weight={32: 1.0, 16: 1.0}, split_kinds={"qt": 1}, cu_weights={"skip": 1}, no_intra=True,
+                coded_probability=0.0)
+    # picture P with SAO: one CU per CTU in row 0, so that its bottom entries differ from row 3's
+    picture_p = base.copy(sao_enable=1)
+    sequence.add_row(0, picture_p.copy(ctu_row=0, slice_start=1), Policy(seed * 100, **coarse))
+    sequence.add_row(0, picture_p.copy(ctu_row=1, slice_start=0), Policy(seed * 100 + 1, **medium))
+    # picture Q, one CTU
+    sequence.add_row(1, base.copy(pic_width=32, pic_height=32, ctu_row=0, slice_start=1),
+                     Policy(seed * 100 + 2, **medium))
+    # picture R: 8x8 skip CUs in row 3
+    sequence.add_row(2, base.copy(ctu_row=0, slice_start=1), Policy(seed * 100 + 3, **fine))
+    sequence.add_row(2, base.copy(ctu_row=1, slice_start=0), Policy(seed * 100 + 4, **medium))
+    return sequence
+
+
+# abs_mvd_minus2 at the escape of its code
+
+class MvdScriptPolicy(Policy):
+    """MVDs taken in turn from a list, restarted with every attempt at the row."""
+
+    def __init__(self, seed, mvds, **knobs):
+        Policy.__init__(self, seed, **knobs)
+        self.mvds = mvds
+        self.coder = None
+
+    def pick(self, coder, name, options, info):
+        if coder is not self.coder:
+            self.coder = coder
+            self.taken = 0
+        if name == "mvd":
+            value = self.mvds[self.taken % len(self.mvds)]
+            self.taken += 1
+            return value
+        return Policy.pick(self, coder, name, options, info)
+
+
+ESCAPE_MVDS = [(131071, -65536), (65535, 65534), (-131072, 5), (-131072, -131072), (131071, -131071),
+               (-65537, 98304), (-2, 131070)]
+
+
+def mvd_escape(seed):
+    sequence = Sequence()
+    config = slice_config(RowConfig(pic_width=64, pic_height=32, ctu_log2_minus5=0, min_cb_log2=3, min_qt_log2=3,
+                                    max_bt_log2=5, max_tt_log2=5, max_mtt_depth=2), SLICE_P, num_ref_idx_l0=1)
+    sequence.add_row(0, config, MvdScriptPolicy(seed * 100, ESCAPE_MVDS, split_weight={32: 1.0, 16: 0.5},
+                                                cu_weights={"amvp": 1}, no_intra=True, coded_probability=0.0),
+                     lambda coder: len(coder.amvp_cus) >= len(ESCAPE_MVDS), attempts=100)
+    return sequence
+
+
+# bin rate rows: MVDs of +-2 in both components, and short skip CUs at the top edge
+
+def rising_rows(sequence, picture, configs, make_policy, step, limit, attempts=200):
+    """Rows of identical CTUs, each CTU credited at least step times and at most limit times as many cycles as a
+    CTU of the row above. make_policy(row, attempt) gives the policy of an attempt at a row."""
+    for config in configs:
+        above = max(ctu_costs(sequence.rows[-1])) if sequence.rows else 0.0
+        row_number = len(sequence.rows)
+
+        def accept(coder):
+            costs = ctu_costs(coder)
+            return min(costs) == max(costs) and (not above or step * above <= costs[0] <= limit * above)
+
+        for attempt in range(attempts):
+            try:
+                sequence.add_row(picture, config, make_policy(row_number, attempt), accept, attempts=1)
+            except RuntimeError:
+                continue
+            break
+        else:
+            raise RuntimeError("row %d: no CTU within %.2f to %.2f times the row above" % (row_number, step, limit))
+
+
+class PairPolicy(Policy):
+    """AMVP CUs whose MVD components are all +-2."""
+
+    def pick_mvd(self):
+        return tuple(2 * self.random.choice((-1, 1)) for _ in range(2))
+
+
+def mvd_rate(seed):
+    sequence = Sequence()
+    base = RowConfig(pic_width=2048, pic_height=192, ctu_log2_minus5=1, min_cb_log2=3, min_qt_log2=4, max_bt_log2=6,
+                     max_tt_log2=5, max_mtt_depth=2, sao_enable=0, alf_enable=0)
+    config = slice_config(base, SLICE_B)
+    densities = [{64: 1.0, 32: 0.3}, {64: 1.0, 32: 0.5, 16: 0.1}, {64: 1.0, 32: 0.7, 16: 0.2}]
+
+    def make_policy(row, attempt):
+        return PairPolicy(seed * 1000 + 10 * row + attempt, split_weight=densities[row], reseed_per_ctu=attempt,
+                          cu_weights={"amvp": 1}, no_intra=True, coded_probability=0.0)
+
+    rising_rows(sequence, 0, [config.copy(ctu_row=row, slice_start=int(row == 0)) for row in range(3)], make_policy,
+                1.15, 1.4)
+    return sequence
+
+
+class EdgePolicy(Policy):
+    """Every 64x64 CTU quad-split. The two upper 32x32 nodes split TT_VER, each with a skip CU as its first child
+    and AMVP CUs after it, and the two lower nodes split as the row's pair says. Reference indices are 0 or 1, so
+    that ref_idx codes no bypass bin, and MVD components are taken from a list."""
+
+    def __init__(self, seed, lower_splits, components, **knobs):
+        Policy.__init__(self, seed, **knobs)
+        self.lower_splits = lower_splits
+        self.components = components
+
+    def pick(self, coder, name, options, info):
+        if name == "cu":
+            first = not info["y0"] & 63 and not info["x0"] & 31 and info["width"] == 8
+            return "skip" if first else "amvp"
+        if name == "ref_idx":
+            return self.weighted(options, {0: 1, 1: 1})
+        return Policy.pick(self, coder, name, options, info)
+
+    def pick_split(self, coder, options, info):
+        x, y, width, height = info["x0"] & 63, info["y0"] & 63, info["width"], info["height"]
+        if width == 64:
+            return "qt"
+        if width == 32 and height == 32:
+            return "tt_ver" if y == 0 else self.lower_splits[x // 32]
+        return "none"
+
+    def pick_mvd(self):
+        return tuple(self.random.choice(self.components) for _ in range(2))
+
+
+def edge_rate(seed):
+    sequence = Sequence()
+    base = RowConfig(pic_width=2048, pic_height=256, ctu_log2_minus5=1, min_cb_log2=3, min_qt_log2=5, max_bt_log2=5,
+                     max_tt_log2=5, max_mtt_depth=2, max_num_merge_cand=1, max_num_subblock_merge_cand=0,
+                     max_num_gpm_merge_cand=0, gpm_enable=0, mmvd_enable=0, affine_enable=0, affine_6param_enable=0,
+                     affine_amvr_enable=0, amvr_enable=1, sao_enable=0, alf_enable=0)
+    config = slice_config(base, SLICE_P, num_ref_idx_l0=9)
+    lower = [("none", "none"), ("none", "bt_ver"), ("bt_ver", "bt_ver"), ("bt_ver", "tt_ver"), ("tt_ver", "tt_ver")]
+
+    def policies(first_level, components):
+        start = len(sequence.rows)
+        return lambda row, attempt: EdgePolicy(seed * 1000 + 10 * row + attempt, lower[first_level + row - start],
+                                               components, reseed_per_ctu=attempt, no_intra=True,
+                                               coded_probability=0.0)
+
+    # picture 0: skip CUs that end with merge_subblock_flag, MVDs of 0
+    subblock = config.copy(pic_height=192, max_num_subblock_merge_cand=1)
+    rising_rows(sequence, 0, [subblock.copy(ctu_row=row, slice_start=int(row == 0)) for row in range(3)],
+                policies(0, (0,)), 1.01, 1.5)
+    # picture 1: one-bin skip CUs, MVD components of 0 and +-1 with AMVR
+    rising_rows(sequence, 1, [config.copy(ctu_row=row, slice_start=int(row == 0)) for row in range(4)],
+                policies(1, (-1, 0, 0, 1)), 1.01, 1.5)
+    return sequence
+
 CASES = {
     "workload": (workload, 1),
     "mixed": (mixed, 2),
@@ -549,4 +811,10 @@ CASES = {
     "slow_above": (slow_above, 7),
     "bank_conflicts": (bank_conflicts, 8),
     "row_ends": (row_ends, 9),
+    "ref_idx_cmax": (ref_idx_cmax, 10),
+    "record_fill": (record_fill, 11),
+    "narrow_picture": (narrow_picture, 12),
+    "mvd_escape": (mvd_escape, 13),
+    "mvd_rate": (mvd_rate, 14),
+    "edge_rate": (edge_rate, 15),
 }

@@ -34,7 +34,8 @@ class Policy:
     def pick(self, coder, name, options, info):
         if self.reseed_per_ctu is not None and coder.ctu_x != self.current_ctu:
             self.current_ctu = coder.ctu_x
-            self.random.seed(self.reseed_per_ctu)
+            seeds = self.reseed_per_ctu
+            self.random.seed(seeds[coder.ctu_x] if isinstance(seeds, list) else seeds)
         if name == "split":
             return self.pick_split(coder, options, info)
         if name == "cu":
@@ -86,7 +87,9 @@ class Policy:
         return self.random.randint(5000, 1 << 15)
 
     def pick_mvd(self):
-        if self.mvd_style == "one":
+        if self.mvd_style == "pairs" and self.chance(0.5):
+            return tuple(max(2, self.pick_magnitude()) * self.random.choice((-1, 1)) for _ in range(2))
+        if self.mvd_style in ("one", "pairs"):
             value = self.pick_magnitude() * self.random.choice((-1, 1))
             return (value, 0) if self.chance(0.5) else (0, value)
         components = []
