@@ -11,35 +11,35 @@ module prefetch_buffer #(
   input  logic             out_ready
 );
 
-  // The memory output holds its word until the next read, so it serves as a third entry. A read
-  // is issued only when a register is sure to take the word on the output, so out_ready never
-  // reaches the read enable.
+  // The memory output is valid only in the cycle after a read, so every fetched word goes into a
+  // register at once. A read is issued only when one of the three registers is sure to be free for
+  // its word, so out_ready never reaches the read enable.
   logic             fetched;
-  logic             held;
   logic             second_valid;
   logic [WIDTH-1:0] second_data;
-  logic             available;
+  logic             third_valid;
+  logic [WIDTH-1:0] third_data;
   logic             head_free;
 
-  assign available = fetched | held;
   assign head_free = ~out_valid | out_ready;
-  assign fetch = stored & (~available | ~out_valid | ~second_valid);
+  assign fetch = stored & ~third_valid & ~(fetched & out_valid & second_valid);
 
+  // occupancy, oldest word first: out, second, third, then the word on fetch_data
   always_ff @(posedge clk) begin
     if (rst) begin
       fetched <= 1'b0;
-      held <= 1'b0;
       out_valid <= 1'b0;
       second_valid <= 1'b0;
+      third_valid <= 1'b0;
     end else begin
       fetched <= fetch;
       if (head_free) begin
-        out_valid <= second_valid | available;
-        second_valid <= second_valid & available;
-        held <= 1'b0;
+        out_valid <= second_valid | fetched;
+        second_valid <= second_valid & (third_valid | fetched);
+        third_valid <= 1'b0;
       end else begin
-        second_valid <= second_valid | available;
-        held <= second_valid & available;
+        second_valid <= second_valid | fetched;
+        third_valid <= third_valid | (second_valid & fetched);
       end
     end
   end
@@ -47,13 +47,26 @@ module prefetch_buffer #(
   always_ff @(posedge clk) begin
     if (head_free && second_valid)
       out_data <= second_data;
-    else if (head_free && available)
+    else if (head_free && fetched)
       out_data <= fetch_data;
   end
 
+  // the third register is full only while fetched is low
   always_ff @(posedge clk) begin
-    if (available && (head_free ? second_valid : !second_valid))
+    if (head_free && third_valid)
+      second_data <= third_data;
+    else if (fetched && (head_free ? second_valid : !second_valid))
       second_data <= fetch_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!head_free && second_valid && fetched)
+      third_data <= fetch_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (!(third_valid && (fetched || !second_valid)));
   end
 
 endmodule
