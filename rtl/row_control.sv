@@ -123,6 +123,18 @@ module row_control #(
       next_allowed <= (advance ? allowed_after : allowed) && deciding;
   end
 
+  // A row ends, showing 2,048 columns, only after the row before it has ended. Otherwise a row
+  // narrower than the row before would let the rows after it write columns that the row before
+  // has still to read or write.
+  logic previous_ended;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      previous_ended <= 1'b0;
+    else
+      previous_ended <= (previous_current && previous_retired_columns >= 12'd2048) || previous_later;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= S_CONFIG;
@@ -219,7 +231,7 @@ module row_control #(
             state <= S_RETIRE;
         end
         default: begin
-          if (all_retired && snapshot_written && !ctu_retired) begin
+          if (all_retired && snapshot_written && !ctu_retired && previous_ended) begin
             row_finished <= 1'b1;
             state <= S_CONFIG;
           end
