@@ -51,16 +51,17 @@ module prefetch_buffer #(
       out_data <= fetch_data;
   end
 
-  // the third register is full only while fetched is low
+  // The third register is full only while fetched is low. The data registers also load words that
+  // their valid flags then ignore, which keeps out_ready off the third register's enable.
   always_ff @(posedge clk) begin
     if (head_free && third_valid)
       second_data <= third_data;
-    else if (fetched && (head_free ? second_valid : !second_valid))
+    else if (fetched && (head_free || !second_valid))
       second_data <= fetch_data;
   end
 
   always_ff @(posedge clk) begin
-    if (!head_free && second_valid && fetched)
+    if (fetched && second_valid)
       third_data <= fetch_data;
   end
 
