@@ -527,8 +527,8 @@ module syntax_sequencer (
   endfunction
 
   // TR code with one context_index-coded bin; the second bin rides on the first as a bypass bin
-  function automatic step_t step_tr(input logic [5:0] next_element, input logic [6:0] context_index, input logic [2:0] c_max);
-    return step_request(next_element, K_REGULAR, context_index, 5'd0, (c_max >= 3'd2) ? 2'b10 : 2'b00);
+  function automatic step_t step_tr(input logic [5:0] next_element, input logic [6:0] context_index, input logic [3:0] c_max);
+    return step_request(next_element, K_REGULAR, context_index, 5'd0, (c_max >= 4'd2) ? 2'b10 : 2'b00);
   endfunction
 
   // coding tree: what follows split_cu_flag = 1, split_qt_flag = 0 and a known direction
@@ -1254,7 +1254,7 @@ module syntax_sequencer (
         E_SMVD: step = lists_start(cu_idc, bin_value, 2'd1);
         E_REF0: begin
           if (bin_value && (cu_list ? num_ref_l1 : num_ref_l0) > 4'd2)
-            step = step_tr(E_REF1, C_REF + 7'd1, 3'((cu_list ? num_ref_l1 : num_ref_l0) - 4'd2));
+            step = step_tr(E_REF1, C_REF + 7'd1, (cu_list ? num_ref_l1 : num_ref_l0) - 4'd2);
           else
             step = after_tr_field(TR_REF);
         end
