@@ -190,6 +190,7 @@ module engine #(
   logic [255:0] record_value;
   logic [2:0]   record_beats;
   logic         record_space;
+  logic         record_empty;
   logic         record_idle;
 
   record_packer packer (
@@ -199,6 +200,7 @@ module engine #(
     .push_record  (record_value),
     .push_beats   (record_beats),
     .space        (record_space),
+    .empty        (record_empty),
     .idle         (record_idle),
     .record_valid (record_valid),
     .record_data  (record_data),
@@ -273,6 +275,7 @@ module engine #(
   logic [5:0]   lb_count;
   logic [31:0]  lb_entry;
   logic         lb_write_space;
+  logic         lb_write_space_next;
   logic         ctu_close;
   logic         close_space;
   logic         above_available;
@@ -294,6 +297,7 @@ module engine #(
     .write_count       (lb_count),
     .write_entry       (lb_entry),
     .write_space       (lb_write_space),
+    .write_space_next  (lb_write_space_next),
     .close             (ctu_close),
     .close_space       (close_space),
     .retired           (ctu_retired),
@@ -351,6 +355,7 @@ module engine #(
     .record_value        (record_value),
     .record_beats        (record_beats),
     .record_space        (record_space),
+    .record_empty        (record_empty),
     .record_idle         (record_idle),
     .store_write         (store_write),
     .store_x             (store_x),
@@ -380,6 +385,7 @@ module engine #(
     .lb_write_count      (lb_count),
     .lb_write_entry      (lb_entry),
     .lb_write_space      (lb_write_space),
+    .lb_write_space_next (lb_write_space_next),
     .ctu_close           (ctu_close),
     .close_space         (close_space),
     .above_available     (above_available),

@@ -19,6 +19,7 @@ module line_buffer_client (
   input  logic [5:0]  write_count,
   input  logic [31:0] write_entry,
   output logic        write_space,
+  output logic        write_space_next,
   input  logic        close,
   output logic        close_space,
   output logic        retired,
@@ -178,12 +179,15 @@ module line_buffer_client (
   logic [1:0]  write_head;
   logic [1:0]  write_tail;
   logic [2:0]  write_queued;
+  logic [2:0]  write_queued_next;
   logic        write_issue;
 
   always_comb begin
     write_issue = (write_queued != 3'd0) && (write_credits != 2'd0) && (reads_outstanding == 3'd0)
                   && !read_issue && !lb_read_valid;
+    write_queued_next = write_queued + {2'b0, write} - {2'b0, write_issue};
     write_space = (write_queued < 3'd3);
+    write_space_next = (write_queued_next < 3'd3);
   end
 
   always_ff @(posedge clk) begin
@@ -203,13 +207,18 @@ module line_buffer_client (
         write_tail <= write_tail + 2'd1;
       if (write_issue)
         write_head <= write_head + 2'd1;
-      write_queued <= write_queued + {2'b0, write} - {2'b0, write_issue};
+      write_queued <= write_queued_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_issue)
       {lb_write_column, lb_write_count, lb_write_entry} <= write_queue[write_head];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (!(write && write_queued == 3'd4));
   end
 
   // credits and outstanding reads

@@ -5,6 +5,7 @@ module record_packer (
   input  logic [255:0] push_record,
   input  logic [2:0]   push_beats,
   output logic         space,
+  output logic         empty,
   output logic         idle,
   output logic         record_valid,
   output logic [63:0]  record_data,
@@ -20,12 +21,22 @@ module record_packer (
   logic         out_free;
   logic         take_pending;
   logic         take_push;
+  logic         pending_next;
+  logic         output_next;
 
+  // Space and emptiness are those after this cycle's push, because the sequencer registers them
+  // before it issues the next bin.
   always_comb begin
     out_free = !record_valid || record_ready;
     take_pending = out_free && (rest_count == 2'd0) && pending_valid;
     take_push = out_free && (rest_count == 2'd0) && !pending_valid && push;
-    space = !pending_valid;
+    if (take_pending)
+      pending_next = push;
+    else
+      pending_next = pending_valid || (push && !take_push);
+    output_next = !out_free || (rest_count != 2'd0) || take_pending || take_push;
+    space = !pending_next;
+    empty = !pending_next && !output_next;
     idle = !record_valid && (rest_count == 2'd0) && !pending_valid;
   end
 
@@ -74,10 +85,8 @@ module record_packer (
   always_ff @(posedge clk) begin
     if (rst)
       pending_valid <= 1'b0;
-    else if (take_pending)
-      pending_valid <= push;
-    else if (push && !take_push)
-      pending_valid <= 1'b1;
+    else
+      pending_valid <= pending_next;
   end
 
   always_ff @(posedge clk) begin
@@ -85,6 +94,11 @@ module record_packer (
       pending_record <= push_record;
       pending_beats <= push_beats;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (!(push && pending_valid && !take_pending));
   end
 
 endmodule

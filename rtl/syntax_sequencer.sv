@@ -40,6 +40,7 @@ module syntax_sequencer (
   output logic [255:0] record_value,
   output logic [2:0]   record_beats,
   input  logic         record_space,
+  input  logic         record_empty,
   input  logic         record_idle,
 
   // neighbor store
@@ -73,6 +74,7 @@ module syntax_sequencer (
   output logic [5:0]   lb_write_count,
   output logic [31:0]  lb_write_entry,
   input  logic         lb_write_space,
+  input  logic         lb_write_space_next,
   output logic         ctu_close,
   input  logic         close_space,
   output logic         above_available,
@@ -1677,7 +1679,7 @@ module syntax_sequencer (
         end
       end
       E_LEAF: begin
-        if (!cu_init_pending && !inflight_valid) begin
+        if (!cu_init_pending && !inflight_valid && lb_write_space) begin
           slow_leaf = 1'b1;
           if (skip_coded(node.lw, node.lh, node.mode)) begin
             slow_leaf_skip = 1'b1;
@@ -1840,6 +1842,18 @@ module syntax_sequencer (
     end
   end
 
+  // A bypass request that ends a CU pushes its record at its response, which can come in the cycle
+  // in which the next request is accepted. While such a push is due, a bin is issued only into an
+  // empty packer, so that the push and the bin's own push both find room.
+  logic record_committed;
+
+  always_comb begin
+    if (accept)
+      record_committed = accept_bypass && step_candidate[0].cu_end && !step_candidate[0].handoff;
+    else
+      record_committed = inflight_valid && !response_valid && inflight_cu_end && !inflight_handoff;
+  end
+
   // main sequential logic
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1859,7 +1873,7 @@ module syntax_sequencer (
       ctu_change <= 1'b0;
       ctu_x <= '1;
     end else begin
-      issue_ok <= record_space && lb_write_space;
+      issue_ok <= record_space && lb_write_space_next && (record_empty || !record_committed);
       stack_changed <= 1'b0;
       ctu_change <= enter_root_now;
       virtual_pending <= 1'b0;
