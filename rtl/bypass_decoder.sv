@@ -18,7 +18,7 @@ module bypass_decoder (
   localparam logic [2:0] KIND_FIXED  = 3'd2;
   localparam logic [2:0] KIND_UNARY  = 3'd3;
   localparam logic [2:0] KIND_GOLOMB = 3'd4;
-  localparam logic [4:0] PREFIX_LIMIT = 5'd16;
+  localparam logic [4:0] PREFIX_LIMIT = 5'd15;
 
   logic [2:0]  held_kind;
   logic [4:0]  held_length;
@@ -70,6 +70,9 @@ module bypass_decoder (
   // Binarisation, one bin at a time. The accumulator minus one is carried beside it, so the
   // Exp-Golomb value needs no subtractor after the bins. That value is only taken at the last bin,
   // which for Exp-Golomb is always a suffix bin.
+  // After 15 prefix ones the limited code has a 17-bit escape instead of a terminating 0. Its first
+  // bit is taken where the 0 would stand and seeds the accumulator with 1 or 2, so the 16 bits
+  // after it complete the value as the suffix of a 16th prefix length would.
   function automatic logic [42:0] advance(
     input logic [2:0]  step_kind_f,
     input logic [4:0]  cmax,
@@ -106,8 +109,8 @@ module bypass_decoder (
     end else begin
       next_suffix      = 1'b1;
       next_count       = count + 5'd1;
-      next_accumulator = 18'd1;
-      next_decrement   = 18'd0;
+      next_accumulator = {16'd0, bin, !bin};
+      next_decrement   = {17'd0, bin};
     end
     return {done, next_suffix, next_count, next_accumulator, next_decrement};
   endfunction
