@@ -5,6 +5,9 @@ module bypass_decoder (
   input  logic        step,
   input  logic [2:0]  kind,
   input  logic [4:0]  length,
+  input  logic        seed,
+  input  logic [3:0]  seed_mask,
+  input  logic        seed_bin,
   input  logic [8:0]  range,
   input  logic [8:0]  offset,
   input  logic [1:0]  bits,
@@ -12,12 +15,17 @@ module bypass_decoder (
   output logic [8:0]  offset_next,
   output logic [1:0]  consumed,
   output logic        last,
-  output logic [17:0] value
+  output logic [17:0] value,
+  output logic        seed_last,
+  output logic [17:0] mvd_x_magnitude,
+  output logic        mvd_x_negative,
+  output logic [17:0] mvd_y_magnitude,
+  output logic        mvd_y_negative
 );
 
-  localparam logic [2:0] KIND_FIXED  = 3'd2;
-  localparam logic [2:0] KIND_UNARY  = 3'd3;
-  localparam logic [2:0] KIND_GOLOMB = 3'd4;
+  localparam logic [2:0] KIND_FIXED = 3'd2;
+  localparam logic [2:0] KIND_UNARY = 3'd3;
+  localparam logic [2:0] KIND_MVD   = 3'd4;
   localparam logic [4:0] PREFIX_LIMIT = 5'd15;
 
   logic [2:0]  held_kind;
@@ -25,14 +33,12 @@ module bypass_decoder (
   logic        held_suffix;
   logic [4:0]  held_count;
   logic [17:0] held_accumulator;
-  logic [17:0] held_decrement;
 
   logic [2:0]  step_kind;
   logic [4:0]  step_length;
   logic        first_suffix;
   logic [4:0]  first_count;
   logic [17:0] first_accumulator;
-  logic [17:0] first_decrement;
 
   // first bin state: fresh request or the held one
   always_comb begin
@@ -41,14 +47,12 @@ module bypass_decoder (
     first_suffix      = held_suffix;
     first_count       = held_count;
     first_accumulator = held_accumulator;
-    first_decrement   = held_decrement;
     if (start) begin
       step_kind         = kind;
       step_length       = length;
       first_suffix      = kind == KIND_FIXED;
       first_count       = (kind == KIND_FIXED) ? length : 5'd0;
       first_accumulator = 18'd0;
-      first_decrement   = '1;
     end
   end
 
@@ -67,101 +71,145 @@ module bypass_decoder (
   assign bin1    = trial1 >= {1'b0, range};
   assign offset1 = bin1 ? 9'(trial1 - {1'b0, range}) : trial1[8:0];
 
-  // Binarisation, one bin at a time. The accumulator minus one is carried beside it, so the
-  // Exp-Golomb value needs no subtractor after the bins. That value is only taken at the last bin,
-  // which for Exp-Golomb is always a suffix bin.
-  // After 15 prefix ones the limited code has a 17-bit escape instead of a terminating 0. Its first
-  // bit is taken where the 0 would stand and seeds the accumulator with 1 or 2, so the 16 bits
-  // after it complete the value as the suffix of a 16th prefix length would.
-  function automatic logic [42:0] advance(
+  // Binarisation, one bin at a time. An MVD tail is a list of up to four parts (x magnitude, x sign,
+  // y magnitude, y sign) kept as a mask in the length field, and a part that ends on one bin lets
+  // the next part start on the following bin of the same step.
+  // A magnitude is the limited EGk code of abs_mvd_minus2 with the 2 added: the accumulator starts
+  // at 1 where the prefix ends, so after the suffix it holds the magnitude itself. After 15 prefix
+  // ones the code has a 17-bit escape instead of a terminating 0. Its first bit is taken where the
+  // 0 would stand and starts the accumulator at 2 when set, so the 16 bits after it complete the
+  // magnitude as the suffix of a 16th prefix length would.
+  typedef struct packed {
+    logic        done;
+    logic [4:0]  length;
+    logic        suffix;
+    logic [4:0]  count;
+    logic [17:0] accumulator;
+    logic [3:0]  finished;
+    logic [17:0] magnitude;
+  } bin_result_t;
+
+  function automatic bin_result_t advance(
     input logic [2:0]  step_kind_f,
-    input logic [4:0]  cmax,
+    input logic [4:0]  length_f,
     input logic        suffix,
     input logic [4:0]  count,
     input logic [17:0] accumulator,
-    input logic [17:0] decrement,
     input logic        bin
   );
-    logic        next_suffix;
-    logic [4:0]  next_count;
-    logic [17:0] next_accumulator;
-    logic [17:0] next_decrement;
-    logic        done;
-    next_suffix      = suffix;
-    next_count       = count;
-    next_accumulator = accumulator;
-    next_decrement   = decrement;
-    done             = 1'b0;
+    bin_result_t result;
+    logic        magnitude_part;
+    logic [3:0]  part;
+    logic        part_done;
+    result = '{done: 1'b0, length: length_f, suffix: suffix, count: count, accumulator: accumulator,
+               finished: 4'd0, magnitude: {accumulator[16:0], bin}};
+    part[0] = length_f[0];
+    part[1] = !length_f[0] && length_f[1];
+    part[2] = (length_f[1:0] == 2'd0) && length_f[2];
+    part[3] = (length_f[2:0] == 3'd0) && length_f[3];
+    magnitude_part = (step_kind_f == KIND_MVD) && (part[0] || part[2]);
+    part_done = 1'b0;
     if (suffix) begin
-      next_accumulator = {accumulator[16:0], bin};
-      next_decrement   = bin ? {accumulator[16:0], 1'b0} : {decrement[16:0], 1'b1};
-      next_count       = count - 5'd1;
-      done             = count <= 5'd1;
+      result.accumulator = {accumulator[16:0], bin};
+      result.count       = count - 5'd1;
+      part_done          = count <= 5'd1;
     end else if (step_kind_f == KIND_UNARY) begin
       if (bin) begin
-        next_count = count + 5'd1;
-        done       = (count + 5'd1) == cmax;
+        result.count = count + 5'd1;
+        part_done    = (count + 5'd1) == length_f;
       end else begin
-        done = 1'b1;
+        part_done = 1'b1;
       end
+    end else if (step_kind_f == KIND_MVD && !magnitude_part) begin
+      part_done = 1'b1;
     end else if (bin && (count != PREFIX_LIMIT)) begin
-      next_count = count + 5'd1;
+      result.count = count + 5'd1;
     end else begin
-      next_suffix      = 1'b1;
-      next_count       = count + 5'd1;
-      next_accumulator = {16'd0, bin, !bin};
-      next_decrement   = {17'd0, bin};
+      result.suffix      = 1'b1;
+      result.count       = count + 5'd1;
+      result.accumulator = {16'd0, bin, !bin};
     end
-    return {done, next_suffix, next_count, next_accumulator, next_decrement};
+    if (step_kind_f == KIND_MVD) begin
+      if (part_done) begin
+        result.finished    = part;
+        result.length      = {1'b0, length_f[3:0] & ~part};
+        result.suffix      = 1'b0;
+        result.count       = 5'd0;
+        result.accumulator = 18'd0;
+      end
+      result.done = part_done && (result.length[3:0] == 4'd0);
+    end else begin
+      result.done = part_done;
+    end
+    return result;
   endfunction
 
-  logic        done0;
-  logic        suffix0;
-  logic [4:0]  count0;
-  logic [17:0] accumulator0;
-  logic [17:0] decrement0;
-  logic        done1;
-  logic        suffix1;
-  logic [4:0]  count1;
-  logic [17:0] accumulator1;
-  logic [17:0] decrement1;
+  bin_result_t first;
+  bin_result_t second_bin;
+  bin_result_t seeded;
   logic        second;
-  logic [4:0]  final_count;
-  logic [17:0] final_accumulator;
-  logic [17:0] final_decrement;
-  logic [17:0] golomb_value;
+  bin_result_t final_state;
 
-  assign {done0, suffix0, count0, accumulator0, decrement0} = advance(step_kind, step_length, first_suffix, first_count,
-                                                                     first_accumulator, first_decrement, bin0);
-  assign {done1, suffix1, count1, accumulator1, decrement1} = advance(step_kind, step_length, suffix0, count0,
-                                                                     accumulator0, decrement0, bin1);
+  assign first      = advance(step_kind, step_length, first_suffix, first_count, first_accumulator, bin0);
+  assign second_bin = advance(step_kind, first.length, first.suffix, first.count, first.accumulator, bin1);
+  assign seeded     = advance(KIND_MVD, {1'b0, seed_mask}, 1'b0, 5'd0, 18'd0, seed_bin);
 
-  assign second            = !done0 && two_bits;
-  assign last              = second ? done1 : done0;
-  assign consumed          = second ? 2'd2 : 2'd1;
-  assign offset_next       = second ? offset1 : offset0;
-  assign final_count       = second ? count1 : count0;
-  assign final_accumulator = second ? accumulator1 : accumulator0;
-  assign final_decrement   = second ? decrement1 : decrement0;
-  assign golomb_value      = second ? {decrement0[16:0], bin1} : {first_decrement[16:0], bin0};
+  assign second      = !first.done && two_bits;
+  assign final_state = second ? second_bin : first;
+  assign last        = final_state.done;
+  assign consumed    = second ? 2'd2 : 2'd1;
+  assign offset_next = second ? offset1 : offset0;
+  assign seed_last   = seeded.done;
 
   always_comb begin
-    case (step_kind)
-      KIND_UNARY:  value = {13'd0, final_count};
-      KIND_GOLOMB: value = golomb_value;
-      default:     value = final_accumulator;
-    endcase
+    if (step_kind == KIND_UNARY)
+      value = {13'd0, final_state.count};
+    else
+      value = final_state.accumulator;
   end
 
   always_ff @(posedge clk) begin
     if (step) begin
       held_kind        <= step_kind;
-      held_length      <= step_length;
-      held_suffix      <= second ? suffix1 : suffix0;
-      held_count       <= final_count;
-      held_accumulator <= final_accumulator;
-      held_decrement   <= final_decrement;
+      held_length      <= final_state.length;
+      held_suffix      <= final_state.suffix;
+      held_count       <= final_state.count;
+      held_accumulator <= final_state.accumulator;
+    end else if (seed) begin
+      held_kind        <= KIND_MVD;
+      held_length      <= seeded.length;
+      held_suffix      <= seeded.suffix;
+      held_count       <= seeded.count;
+      held_accumulator <= seeded.accumulator;
     end
+  end
+
+  // MVD parts, taken as each ends
+  logic [3:0] ended_first;
+  logic [3:0] ended_second;
+
+  always_comb begin
+    ended_first  = (step || seed) ? (step ? first.finished : seeded.finished) : 4'd0;
+    ended_second = (step && second) ? second_bin.finished : 4'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ended_second[0])
+      mvd_x_magnitude <= second_bin.magnitude;
+    else if (ended_first[0])
+      mvd_x_magnitude <= step ? first.magnitude : seeded.magnitude;
+    if (ended_second[1])
+      mvd_x_negative <= bin1;
+    else if (ended_first[1])
+      mvd_x_negative <= step ? bin0 : seed_bin;
+    if (ended_second[2])
+      mvd_y_magnitude <= second_bin.magnitude;
+    else if (ended_first[2])
+      mvd_y_magnitude <= step ? first.magnitude : seeded.magnitude;
+    if (ended_second[3])
+      mvd_y_negative <= bin1;
+    else if (ended_first[3])
+      mvd_y_negative <= step ? bin0 : seed_bin;
   end
 
 endmodule

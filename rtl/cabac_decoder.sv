@@ -30,10 +30,15 @@ module cabac_decoder (
   input  logic [6:0]  request_context,
   input  logic [4:0]  request_length,
   input  logic [1:0]  request_then_bypass,
+  input  logic [3:0]  request_tail,
   output logic        response_valid,
   output logic        response_bin,
   output logic        response_bypass_bin,
   output logic [17:0] response_value,
+  output logic [17:0] response_mvd_x,
+  output logic        response_mvd_x_negative,
+  output logic [17:0] response_mvd_y,
+  output logic        response_mvd_y_negative,
 
   output logic [43:0] state,
   input  logic        load_state,
@@ -128,6 +133,7 @@ module cabac_decoder (
   logic [6:0]  pending_context;
   logic [4:0]  pending_length;
   logic [1:0]  pending_then_bypass;
+  logic [3:0]  pending_tail;
 
   logic        free;
   logic        accept;
@@ -136,13 +142,16 @@ module cabac_decoder (
   logic [6:0]  operation_context;
   logic [4:0]  operation_length;
   logic [1:0]  operation_then_bypass;
+  logic [3:0]  operation_tail;
   logic        operation_regular;
   logic        operation_terminate;
   logic        operation_bypass;
   logic        begin_bypass;
 
+  // A regular bin with an MVD tail takes no request before the tail ends, since the sequencer has
+  // already moved on to the element after the tail.
   assign free          = (phase == PHASE_IDLE) && !busy;
-  assign request_ready = !pending_valid && (free || (phase == PHASE_UPDATE));
+  assign request_ready = !pending_valid && (free || (phase == PHASE_UPDATE && !held_tail_valid));
   assign accept        = request_valid && request_ready;
 
   assign operation_valid       = pending_valid || (free && request_valid);
@@ -150,6 +159,7 @@ module cabac_decoder (
   assign operation_context     = pending_valid ? pending_context : request_context;
   assign operation_length      = pending_valid ? pending_length : request_length;
   assign operation_then_bypass = pending_valid ? pending_then_bypass : request_then_bypass;
+  assign operation_tail        = pending_valid ? pending_tail : request_tail;
   assign operation_regular     = operation_kind == KIND_REGULAR;
   assign operation_terminate   = operation_kind == KIND_TERMINATE;
   assign operation_bypass      = !operation_regular && !operation_terminate;
@@ -173,6 +183,7 @@ module cabac_decoder (
       pending_context     <= request_context;
       pending_length      <= request_length;
       pending_then_bypass <= request_then_bypass;
+      pending_tail        <= request_tail;
       for (int k = 0; k < 66; k++)
         pending_select[k] <= request_context == 7'(k);
     end
@@ -251,6 +262,8 @@ module cabac_decoder (
   logic [12:0] held_lps_bound;
   logic [2:0]  held_shift;
   logic        held_then_bypass;
+  logic [3:0]  held_tail;
+  logic        held_tail_valid;
 
   always_ff @(posedge clk) begin
     if (begin_decision) begin
@@ -259,6 +272,7 @@ module cabac_decoder (
       held_range   <= range;
       held_offset  <= offset;
       held_half    <= half;
+      held_tail    <= operation_tail;
       if (operation_regular) begin
         held_bin         <= decision_bin;
         held_lps         <= is_lps;
@@ -273,6 +287,13 @@ module cabac_decoder (
         held_then_bypass <= 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      held_tail_valid <= 1'b0;
+    else if (begin_decision)
+      held_tail_valid <= operation_tail != 4'd0;
   end
 
   // cycle B: new range and offset, renormalise, optional bypass bin, adapt the context
@@ -329,21 +350,38 @@ module cabac_decoder (
 
   assign bypass_step = begin_bypass || ((phase == PHASE_BYPASS) && (bit_count != 5'd0));
 
+  // An MVD tail starts with the bypass bin of cycle B and goes on as a bypass request. The
+  // magnitude of the component whose abs_mvd_greater1_flag this is joins the tail when the bin is 1.
+  logic       tail_seed;
+  logic [3:0] tail_mask;
+  logic       tail_last;
+
+  assign tail_seed = update_go && held_tail_valid;
+  assign tail_mask = held_tail | (held_bin ? (held_tail[3] ? 4'b0100 : 4'b0001) : 4'b0000);
+
   bypass_decoder bypass (
-    .clk         (clk),
-    .rst         (rst),
-    .start       (begin_bypass),
-    .step        (bypass_step),
-    .kind        (operation_kind),
-    .length      (operation_length),
-    .range       (range),
-    .offset      (offset),
-    .bits        (bits[15:14]),
-    .two_bits    (bit_count >= 5'd2),
-    .offset_next (bypass_offset),
-    .consumed    (bypass_consumed),
-    .last        (bypass_last),
-    .value       (bypass_value)
+    .clk             (clk),
+    .rst             (rst),
+    .start           (begin_bypass),
+    .step            (bypass_step),
+    .kind            (operation_kind),
+    .length          (operation_length),
+    .seed            (tail_seed),
+    .seed_mask       (tail_mask),
+    .seed_bin        (extra_bin),
+    .range           (range),
+    .offset          (offset),
+    .bits            (bits[15:14]),
+    .two_bits        (bit_count >= 5'd2),
+    .offset_next     (bypass_offset),
+    .consumed        (bypass_consumed),
+    .last            (bypass_last),
+    .value           (bypass_value),
+    .seed_last       (tail_last),
+    .mvd_x_magnitude (response_mvd_x),
+    .mvd_x_negative  (response_mvd_x_negative),
+    .mvd_y_magnitude (response_mvd_y),
+    .mvd_y_negative  (response_mvd_y_negative)
   );
 
   // row start reads nine bits into the offset
@@ -373,7 +411,7 @@ module cabac_decoder (
       row_opening     <= 1'b0;
       bypass_response <= 1'b0;
     end else begin
-      bypass_response <= bypass_step && bypass_last;
+      bypass_response <= (bypass_step && bypass_last) || (tail_seed && tail_last);
       if (start_row) begin
         row_opening <= 1'b1;
       end else if (row_open_go) begin
@@ -398,7 +436,7 @@ module cabac_decoder (
         end
         PHASE_UPDATE: begin
           if (update_go) begin
-            phase  <= PHASE_IDLE;
+            phase  <= (held_tail_valid && !tail_last) ? PHASE_BYPASS : PHASE_IDLE;
             range  <= renorm_range;
             offset <= held_then_bypass ? extra_offset : renorm_offset;
           end
@@ -421,7 +459,7 @@ module cabac_decoder (
     end
   end
 
-  assign response_valid      = bypass_response || update_go;
+  assign response_valid      = bypass_response || (update_go && !held_tail_valid);
   assign response_bin        = held_bin;
   assign response_bypass_bin = extra_bin && held_then_bypass;
 

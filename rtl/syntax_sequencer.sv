@@ -18,10 +18,15 @@ module syntax_sequencer (
   output logic [6:0]   request_context,
   output logic [4:0]   request_length,
   output logic [1:0]   request_then_bypass,
+  output logic [3:0]   request_tail,
   input  logic         response_valid,
   input  logic         response_bin,
   input  logic         response_bypass_bin,
   input  logic [17:0]  response_value,
+  input  logic [17:0]  response_mvd_x,
+  input  logic         response_mvd_x_negative,
+  input  logic [17:0]  response_mvd_y,
+  input  logic         response_mvd_y_negative,
   input  logic         busy,
 
   // hand-off
@@ -127,10 +132,6 @@ module syntax_sequencer (
   localparam logic [5:0] E_G0Y = 6'd44;
   localparam logic [5:0] E_G1X = 6'd45;
   localparam logic [5:0] E_G1Y = 6'd46;
-  localparam logic [5:0] E_ABSX = 6'd47;
-  localparam logic [5:0] E_SGNX = 6'd48;
-  localparam logic [5:0] E_ABSY = 6'd49;
-  localparam logic [5:0] E_SGNY = 6'd50;
   localparam logic [5:0] E_MVP = 6'd51;
   localparam logic [5:0] E_AMVR = 6'd52;
   localparam logic [5:0] E_AMVR_P0 = 6'd53;
@@ -144,7 +145,11 @@ module syntax_sequencer (
   localparam logic [2:0] K_TERMINATE = 3'd1;
   localparam logic [2:0] K_FIXED = 3'd2;
   localparam logic [2:0] K_UNARY = 3'd3;
-  localparam logic [2:0] K_GOLOMB = 3'd4;
+
+  // parts of an MVD tail: x magnitude, x sign, y magnitude, y sign
+  localparam logic [3:0] TAIL_X_MAGNITUDE = 4'b0001;
+  localparam logic [3:0] TAIL_X_SIGN = 4'b0010;
+  localparam logic [3:0] TAIL_Y_SIGN = 4'b1000;
 
   // context_index bases
   localparam logic [6:0] C_SPLIT_CU = 7'd0;
@@ -237,6 +242,7 @@ module syntax_sequencer (
     logic [6:0] context_index;
     logic [4:0] length;
     logic [1:0] then_bypass;
+    logic [3:0] tail;
     logic       cu_end;
     logic       handoff;
     logic       enter_child;
@@ -334,14 +340,16 @@ module syntax_sequencer (
   logic [6:0]   req_context;
   logic [4:0]   req_length;
   logic [1:0]   req_then_bypass;
+  logic [3:0]   req_tail;
   logic         issue_ok;
   logic         virtual_pending;
   logic [2:0]   tr_field;
 
   logic         inflight_valid;
   logic [5:0]   inflight_element;
-  logic [2:0]   inflight_kind;
   logic [1:0]   inflight_then_bypass;
+  logic         inflight_regular;
+  logic         inflight_tail;
   logic [2:0]   inflight_tr_field;
   logic         inflight_cu_end;
   logic         inflight_handoff;
@@ -392,7 +400,6 @@ module syntax_sequencer (
   logic         g0x;
   logic         g0y;
   logic         g1x;
-  logic         g1y;
   logic [17:0]  mvd_x_abs;
   logic [17:0]  mvd_y_abs;
   logic         mvd_x_neg;
@@ -531,6 +538,15 @@ module syntax_sequencer (
   // TR code with one context_index-coded bin; the second bin rides on the first as a bypass bin
   function automatic step_t step_tr(input logic [5:0] next_element, input logic [6:0] context_index, input logic [3:0] c_max);
     return step_request(next_element, K_REGULAR, context_index, 5'd0, (c_max >= 4'd2) ? 2'b10 : 2'b00);
+  endfunction
+
+  // abs_mvd_greater1_flag of the last nonzero component, which carries the signs and magnitudes of
+  // the mvd_coding call as a tail decoded from its cycle B on
+  function automatic step_t step_greater1(input logic [5:0] next_element, input logic [3:0] tail);
+    step_t step;
+    step = step_request(next_element, K_REGULAR, C_GREATER1, 5'd0, (tail != 4'd0) ? 2'b11 : 2'b00);
+    step.tail = tail;
+    return step;
   endfunction
 
   // coding tree: what follows split_cu_flag = 1, split_qt_flag = 0 and a known direction
@@ -1263,41 +1279,19 @@ module syntax_sequencer (
         E_G0X: step = step_request(E_G0Y, K_REGULAR, C_GREATER0, 5'd0, 2'b00);
         E_G0Y: begin
           if (g0x)
-            step = step_request(E_G1X, K_REGULAR, C_GREATER1, 5'd0, bin_value ? 2'b00 : 2'b01);
+            step = step_greater1(E_G1X, bin_value ? 4'd0 : TAIL_X_SIGN);
           else if (bin_value)
-            step = step_request(E_G1Y, K_REGULAR, C_GREATER1, 5'd0, 2'b01);
+            step = step_greater1(E_G1Y, TAIL_Y_SIGN);
           else
             step = mvd_end();
         end
         E_G1X: begin
           if (g0y)
-            step = step_request(E_G1Y, K_REGULAR, C_GREATER1, 5'd0, bin_value ? 2'b00 : 2'b11);
-          else if (bin_value)
-            step = step_request(E_ABSX, K_GOLOMB, 7'd0, 5'd0, 2'b00);
+            step = step_greater1(E_G1Y, TAIL_X_SIGN | TAIL_Y_SIGN | (bin_value ? TAIL_X_MAGNITUDE : 4'd0));
           else
             step = mvd_end();
         end
-        E_G1Y: begin
-          if (g0x && g1x)
-            step = step_request(E_ABSX, K_GOLOMB, 7'd0, 5'd0, 2'b00);
-          else if (bin_value)
-            step = step_request(E_ABSY, K_GOLOMB, 7'd0, 5'd0, 2'b00);
-          else if (g0x)
-            step = step_request(E_SGNY, K_FIXED, 7'd0, 5'd1, 2'b00);
-          else
-            step = mvd_end();
-        end
-        E_ABSX: step = step_request(E_SGNX, K_FIXED, 7'd0, 5'd1, 2'b00);
-        E_SGNX: begin
-          if (g0y && g1y)
-            step = step_request(E_ABSY, K_GOLOMB, 7'd0, 5'd0, 2'b00);
-          else if (g0y)
-            step = step_request(E_SGNY, K_FIXED, 7'd0, 5'd1, 2'b00);
-          else
-            step = mvd_end();
-        end
-        E_ABSY: step = step_request(E_SGNY, K_FIXED, 7'd0, 5'd1, 2'b00);
-        E_SGNY: step = mvd_end();
+        E_G1Y: step = mvd_end();
         E_MVP: step = after_mvp();
         E_AMVR: begin
           if (bin_value)
@@ -1320,18 +1314,19 @@ module syntax_sequencer (
     end
   end
 
-  // advance: regular response, bypass accept, or an inferred bin
-  function automatic logic is_bypass_kind(input logic [2:0] kind_f);
-    return kind_f == K_FIXED || kind_f == K_UNARY || kind_f == K_GOLOMB;
+  // Advance: regular response, accept of a request whose continuation is known without its response,
+  // or an inferred bin. Bypass requests and a greater1 flag with an MVD tail advance at their accept.
+  function automatic logic steps_ahead(input logic [2:0] kind_f, input logic [3:0] tail_f);
+    return kind_f == K_FIXED || kind_f == K_UNARY || tail_f != 4'd0;
   endfunction
 
   logic  accept;
-  logic  accept_bypass;
+  logic  accept_ahead;
   logic  response_regular;
   logic  take_step;
   step_t chosen;
   logic  chosen_bin;
-  logic  req_bypass;
+  logic  req_ahead;
   logic  bypass_tail;
   logic [2:0] chosen_select;
   logic [2:0] step_end;
@@ -1342,17 +1337,18 @@ module syntax_sequencer (
     request_context = req_context;
     request_length = req_length;
     request_then_bypass = req_then_bypass;
+    request_tail = req_tail;
     accept = request_valid && request_ready;
-    accept_bypass = accept && req_bypass;
-    response_regular = response_valid && inflight_valid && (inflight_kind == K_REGULAR || inflight_kind == K_TERMINATE);
+    accept_ahead = accept && req_ahead;
+    response_regular = response_valid && inflight_valid && inflight_regular;
     chosen_bin = virtual_pending ? 1'b1 : response_bin;
-    take_step = response_regular || accept_bypass || virtual_pending;
+    take_step = response_regular || accept_ahead || virtual_pending;
 
     // one-hot candidate select
     bypass_tail = response_bypass_bin && inflight_then_bypass[1];
-    chosen_select[0] = !virtual_pending && (accept_bypass || !response_bin);
-    chosen_select[1] = virtual_pending || (!accept_bypass && response_bin && !bypass_tail);
-    chosen_select[2] = !virtual_pending && !accept_bypass && response_bin && bypass_tail;
+    chosen_select[0] = !virtual_pending && (accept_ahead || !response_bin);
+    chosen_select[1] = virtual_pending || (!accept_ahead && response_bin && !bypass_tail);
+    chosen_select[2] = !virtual_pending && !accept_ahead && response_bin && bypass_tail;
     chosen = (step_candidate[0] & {$bits(step_t){chosen_select[0]}})
              | (step_candidate[1] & {$bits(step_t){chosen_select[1]}})
              | (step_candidate[2] & {$bits(step_t){chosen_select[2]}});
@@ -1385,23 +1381,21 @@ module syntax_sequencer (
         end
         E_G0Y: mvd_y_abs_next = {17'b0, response_bin};
         E_G1X: begin
-          if (response_bin)
-            mvd_x_abs_next = 18'd2;
-          if (bypass_applied)
-            mvd_x_neg_next = response_bypass_bin;
+          if (inflight_tail) begin
+            if (response_bin)
+              mvd_x_abs_next = response_mvd_x;
+            mvd_x_neg_next = response_mvd_x_negative;
+          end
         end
         E_G1Y: begin
+          if (g0x && g1x)
+            mvd_x_abs_next = response_mvd_x;
+          if (g0x)
+            mvd_x_neg_next = response_mvd_x_negative;
           if (response_bin)
-            mvd_y_abs_next = 18'd2;
-          if (bypass_applied && inflight_then_bypass == 2'b11)
-            mvd_x_neg_next = response_bypass_bin;
-          else if (bypass_applied)
-            mvd_y_neg_next = response_bypass_bin;
+            mvd_y_abs_next = response_mvd_y;
+          mvd_y_neg_next = response_mvd_y_negative;
         end
-        E_ABSX: mvd_x_abs_next = response_value + 18'd2;
-        E_ABSY: mvd_y_abs_next = response_value + 18'd2;
-        E_SGNX: mvd_x_neg_next = response_value[0];
-        E_SGNY: mvd_y_neg_next = response_value[0];
         default: ;
       endcase
     end
@@ -1514,7 +1508,7 @@ module syntax_sequencer (
             end
           endcase
         end
-        E_G0X, E_G0Y, E_G1X, E_G1Y, E_ABSX, E_SGNX, E_ABSY, E_SGNY: begin
+        E_G0X, E_G0Y, E_G1X, E_G1Y: begin
           case (mvd_slot)
             3'd0: record_next[75:40] = {y_value, x_value};
             3'd1: record_next[111:76] = {y_value, x_value};
@@ -1719,7 +1713,7 @@ module syntax_sequencer (
   always_comb begin
     send = handoff_go;
     send_state = decoder_state;
-    record_push = handoff_go ? handoff_record : (take_step && !accept_bypass && |(chosen_select & step_end))
+    record_push = handoff_go ? handoff_record : (take_step && !accept_ahead && |(chosen_select & step_end))
                   || (response_valid && inflight_valid && inflight_cu_end && !inflight_handoff);
     record_value = handoff_go ? (record | (256'd1 << 21)) : record_next;
     record_beats = beats;
@@ -1849,7 +1843,7 @@ module syntax_sequencer (
 
   always_comb begin
     if (accept)
-      record_committed = accept_bypass && step_candidate[0].cu_end && !step_candidate[0].handoff;
+      record_committed = accept_ahead && step_candidate[0].cu_end && !step_candidate[0].handoff;
     else
       record_committed = inflight_valid && !response_valid && inflight_cu_end && !inflight_handoff;
   end
@@ -1883,11 +1877,12 @@ module syntax_sequencer (
       if (accept) begin
         inflight_valid <= 1'b1;
         inflight_element <= element;
-        inflight_kind <= req_kind;
+        inflight_regular <= !req_ahead;
+        inflight_tail <= req_tail != 4'd0;
         inflight_then_bypass <= req_then_bypass;
         inflight_tr_field <= tr_field;
-        inflight_cu_end <= accept_bypass && step_candidate[0].cu_end;
-        inflight_handoff <= accept_bypass && step_candidate[0].handoff;
+        inflight_cu_end <= accept_ahead && step_candidate[0].cu_end;
+        inflight_handoff <= accept_ahead && step_candidate[0].handoff;
         req_valid <= 1'b0;
       end else if (response_valid) begin
         inflight_valid <= 1'b0;
@@ -1897,10 +1892,11 @@ module syntax_sequencer (
         element <= chosen.element;
         req_valid <= chosen.request;
         req_kind <= chosen.kind;
-        req_bypass <= is_bypass_kind(chosen.kind);
+        req_ahead <= steps_ahead(chosen.kind, chosen.tail);
         req_context <= chosen.context_index;
         req_length <= chosen.length;
         req_then_bypass <= chosen.then_bypass;
+        req_tail <= chosen.tail;
         virtual_pending <= chosen.virtual_bin;
 
         // read only in the element whose step set them, so they load on every step
@@ -1911,19 +1907,21 @@ module syntax_sequencer (
         element <= next_step.element;
         req_valid <= next_step.request;
         req_kind <= next_step.kind;
-        req_bypass <= is_bypass_kind(next_step.kind);
+        req_ahead <= steps_ahead(next_step.kind, next_step.tail);
         req_context <= next_step.context_index;
         req_length <= next_step.length;
         req_then_bypass <= next_step.then_bypass;
+        req_tail <= next_step.tail;
         virtual_pending <= next_step.virtual_bin;
       end else if (element != slow_element || slow_request || slow_virtual) begin
         element <= slow_element;
         req_valid <= slow_request;
         req_kind <= slow_kind;
-        req_bypass <= is_bypass_kind(slow_kind);
+        req_ahead <= steps_ahead(slow_kind, 4'd0);
         req_context <= slow_context;
         req_length <= 5'd0;
         req_then_bypass <= 2'b00;
+        req_tail <= 4'd0;
         virtual_pending <= slow_virtual;
       end
 
@@ -1997,7 +1995,7 @@ module syntax_sequencer (
         cu_affine <= cu_affine_next;
       end
 
-      if ((take_step && !accept_bypass && chosen.leaf_start) || (resume && next_step.leaf_start))
+      if ((take_step && !accept_ahead && chosen.leaf_start) || (resume && next_step.leaf_start))
         cu_merge_skip <= 1'b0;
       if (response_valid && inflight_valid && inflight_element == E_SKIP)
         cu_merge_skip <= response_bin;
@@ -2145,13 +2143,11 @@ module syntax_sequencer (
         E_G0X: g0x <= response_bin;
         E_G0Y: g0y <= response_bin;
         E_G1X: g1x <= response_bin;
-        E_G1Y: g1y <= response_bin;
         default: ;
       endcase
     end
     if (response_valid && inflight_valid && inflight_element == E_G0X) begin
       g1x <= 1'b0;
-      g1y <= 1'b0;
     end
   end
 
