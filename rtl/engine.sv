@@ -280,6 +280,7 @@ module engine #(
 
   // line buffer
   logic [15:0]  want;
+  logic [15:0]  hint;
   logic         lb_write;
   logic [10:0]  lb_column;
   logic [5:0]   lb_count;
@@ -302,6 +303,7 @@ module engine #(
     .next_exists       (next_exists),
     .advance           (advance),
     .want              (want),
+    .hint              (hint),
     .write             (lb_write),
     .write_column      (lb_column),
     .write_count       (lb_count),
@@ -395,6 +397,7 @@ module engine #(
     .root_above              (root_above),
     .root_above_valid        (root_above_valid),
     .want                    (want),
+    .hint                    (hint),
     .lb_write                (lb_write),
     .lb_write_column         (lb_column),
     .lb_write_count          (lb_count),

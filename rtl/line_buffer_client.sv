@@ -10,8 +10,9 @@ module line_buffer_client (
   input  logic        next_exists,
   input  logic        advance,
 
-  // top-edge words wanted by new nodes
+  // top-edge words wanted by new nodes, and words that a node's children may want
   input  logic [15:0] want,
+  input  logic [15:0] hint,
 
   // span writes
   input  logic        write,
@@ -49,6 +50,7 @@ module line_buffer_client (
   logic [9:0]  current_base;
   logic [9:0]  next_base;
   logic [15:0] wanted;
+  logic [15:0] hinted;
   logic [15:0] requested;
   logic        next_requested;
   logic [1:0]  read_credits;
@@ -84,8 +86,15 @@ module line_buffer_client (
       row_opening <= 1'b0;
   end
 
-  // read selection: words of the current CTU first, then the next CTU's first word
+  // Read selection: words of the current CTU first, then the next CTU's first word, then hinted
+  // words. A pending hint is read before any span write, as every pending read is, and hints still
+  // unread are dropped when a split wants its words.
   logic [15:0] read_candidates;
+  logic [15:0] hint_candidates;
+  logic        read_wanted;
+  logic [3:0]  wanted_index;
+  logic        read_hinted;
+  logic [3:0]  hinted_index;
   logic        read_current;
   logic [3:0]  read_index;
   logic        read_next;
@@ -93,15 +102,24 @@ module line_buffer_client (
 
   always_comb begin
     read_candidates = wanted & ~requested;
-    read_current = 1'b0;
-    read_index = 4'd0;
+    hint_candidates = hinted & ~requested;
+    read_wanted = 1'b0;
+    wanted_index = 4'd0;
+    read_hinted = 1'b0;
+    hinted_index = 4'd0;
     for (int i = 15; i >= 0; i--) begin
       if (read_candidates[i]) begin
-        read_current = 1'b1;
-        read_index = 4'(i);
+        read_wanted = 1'b1;
+        wanted_index = 4'(i);
+      end
+      if (hint_candidates[i]) begin
+        read_hinted = 1'b1;
+        hinted_index = 4'(i);
       end
     end
-    read_next = !read_current && above_available && (next_exists || row_opening) && next_allowed && !next_requested;
+    read_next = !read_wanted && above_available && (next_exists || row_opening) && next_allowed && !next_requested;
+    read_current = read_wanted || (read_hinted && !read_next);
+    read_index = read_wanted ? wanted_index : hinted_index;
     read_issue = (read_credits != 2'd0) && (read_current || read_next);
   end
 
@@ -119,24 +137,29 @@ module line_buffer_client (
   end
 
   logic [15:0] want_mask;
+  logic [15:0] hint_mask;
 
   assign want_mask = want & {16{above_available}};
+  assign hint_mask = hint & {16{above_available}};
 
   always_ff @(posedge clk) begin
     if (rst || row_start) begin
       current_base <= '0;
       next_base <= '0;
       wanted <= '0;
+      hinted <= '0;
       requested <= '0;
       next_requested <= 1'b0;
     end else if (advance) begin
       current_base <= next_base;
       next_base <= next_base + {4'b0, words_per_ctu};
       wanted <= {15'b0, above_available};
+      hinted <= '0;
       requested <= {15'b0, next_requested || read_next && read_issue};
       next_requested <= 1'b0;
     end else begin
       wanted <= wanted | want_mask;
+      hinted <= (want_mask != 16'd0) ? 16'd0 : (hinted | hint_mask);
       if (read_issue && read_current)
         requested[read_index] <= 1'b1;
       if (read_issue && read_next)
@@ -163,14 +186,15 @@ module line_buffer_client (
     end
   end
 
-  // responses go to the current CTU's words or to the next CTU's first word
-  logic [3:0] response_offset;
+  // Responses go to the current CTU's words or to the next CTU's first word. A hinted word can still
+  // return after its CTU has ended, and is then dropped.
+  logic [9:0] response_offset;
 
   always_comb begin
-    response_offset = response_word[3:0] - current_base[3:0];
-    top_write = response_valid;
+    response_offset = response_word - current_base;
     top_write_next = (response_word == next_base);
-    top_write_index = response_offset;
+    top_write = response_valid && (top_write_next || (response_offset < {4'b0, words_per_ctu}));
+    top_write_index = response_offset[3:0];
     top_write_data = response_data;
   end
 

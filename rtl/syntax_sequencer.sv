@@ -74,6 +74,7 @@ module syntax_sequencer (
 
   // line buffer client
   output logic [15:0]  want,
+  output logic [15:0]  hint,
   output logic         lb_write,
   output logic [10:0]  lb_write_column,
   output logic [5:0]   lb_write_count,
@@ -828,6 +829,7 @@ module syntax_sequencer (
   step_t      next_step;
   logic       next_ready;
   logic       next_fast;
+  logic       next_word_late;
 
   always_comb begin
     logic skip_now;
@@ -839,6 +841,9 @@ module syntax_sequencer (
     next_ready = !stack_changed && (stack_depth != 4'd0) && !top.chroma_only && !cu_init_pending
                  && (!next_above_available || read_b_above_valid);
     next_fast = next_ready && next_in_picture;
+    next_word_late = !stack_changed && (stack_depth != 4'd0) && !top.chroma_only && !cu_init_pending
+                     && next_above_available && !read_b_above_valid
+                     && (!next_in_picture || (|next_allow) || skip_coded(next_node.lw, next_node.lh, next_node.mode));
     next_step = step_state(E_NEXT);
     if (next_fast && (|next_allow)) begin
       next_step = step_request(E_SPLIT_CU, K_REGULAR,
@@ -1615,7 +1620,9 @@ module syntax_sequencer (
       end
       E_NEXT: begin
         if (quiet && !stack_changed) begin
-          if (stack_depth != 4'd0 && !top.chroma_only) begin
+          if (next_word_late) begin
+            slow_element = E_NEXT;
+          end else if (stack_depth != 4'd0 && !top.chroma_only) begin
             slow_enter_next = !resume;
             slow_element = E_NODE;
           end else if (stack_depth != 4'd0) begin
@@ -1722,8 +1729,10 @@ module syntax_sequencer (
     returned_take = load_state;
   end
 
-  // top-edge words for the children of a split at the CTU's top edge
-  // The word masks come from the node alone, so the late split only picks among them.
+  // Top-edge words for the children of a split at the CTU's top edge. The word masks come from the
+  // node alone, so the late split only picks among them. The words of every vertical split that the
+  // node allows are hinted when split_cu_flag is 1, so that they can return while the remaining
+  // split flags and a short first child are decoded.
   always_comb begin
     logic [4:0]  half;
     logic [4:0]  quarter;
@@ -1736,12 +1745,18 @@ module syntax_sequencer (
     quarter_word = 16'd1 << 4'((node.x + quarter) >> 1);
     three_quarter_word = 16'd1 << 4'((node.x + 5'(3 * quarter)) >> 1);
     want = '0;
+    hint = '0;
     if (take_step && chosen.enter_child && node.y == 5'd0) begin
       case (chosen.split)
         SPLIT_QT, SPLIT_BT_VER: want = half_word;
         SPLIT_TT_VER: want = quarter_word | three_quarter_word;
         default: ;
       endcase
+    end else if (take_step && element == E_SPLIT_CU && chosen_bin && node.y == 5'd0) begin
+      if (node_allow[4] || node_allow[3])
+        hint = half_word;
+      if (node_allow[1])
+        hint = hint | quarter_word | three_quarter_word;
     end
   end
 
