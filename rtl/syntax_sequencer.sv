@@ -964,13 +964,13 @@ module syntax_sequencer (
     if (mvd_nonzero && ((amvr_enable && !affine) || (affine_amvr && affine)))
       return step_request(E_AMVR, K_REGULAR, C_AMVR + {6'b0, affine}, 5'd0, 2'b00);
     if (bcw_allowed && cu_idc == PRED_BI && cu_area >= 4'd8)
-      return step_tr(E_BCW, C_BCW, no_backward_pred ? 3'd4 : 3'd2);
+      return step_tr(E_BCW, C_BCW, no_backward_pred ? 4'd4 : 4'd2);
     return step_request(E_CODED, K_REGULAR, C_CODED, 5'd0, 2'b00);
   endfunction
 
   function automatic step_t after_amvr();
     if (bcw_allowed && cu_idc == PRED_BI && cu_area >= 4'd8)
-      return step_tr(E_BCW, C_BCW, no_backward_pred ? 3'd4 : 3'd2);
+      return step_tr(E_BCW, C_BCW, no_backward_pred ? 4'd4 : 4'd2);
     return step_request(E_CODED, K_REGULAR, C_CODED, 5'd0, 2'b00);
   endfunction
 
@@ -1247,9 +1247,9 @@ module syntax_sequencer (
           else if (max_merge > 3'd1)
             step = step_request(E_MMVD_CAND, K_REGULAR, C_MMVD_CAND, 5'd0, 2'b00);
           else
-            step = step_tr(E_MMVD_DIST, C_MMVD_DIST, 3'd7);
+            step = step_tr(E_MMVD_DIST, C_MMVD_DIST, 4'd7);
         end
-        E_MMVD_CAND: step = step_tr(E_MMVD_DIST, C_MMVD_DIST, 3'd7);
+        E_MMVD_CAND: step = step_tr(E_MMVD_DIST, C_MMVD_DIST, 4'd7);
         E_MMVD_DIR: step = merge_end();
         E_CIIP: step = after_ciip(bin_value);
         E_GPM_PART: step = step_tr(E_GPM_IDX0, C_MERGE_IDX, max_gpm - 3'd1);
