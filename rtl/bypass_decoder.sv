@@ -154,7 +154,28 @@ module bypass_decoder (
   assign second_bin = advance(step_kind, first.length, first.suffix, first.count, first.accumulator, bin1);
   assign seeded     = advance(KIND_MVD, {1'b0, seed_mask}, 1'b0, 5'd0, 18'd0, seed_bin);
 
-  assign second      = !first.done && two_bits;
+  // Whether the first bin ends the request depends on its value only for a unary code, so the
+  // second bin is enabled from the held state and one gate on bin0, to keep the consumed count short.
+  logic       first_done_static;
+  logic [3:0] first_part;
+  logic [3:0] first_rest;
+
+  always_comb begin
+    first_part[0] = step_length[0];
+    first_part[1] = !step_length[0] && step_length[1];
+    first_part[2] = (step_length[1:0] == 2'd0) && step_length[2];
+    first_part[3] = (step_length[2:0] == 3'd0) && step_length[3];
+    first_rest = step_length[3:0] & ~first_part;
+    if (step_kind == KIND_MVD)
+      first_done_static = (first_rest == 4'd0)
+                          && (first_suffix ? (first_count <= 5'd1) : (first_part[1] || first_part[3]));
+    else if (step_kind == KIND_UNARY)
+      first_done_static = first_suffix ? (first_count <= 5'd1) : ((first_count + 5'd1) == step_length);
+    else
+      first_done_static = first_suffix && (first_count <= 5'd1);
+  end
+
+  assign second      = !(first_done_static || (step_kind == KIND_UNARY && !first_suffix && !bin0)) && two_bits;
   assign final_state = second ? second_bin : first;
   assign last        = final_state.done;
   assign consumed    = second ? 2'd2 : 2'd1;

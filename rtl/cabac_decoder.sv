@@ -147,6 +147,7 @@ module cabac_decoder (
   logic        operation_terminate;
   logic        operation_bypass;
   logic        begin_bypass;
+  logic        held_tail_valid;
 
   // A regular bin with an MVD tail takes no request before the tail ends, since the sequencer has
   // already moved on to the element after the tail.
@@ -263,7 +264,6 @@ module cabac_decoder (
   logic [2:0]  held_shift;
   logic        held_then_bypass;
   logic [3:0]  held_tail;
-  logic        held_tail_valid;
 
   always_ff @(posedge clk) begin
     if (begin_decision) begin
