@@ -86,8 +86,12 @@ next context.
 The state written at the end of cycle B is read in the next cycle A, so no forwarding path is
 needed. Cycle B also stores the MPS and the 5-bit probability index beside each state, which keeps
 the adder of the probability estimate out of cycle A. Bypass bins are decoded two a cycle
-by a separate path with fixed-length, truncated-unary and Exp-Golomb modes. The bitstream reader
-holds two words from the substream FIFO and supplies up to eight bits a cycle.
+by a separate path with fixed-length and truncated-unary modes. The magnitudes and signs of one
+``mvd_coding`` call are decoded as one bypass run, which starts in cycle B of the call's last
+``abs_mvd_greater1_flag`` and takes two bins a cycle across the boundaries of its elements, so an
+element of one bin or of an odd number of bins wastes no half cycle. ``abs_mvd_minus2`` uses the
+limited Exp-Golomb code of H.266 (Supported syntax). The bitstream reader holds two words from the
+substream FIFO and supplies up to eight bits a cycle.
 
 The context store holds the 66 contexts of the engine's syntax in flops, each with a 10-bit and a
 14-bit probability state. The 4-bit shift index is a constant of the context and comes from the
@@ -123,6 +127,18 @@ context-coded bins (``split_cu_flag``, ``cu_skip_flag``, ``merge_subblock_flag``
 A CTU boundary costs no cycle when the first word of the next CTU has returned, so such a row
 meets the ratio as long as the sequencer presents every request in the cycle in which the previous
 response arrives.
+
+A node at the top edge of its CTU needs the above word of its first column before its first
+request, and a short CU before it (a skip CU of one bin) gives that read too little time. When
+``split_cu_flag`` of a top-edge node is 1, the sequencer therefore hints the words of every vertical
+split that the node allows. The line-buffer client reads hinted words after the words it needs and
+after the next CTU's first word, and drops the hints at the node's split decision. When an above
+word is still late, the sequencer waits in its next-node step and resumes in the cycle the word
+arrives.
+
+The record packer reports its space and whether it is empty as they will be after the push of the
+current cycle, and the sequencer registers its issue permission from them, so a record is never
+pushed into a full packer. The line-buffer client's write space is taken the same way.
 
 Memories
 ========
@@ -163,6 +179,12 @@ a word, and consecutive words go to consecutive banks, so the columns of a CTU a
 eight banks. The snapshot bank holds 66 contexts of 24 bits, packed seven contexts to six 28-bit
 words, in 60 of its 64 words. Each substream FIFO holds 64 words (512 bytes), and each record FIFO
 64 beats.
+
+The read output of a macro is valid only in the cycle after a read, as the kit's models define it,
+so every word that a unit still needs is held in a register of its own. Each FIFO reads ahead into
+three registers (the output, a second and a third), and it reads only when one of them is sure to
+be free for the word, so the consumer's ready never reaches the read enable. The line-buffer banks
+and the snapshot banks register their read word in the cycle after the read.
 
 Every macro sits behind a wrapper, and both clocks of the 1R1W macros are tied to ``clk``. All
 pins of a macro lie on its left edge on M4, so a macro is placed R0 or MY with its pins towards the
