@@ -620,7 +620,8 @@ columns or a later sequence. A row therefore waits for the columns of its predec
 own width while it decodes, and its end waits for the end of its predecessor, which keeps the order
 transitive when a picture is narrower than the one before it. At reset engine k publishes sequence
 k - ``ENGINES`` mod 256 with 2,048 columns. When an engine takes the configuration of its next row
-it publishes that row's number with 0 columns.
+it publishes that row's number with 0 columns, and it takes that configuration only after its
+finished row shows 2,048.
 
 Row r may start CTU x, or read the line buffer for it, only when the engine of row r - 1 shows
 sequence r - 1 with at least (x + 1) * CtbSizeY / 4 columns retired, or shows a later sequence
@@ -651,7 +652,8 @@ Where requests meet
    * - Configuration queue and substream
      - The next row's configuration and the current row's words
      - Exactly one configuration per row, taken at the row start after the previous row's
-       terminate bin. The queue and the FIFO are read apart, so their relative arrival is free.
+       terminate bin, once that row shows 2,048 retired columns (Row order). The queue and the
+       FIFO are read apart, so their relative arrival is free.
    * - Line-buffer bank, read port
      - Reads of several engines for words of one bank
      - One read per bank per cycle, round-robin over the engines whose queue head targets it. The

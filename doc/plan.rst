@@ -30,7 +30,7 @@ Units
      - 1,500
    * - ``substream_fifo``
      - ``ENGINES``
-     - 1R1W 64x64 SRAM, pointers, prefetch and a two-packet configuration queue
+     - 1R1W 64x64 SRAM, pointers, three read-ahead registers and a two-packet configuration queue
      - 200
    * - ``engine``
      - ``ENGINES``
@@ -47,7 +47,7 @@ Units
      - 150
    * - ``record_fifo``
      - ``ENGINES``
-     - 1R1W 64x64 SRAM, pointers and the output skid buffer
+     - 1R1W 64x64 SRAM, pointers and three read-ahead registers, the first of which drives the port
      - 250
    * - Wrappers
      -
@@ -65,7 +65,10 @@ to 3, the value nearest the statement of work's 52,000. The counts and the way e
 to an engine are in the run records (Synthesis at four engines). The size of the block is taken as
 measured at RTL freeze, with ``ENGINES`` = 3, 97,673 standard cells and 17 macros, in place of the
 statement of work's 52,000 cells and 20 macros. No function is padded or cut to meet the estimate.
-The sizes below follow the synthesis at three engines.
+The sizes below follow the synthesis at three engines. The mends after release 1.4 (the FIFOs'
+third read-ahead register, the MVD bypass run and the top-edge hints) bring the synthesis to
+101,050 cells, whose area fills 55.8% of the frozen core against 54.6% before them (run records,
+Mends after release 1.4).
 
 Engine
 ======
@@ -112,17 +115,18 @@ cycles than the CTU above it so that no row waits on its predecessor, every FIFO
 and every ready input is held high. Hand-offs are bounded separately (the interface specification,
 Hand-off turnaround).
 
-A row of 128x128 skip CTUs is the hardest case for the line buffer. Such a CTU has five or six
+A row of 128x128 skip CTUs is the hardest case for the line buffer. Such a CTU has at most five
 context-coded bins (``split_cu_flag``, ``cu_skip_flag``, ``merge_subblock_flag``,
-``regular_merge_flag`` where GPM is possible, ``mmvd_merge_flag`` and the first bin of
-``merge_idx``), so it lasts 10 to 12 cycles. Its line-buffer work is one read and one write.
+``mmvd_merge_flag`` and the first bin of ``merge_idx``, since ``regular_merge_flag`` is not coded
+at a width or height of 128), so it lasts 10 cycles. Its line-buffer work is one read and one
+write.
 
 * The read fetches the word that holds the CTU's first column. It is issued during the previous CTU
   as soon as the row order allows, and it takes about six cycles without a conflict, so the CTU
-  never waits for it. Further reads are issued only for top-edge node columns at split decisions,
-  so a CTU of one CU reads one word.
+  never waits for it. Further reads are issued only for top-edge node columns, at split decisions
+  and for the hints below, so a CTU of one CU reads one word.
 * The write is one span of 32 columns, which is 16 words or two cycles at each bank. With all three
-  engines in such rows, each bank's write port is busy 6 cycles in every 10 to 12.
+  engines in such rows, each bank's write port is busy 6 cycles in every 10.
 
 A CTU boundary costs no cycle when the first word of the next CTU has returned, so such a row
 meets the ratio as long as the sequencer presents every request in the cycle in which the previous
@@ -131,8 +135,10 @@ response arrives.
 A node at the top edge of its CTU needs the above word of its first column before its first
 request, and a short CU before it (a skip CU of one bin) gives that read too little time. When
 ``split_cu_flag`` of a top-edge node is 1, the sequencer therefore hints the words of every vertical
-split that the node allows. The line-buffer client reads hinted words after the words it needs and
-after the next CTU's first word, and drops the hints at the node's split decision. When an above
+split that the node allows, when the above neighbour is available (``slice_start`` is 0). The
+line-buffer client reads hinted words after the words it needs and after the next CTU's first word
+when the row order allows that read, and drops the hints at the node's split decision. A next-CTU
+read that the row order still holds back does not hold back a hint. When an above
 word is still late, the sequencer waits in its next-node step and resumes in the cycle the word
 arrives.
 
