@@ -1,0 +1,126 @@
+==========================
+Mends after release 1.4
+==========================
+
+Tests at the ports showed six faults in release 1.4 (commit ``547b8ee``), each an RTL fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Fault
+     - Cause
+     - Test that fails on release 1.4
+   * - ``ref_idx_lX`` of 3 or more with 10 or 11 active references decodes as 2
+     - ``step_tr`` took a 3-bit cMax, so NumRefIdxActive - 2 of 8 and 9 wrapped to 0 and 1
+     - ``ref_idx_cmax``
+   * - A record is lost when the record FIFO fills
+     - The packer's space was registered from the pending register before the push of the same
+       cycle, so a CU could end into a full packer
+     - ``record_fill``
+   * - A later row overtakes an earlier one after a narrower picture
+     - A finished row showed 2,048 columns whatever its predecessor had retired
+     - ``narrow_picture``
+   * - The FIFOs rely on the 64x64 macro holding its read word
+     - The prefetch buffer kept its third word on the macro's read port
+     - every run, with the macro models that drive ``deadbeefdeadbeef`` between reads
+   * - An MVD component of -2^17 is misparsed
+     - The bypass decoder and the model read plain EG1, not the limited code of clause 9.3.3
+     - ``mvd_escape``
+   * - ``bin_rate_ratio`` above 1.0 on MVD rows and after short top-edge CUs
+     - Bypass bins paired only within one request, and the next node's above word was asked for
+       too late
+     - ``mvd_rate`` (1.0445 on release 1.4), ``edge_rate`` (1.0168)
+
+The tests were written from the specification and run on release 1.4's RTL first, where each
+failed as the table says, and then on the mended RTL, where all pass. The workload now holds 84
+AMVP CUs whose two MVD components both have magnitudes of 2 or more, and release 1.4 measures
+1.0085 on it (0.9934 on the former workload).
+
+Eco or new run
+==============
+
+Release 1.4 was an eco on release 1.3's routed block. The same method was measured for the mends:
+``flow/eco_cones.py`` on release 1.4's synthesised netlist (digest ``137aa926``) and that of the
+mended RTL at ``818f2da`` plans 600 new registers, 4,583 changed registers and 47,929 cone cells,
+about half of the block, against 303, 3 and 1,415 for release 1.4's eco.
+
+.. code-block:: text
+
+   eco plan: 600 new registers, 4583 changed registers, 47929 cone cells, 12 new clock gates, 0 tie cells, 120 released registers gone
+
+The changed registers sit in every engine's sequencer, arithmetic decoder and FIFOs, and the cones
+run through the regular-bin loop, so copying them into a placed block with a few picoseconds of
+setup margin cannot hold that placement. The mends therefore go into the sources, and the block is
+built again by the full flow with the outline, pins and floorplan scripts of the RTL freeze.
+Release 1.4's patch, eco scripts and sign-off configuration stay in the tree and run at
+``547b8ee``.
+
+Placement and repair
+====================
+
+Each run below went through synthesis, floorplan, power grid, placement and timing repair with
+``make THREADS=8 build/repair/reports/timing.txt``. Timing is at SS with 5% OCV, 35 ps of setup
+uncertainty, ideal clocks and placement-estimated wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 12 12 12 14 20
+
+   * - Run
+     - RTL
+     - Cells (synthesis)
+     - Utilisation
+     - WNS (ps)
+     - TNS (ns)
+     - Violating endpoints
+   * - 33
+     - release 1.4 (``603865a``)
+     - 98,435
+     - 54.62%
+     - -61.3
+     - -49.7
+     - 1,701
+   * - 34
+     - mended (``818f2da``)
+     - 101,050
+     - 55.80%
+     - -194.7
+     - -553.6
+     - 5,401
+   * - 35
+     - MVD components from registers (``9d65e3f``)
+     - RUN35CELLS
+     - 55.97%
+     - -54.6
+     - -53.7
+     - 2,131
+
+Run 34's worst paths were new ones. The MVD magnitude left the bypass decoder's next-state logic
+and reached ``packer.rest`` and ``sequencer.record`` in the same cycle (-193 ps and -151 ps), the
+magnitude registers took two bypass bins and the accumulation in one cycle (-179 ps), the hint mask
+was formed from ``ctu_x`` into ``line_buffer.hinted`` (-150 ps), and ``held_bin`` gained loads in
+the MVD run's seed logic that pulled it away from the context store (-195 ps into
+``store.probability``, -53 ps in run 33 on the same logic). Release 1.4's run 33 reached -61 ps at
+this stage and closed at +2 ps after the clock tree and the later repairs (run 32).
+
+In the restructured RTL the bypass decoder latches each finished part and sign in the cycle after
+its step, the sequencer writes the MVD into the record a cycle after the response from its own
+component registers, the hint mask is registered, and the MVD run's seed no longer loads
+``update_go`` or more than one flop on ``held_bin``. The bench gives the same figures. Run 35 is
+6.7 ps better than run 33 at the worst endpoint, with 8% more negative slack in all.
+
+Review of the change
+====================
+
+The plan's new text was reviewed from the documents alone (design review, R21 to R26). The
+throughput case of R21, a row of quad-split 64x64 CTUs of one-bin 16x16 skip CUs, estimated at
+1.17 from the plan's text, measures 1.0000 on the RTL (``skip_rate``).
+
+Not done
+========
+
+* No layout beyond timing repair has been built from the mended sources, so none of the sign-off
+  checks after ``mutants`` has run on them, and the block of these sources is not signed off.
+* The die's aspect ratio (4.801 against 4.99 to 5.01) misses a locked goal, with the outline
+  frozen, so no block of this outline can end ``SIGNOFF PASS``.
