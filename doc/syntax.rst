@@ -422,6 +422,10 @@ edge_rate       P slices with nine references, AMVR and MaxNumMergeCand 1, in ro
                 first picture MaxNumSubblockMergeCand is 1, so the skip CU ends with
                 ``merge_subblock_flag``, and the MVDs are 0. In the second it is 0, so the skip CU has
                 one bin, and the MVD components are 0 and +-1.
+skip_rate       one P-slice row 2,048 samples wide of 64x64 CTUs with MinCbSizeY and MinQtSizeY of 16,
+                MaxMttDepth 0, MaxNumMergeCand 1, no subblock merge candidates and MMVD off. Every 64x64
+                and 32x32 node is quad-split and every 16x16 CU is a skip CU of one bin (``cu_skip_flag``),
+                so each CTU has 21 context-coded bins and 16 records.
 =============== ========================================================================================
 
 The testbench run ``far_return`` decodes ``handoff_phases`` with one return of engine 0 moved far

@@ -801,6 +801,22 @@ def edge_rate(seed):
                 policies(1, (-1, 0, 0, 1)), 1.01, 1.5)
     return sequence
 
+
+# a row of 64x64 CTUs quad-split down to one-bin 16x16 skip CUs
+
+def skip_rate(seed):
+    sequence = Sequence()
+    config = slice_config(RowConfig(pic_width=2048, pic_height=64, ctu_log2_minus5=1, min_cb_log2=4, min_qt_log2=4,
+                                    max_bt_log2=4, max_tt_log2=4, max_mtt_depth=0, max_num_merge_cand=1,
+                                    max_num_subblock_merge_cand=0, max_num_gpm_merge_cand=0, mmvd_enable=0,
+                                    gpm_enable=0, sao_enable=0, alf_enable=0),
+                          SLICE_P, num_ref_idx_l0=1)
+    row = sequence.add_row(0, config, Policy(seed * 100, split_weight={64: 1.0, 32: 1.0}, cu_weights={"skip": 1},
+                                             no_intra=True, coded_probability=0.0))
+    costs = ctu_costs(row)
+    assert min(costs) == max(costs) == 42.0, costs
+    return sequence
+
 CASES = {
     "workload": (workload, 1),
     "mixed": (mixed, 2),
@@ -817,4 +833,5 @@ CASES = {
     "mvd_escape": (mvd_escape, 13),
     "mvd_rate": (mvd_rate, 14),
     "edge_rate": (edge_rate, 15),
+    "skip_rate": (skip_rate, 16),
 }

@@ -165,7 +165,7 @@ module goppingen_msd_tb;
         delay_max = 2;
         long_delay = NARROW_HOLD;
       end
-      "mvd_rate", "edge_rate": begin
+      "mvd_rate", "edge_rate", "skip_rate": begin
         random_order = 0;
         show_ratios = 1;
       end
@@ -729,7 +729,7 @@ module goppingen_msd_tb;
       $display("bench: bin_rate_ratio %0.4f", ratio);
     $display("bench: %0d CTU starts waited for the row above", sum(order_waits));
     claim(sum(window_rows) > 0 && sum(windows_measured) == sum(window_rows), "a bin rate window in every row of two or more CTUs");
-    claim(sum(order_checks) > 0 && sum(order_waits) == 0, "rows that never wait for the row above");
+    claim((case_rows < 2 || sum(order_checks) > 0) && sum(order_waits) == 0, "rows that never wait for the row above");
     if (ratio > 1.0) begin
       $display("BENCH ERROR: bin rate ratio %0.4f of row %0d is above 1.0", ratio, row);
       rule_errors++;
@@ -838,7 +838,7 @@ module goppingen_msd_tb;
     end
 
     case (test)
-      "workload", "mvd_rate", "edge_rate": report_ratio();
+      "workload", "mvd_rate", "edge_rate", "skip_rate": report_ratio();
       "backpressure": begin
         for (int k = 0; k < ENGINES; k++) begin
           claim(beats_total[k] == 0 || rec_waits[k] > 0, $sformatf("rec_ready low against a record beat of engine %0d", k));
