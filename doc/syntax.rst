@@ -426,6 +426,10 @@ skip_rate       one P-slice row 2,048 samples wide of 64x64 CTUs with MinCbSizeY
                 MaxMttDepth 0, MaxNumMergeCand 1, no subblock merge candidates and MMVD off. Every 64x64
                 and 32x32 node is quad-split and every 16x16 CU is a skip CU of one bin (``cu_skip_flag``),
                 so each CTU has 21 context-coded bins and 16 records.
+edge_close      three rows of the second picture of ``edge_rate`` (lower 32x32 nodes unsplit and split
+                BT_VER), each CTU credited 1 % to 3 % more cycles than the CTU above. The rows start one
+                after the other, so in the first CTUs of a row the row above retires the next CTU only
+                after the row has started its current one.
 =============== ========================================================================================
 
 The testbench run ``far_return`` decodes ``handoff_phases`` with one return of engine 0 moved far

@@ -802,6 +802,25 @@ def edge_rate(seed):
     return sequence
 
 
+def edge_close(seed):
+    """The rows of edge_rate's second picture started one after the other, each CTU credited 1 to 3 % more
+    cycles than the CTU above, so that a row's next first-word read waits for the row above in its first CTUs."""
+    sequence = Sequence()
+    base = RowConfig(pic_width=2048, pic_height=256, ctu_log2_minus5=1, min_cb_log2=3, min_qt_log2=5, max_bt_log2=5,
+                     max_tt_log2=5, max_mtt_depth=2, max_num_merge_cand=1, max_num_subblock_merge_cand=0,
+                     max_num_gpm_merge_cand=0, gpm_enable=0, mmvd_enable=0, affine_enable=0, affine_6param_enable=0,
+                     affine_amvr_enable=0, amvr_enable=1, sao_enable=0, alf_enable=0)
+    config = slice_config(base, SLICE_P, num_ref_idx_l0=9)
+
+    def make_policy(row, attempt):
+        return EdgePolicy(seed * 1000 + 10 * row + attempt, ("none", "bt_ver"), (-1, 0, 0, 1), reseed_per_ctu=attempt,
+                          no_intra=True, coded_probability=0.0)
+
+    rising_rows(sequence, 0, [config.copy(ctu_row=row, slice_start=int(row == 0)) for row in range(3)], make_policy,
+                1.01, 1.03, attempts=400)
+    return sequence
+
+
 # a row of 64x64 CTUs quad-split down to one-bin 16x16 skip CUs
 
 def skip_rate(seed):
@@ -834,4 +853,5 @@ CASES = {
     "mvd_rate": (mvd_rate, 14),
     "edge_rate": (edge_rate, 15),
     "skip_rate": (skip_rate, 16),
+    "edge_close": (edge_close, 17),
 }

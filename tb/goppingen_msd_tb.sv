@@ -165,7 +165,7 @@ module goppingen_msd_tb;
         delay_max = 2;
         long_delay = NARROW_HOLD;
       end
-      "mvd_rate", "edge_rate", "skip_rate": begin
+      "mvd_rate", "edge_rate", "skip_rate", "edge_close": begin
         random_order = 0;
         show_ratios = 1;
       end
@@ -838,7 +838,7 @@ module goppingen_msd_tb;
     end
 
     case (test)
-      "workload", "mvd_rate", "edge_rate", "skip_rate": report_ratio();
+      "workload", "mvd_rate", "edge_rate", "skip_rate", "edge_close": report_ratio();
       "backpressure": begin
         for (int k = 0; k < ENGINES; k++) begin
           claim(beats_total[k] == 0 || rec_waits[k] > 0, $sformatf("rec_ready low against a record beat of engine %0d", k));
