@@ -274,6 +274,7 @@ module goppingen_msd_tb;
   int early_configs [ENGINES];
   int order_checks [ENGINES];
   int order_waits [ENGINES];
+  int order_close [ENGINES];
   logic [ENGINES-1:0] busy;
 
   for (genvar k = 0; k < ENGINES; k++) begin : engine
@@ -353,6 +354,7 @@ module goppingen_msd_tb;
       .early_configs     (early_configs[k]),
       .order_checks      (order_checks[k]),
       .order_waits       (order_waits[k]),
+      .order_close       (order_close[k]),
       .busy              (busy[k])
     );
   end
@@ -838,7 +840,12 @@ module goppingen_msd_tb;
     end
 
     case (test)
-      "workload", "mvd_rate", "edge_rate", "skip_rate", "edge_close": report_ratio();
+      "workload", "mvd_rate", "edge_rate", "skip_rate": report_ratio();
+      "edge_close": begin
+        report_ratio();
+        $display("bench: %0d CTU starts came before the row above had retired the next CTU", sum(order_close));
+        claim(sum(order_close) >= 8, "the next CTU's first-word read held by the row order at eight CTU starts or more");
+      end
       "backpressure": begin
         for (int k = 0; k < ENGINES; k++) begin
           claim(beats_total[k] == 0 || rec_waits[k] > 0, $sformatf("rec_ready low against a record beat of engine %0d", k));

@@ -55,6 +55,7 @@ module record_checker #(
   output int          early_configs,
   output int          order_checks,
   output int          order_waits,
+  output int          order_close,
   output logic        busy
 );
 
@@ -485,6 +486,7 @@ module record_checker #(
     early_configs = 0;
     order_checks = 0;
     order_waits = 0;
+    order_close = 0;
     busy = 0;
     packet_open = 0;
     data_beats = 0;
@@ -573,6 +575,9 @@ module record_checker #(
       errors++;
       return;
     end
+    // the next CTU's first-word read still waits for the row above
+    if (x + 1 < MAX_CTUS && needed_ctu(row, x + 1) > above && ctu_done[row - 1][needed_ctu(row, x + 1)] < 0)
+      order_close++;
     own = x > 0 ? ctu_done[row][x - 1] : -1;
     if (own >= 0 && ctu_done[row - 1][above] - own > 16)
       order_waits++;
