@@ -17,10 +17,10 @@ module bypass_decoder (
   output logic        last,
   output logic [17:0] value,
   output logic        seed_last,
-  output logic [17:0] mvd_x_magnitude,
-  output logic        mvd_x_negative,
-  output logic [17:0] mvd_y_magnitude,
-  output logic        mvd_y_negative
+  output logic [17:0] x_magnitude,
+  output logic        x_negative,
+  output logic [17:0] y_magnitude,
+  output logic        y_negative
 );
 
   localparam logic [2:0] KIND_FIXED = 3'd2;
@@ -33,6 +33,10 @@ module bypass_decoder (
   logic        held_suffix;
   logic [4:0]  held_count;
   logic [17:0] held_accumulator;
+  logic [17:0] mvd_x_magnitude;
+  logic        mvd_x_negative;
+  logic [17:0] mvd_y_magnitude;
+  logic        mvd_y_negative;
 
   logic [2:0]  step_kind;
   logic [4:0]  step_length;
@@ -79,14 +83,14 @@ module bypass_decoder (
   // ones the code has a 17-bit escape instead of a terminating 0. Its first bit is taken where the
   // 0 would stand and starts the accumulator at 2 when set, so the 16 bits after it complete the
   // magnitude as the suffix of a 16th prefix length would.
+  // The accumulator keeps a finished magnitude, because only its sign follows and the next prefix
+  // reloads it, so the magnitude is taken from the held state in the next cycle.
   typedef struct packed {
     logic        done;
     logic [4:0]  length;
     logic        suffix;
     logic [4:0]  count;
     logic [17:0] accumulator;
-    logic [3:0]  finished;
-    logic [17:0] magnitude;
   } bin_result_t;
 
   function automatic bin_result_t advance(
@@ -101,8 +105,7 @@ module bypass_decoder (
     logic        magnitude_part;
     logic [3:0]  part;
     logic        part_done;
-    result = '{done: 1'b0, length: length_f, suffix: suffix, count: count, accumulator: accumulator,
-               finished: 4'd0, magnitude: {accumulator[16:0], bin}};
+    result = '{done: 1'b0, length: length_f, suffix: suffix, count: count, accumulator: accumulator};
     part[0] = length_f[0];
     part[1] = !length_f[0] && length_f[1];
     part[2] = (length_f[1:0] == 2'd0) && length_f[2];
@@ -131,11 +134,9 @@ module bypass_decoder (
     end
     if (step_kind_f == KIND_MVD) begin
       if (part_done) begin
-        result.finished    = part;
-        result.length      = {1'b0, length_f[3:0] & ~part};
-        result.suffix      = 1'b0;
-        result.count       = 5'd0;
-        result.accumulator = 18'd0;
+        result.length = {1'b0, length_f[3:0] & ~part};
+        result.suffix = 1'b0;
+        result.count  = 5'd0;
       end
       result.done = part_done && (result.length[3:0] == 4'd0);
     end else begin
@@ -205,32 +206,50 @@ module bypass_decoder (
     end
   end
 
-  // MVD parts, taken as each ends
-  logic [3:0] ended_first;
-  logic [3:0] ended_second;
+  // MVD parts are taken in the cycle after the step that ends them, from the held state. A step ends
+  // at most one magnitude, and a sign is the first bin of the step unless an earlier part ended in
+  // the same step. A component whose abs_mvd_greater1_flag is 0 has no magnitude part, so the seed
+  // sets its magnitude to 1.
+  logic        parts_taken;
+  logic [3:0]  parts_before;
+  logic [1:0]  step_bins;
+  logic [3:0]  ended;
+  logic        x_sign;
+  logic        y_sign;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      parts_taken <= 1'b0;
+    else
+      parts_taken <= seed || (step && step_kind == KIND_MVD);
+    parts_before <= seed ? seed_mask : step_length[3:0];
+    step_bins    <= {bin1, seed ? seed_bin : bin0};
+  end
 
   always_comb begin
-    ended_first  = (step || seed) ? (step ? first.finished : seeded.finished) : 4'd0;
-    ended_second = (step && second) ? second_bin.finished : 4'd0;
+    ended  = parts_taken ? (parts_before & ~held_length[3:0]) : 4'd0;
+    x_sign = ended[0] ? step_bins[1] : step_bins[0];
+    y_sign = (ended[1] || ended[2]) ? step_bins[1] : step_bins[0];
   end
 
   always_ff @(posedge clk) begin
-    if (ended_second[0])
-      mvd_x_magnitude <= second_bin.magnitude;
-    else if (ended_first[0])
-      mvd_x_magnitude <= step ? first.magnitude : seeded.magnitude;
-    if (ended_second[1])
-      mvd_x_negative <= bin1;
-    else if (ended_first[1])
-      mvd_x_negative <= step ? bin0 : seed_bin;
-    if (ended_second[2])
-      mvd_y_magnitude <= second_bin.magnitude;
-    else if (ended_first[2])
-      mvd_y_magnitude <= step ? first.magnitude : seeded.magnitude;
-    if (ended_second[3])
-      mvd_y_negative <= bin1;
-    else if (ended_first[3])
-      mvd_y_negative <= step ? bin0 : seed_bin;
+    if (ended[0])
+      mvd_x_magnitude <= held_accumulator;
+    else if (seed && !seed_mask[3])
+      mvd_x_magnitude <= 18'd1;
+    if (ended[1])
+      mvd_x_negative <= x_sign;
+    if (ended[2])
+      mvd_y_magnitude <= held_accumulator;
+    else if (seed && seed_mask[3])
+      mvd_y_magnitude <= 18'd1;
+    if (ended[3])
+      mvd_y_negative <= y_sign;
   end
+
+  assign x_magnitude = ended[0] ? held_accumulator : mvd_x_magnitude;
+  assign x_negative  = ended[1] ? x_sign : mvd_x_negative;
+  assign y_magnitude = ended[2] ? held_accumulator : mvd_y_magnitude;
+  assign y_negative  = ended[3] ? y_sign : mvd_y_negative;
 
 endmodule

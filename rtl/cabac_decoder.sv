@@ -352,11 +352,15 @@ module cabac_decoder (
 
   // An MVD tail starts with the bypass bin of cycle B and goes on as a bypass request. The
   // magnitude of the component whose abs_mvd_greater1_flag this is joins the tail when the bin is 1.
+  // The bypass decoder is seeded in every cycle B of such a bin, not only at update_go, to keep
+  // update_go's load small. A seed without update_go is repeated at update_go.
   logic       tail_seed;
+  logic       tail_waiting;
   logic [3:0] tail_mask;
   logic       tail_last;
 
-  assign tail_seed = update_go && held_tail_valid;
+  assign tail_waiting = (phase == PHASE_UPDATE) && held_tail_valid;
+  assign tail_seed    = update_go && held_tail_valid;
   assign tail_mask = held_tail | (held_bin ? (held_tail[3] ? 4'b0100 : 4'b0001) : 4'b0000);
 
   bypass_decoder bypass (
@@ -366,7 +370,7 @@ module cabac_decoder (
     .step            (bypass_step),
     .kind            (operation_kind),
     .length          (operation_length),
-    .seed            (tail_seed),
+    .seed            (tail_waiting),
     .seed_mask       (tail_mask),
     .seed_bin        (extra_bin),
     .range           (range),
@@ -378,10 +382,10 @@ module cabac_decoder (
     .last            (bypass_last),
     .value           (bypass_value),
     .seed_last       (tail_last),
-    .mvd_x_magnitude (response_mvd_x),
-    .mvd_x_negative  (response_mvd_x_negative),
-    .mvd_y_magnitude (response_mvd_y),
-    .mvd_y_negative  (response_mvd_y_negative)
+    .x_magnitude     (response_mvd_x),
+    .x_negative      (response_mvd_x_negative),
+    .y_magnitude     (response_mvd_y),
+    .y_negative      (response_mvd_y_negative)
   );
 
   // row start reads nine bits into the offset

@@ -1387,8 +1387,7 @@ module syntax_sequencer (
         E_G0Y: mvd_y_abs_next = {17'b0, response_bin};
         E_G1X: begin
           if (inflight_tail) begin
-            if (response_bin)
-              mvd_x_abs_next = response_mvd_x;
+            mvd_x_abs_next = response_mvd_x;
             mvd_x_neg_next = response_mvd_x_negative;
           end
         end
@@ -1397,8 +1396,7 @@ module syntax_sequencer (
             mvd_x_abs_next = response_mvd_x;
           if (g0x)
             mvd_x_neg_next = response_mvd_x_negative;
-          if (response_bin)
-            mvd_y_abs_next = response_mvd_y;
+          mvd_y_abs_next = response_mvd_y;
           mvd_y_neg_next = response_mvd_y_negative;
         end
         default: ;
@@ -1406,12 +1404,14 @@ module syntax_sequencer (
     end
   end
 
-  // record and CU flags after this cycle's response
+  // Record and CU flags after this cycle's response. An MVD goes into the record in the cycle after
+  // its last response, from the registered components, to keep the negation off the response path.
+  // Every mvd_coding call is followed by a regular bin, so the record is complete before its push.
   logic [255:0] record_next;
   logic         cu_skip_next;
   logic         cu_intra_next;
   logic         cu_affine_next;
-  logic [2:0]   mvd_slot;
+  logic         mvd_written;
 
   always_comb begin
     logic [17:0] x_value;
@@ -1420,9 +1420,19 @@ module syntax_sequencer (
     cu_skip_next = cu_skip;
     cu_intra_next = cu_intra;
     cu_affine_next = cu_affine;
-    mvd_slot = (inflight_element == E_G0X) ? mvd_count : mvd_count - 3'd1;
-    x_value = mvd_x_neg_next ? 18'd0 - mvd_x_abs_next : mvd_x_abs_next;
-    y_value = mvd_y_neg_next ? 18'd0 - mvd_y_abs_next : mvd_y_abs_next;
+    x_value = mvd_x_neg ? 18'd0 - mvd_x_abs : mvd_x_abs;
+    y_value = mvd_y_neg ? 18'd0 - mvd_y_abs : mvd_y_abs;
+    if (mvd_written) begin
+      case (mvd_count)
+        3'd1: record_next[75:40] = {y_value, x_value};
+        3'd2: record_next[111:76] = {y_value, x_value};
+        3'd3: record_next[147:112] = {y_value, x_value};
+        3'd4: record_next[183:148] = {y_value, x_value};
+        3'd5: record_next[219:184] = {y_value, x_value};
+        3'd6: record_next[255:220] = {y_value, x_value};
+        default: ;
+      endcase
+    end
     if (response_valid && inflight_valid) begin
       case (inflight_element)
         E_SKIP: begin
@@ -1511,17 +1521,6 @@ module syntax_sequencer (
               else
                 record_next[27:24] = 4'(response_value + 18'd3);
             end
-          endcase
-        end
-        E_G0X, E_G0Y, E_G1X, E_G1Y: begin
-          case (mvd_slot)
-            3'd0: record_next[75:40] = {y_value, x_value};
-            3'd1: record_next[111:76] = {y_value, x_value};
-            3'd2: record_next[147:112] = {y_value, x_value};
-            3'd3: record_next[183:148] = {y_value, x_value};
-            3'd4: record_next[219:184] = {y_value, x_value};
-            3'd5: record_next[255:220] = {y_value, x_value};
-            default: ;
           endcase
         end
         default: ;
@@ -1731,8 +1730,13 @@ module syntax_sequencer (
 
   // Top-edge words for the children of a split at the CTU's top edge. The word masks come from the
   // node alone, so the late split only picks among them. The words of every vertical split that the
-  // node allows are hinted when split_cu_flag is 1, so that they can return while the remaining
-  // split flags and a short first child are decoded.
+  // node allows are hinted in the cycle after split_cu_flag = 1, so that they can return while the
+  // remaining split flags and a short first child are decoded.
+  logic [15:0] hint_words;
+  logic        hint_go;
+  logic [15:0] hint_held;
+  logic        hint_taken;
+
   always_comb begin
     logic [4:0]  half;
     logic [4:0]  quarter;
@@ -1745,20 +1749,30 @@ module syntax_sequencer (
     quarter_word = 16'd1 << 4'((node.x + quarter) >> 1);
     three_quarter_word = 16'd1 << 4'((node.x + 5'(3 * quarter)) >> 1);
     want = '0;
-    hint = '0;
     if (take_step && chosen.enter_child && node.y == 5'd0) begin
       case (chosen.split)
         SPLIT_QT, SPLIT_BT_VER: want = half_word;
         SPLIT_TT_VER: want = quarter_word | three_quarter_word;
         default: ;
       endcase
-    end else if (take_step && element == E_SPLIT_CU && chosen_bin && node.y == 5'd0) begin
-      if (node_allow[4] || node_allow[3])
-        hint = half_word;
-      if (node_allow[1])
-        hint = hint | quarter_word | three_quarter_word;
     end
+    hint_words = '0;
+    if (node_allow[4] || node_allow[3])
+      hint_words = half_word;
+    if (node_allow[1])
+      hint_words = hint_words | quarter_word | three_quarter_word;
+    hint_go = take_step && element == E_SPLIT_CU && chosen_bin && !chosen.enter_child && node.y == 5'd0;
   end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      hint_taken <= 1'b0;
+    else
+      hint_taken <= hint_go;
+    hint_held <= hint_words;
+  end
+
+  assign hint = hint_taken ? hint_held : 16'd0;
 
   // frame pushed when entering the first child
   frame_t      push_frame;
@@ -2164,6 +2178,15 @@ module syntax_sequencer (
     if (response_valid && inflight_valid && inflight_element == E_G0X) begin
       g1x <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      mvd_written <= 1'b0;
+    else
+      mvd_written <= response_valid && inflight_valid
+                     && (inflight_element == E_G0X || inflight_element == E_G0Y
+                         || inflight_element == E_G1X || inflight_element == E_G1Y);
   end
 
   // record register
