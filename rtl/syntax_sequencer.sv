@@ -1422,16 +1422,9 @@ module syntax_sequencer (
     cu_affine_next = cu_affine;
     x_value = mvd_x_neg ? 18'd0 - mvd_x_abs : mvd_x_abs;
     y_value = mvd_y_neg ? 18'd0 - mvd_y_abs : mvd_y_abs;
-    if (mvd_written) begin
-      case (mvd_count)
-        3'd1: record_next[75:40] = {y_value, x_value};
-        3'd2: record_next[111:76] = {y_value, x_value};
-        3'd3: record_next[147:112] = {y_value, x_value};
-        3'd4: record_next[183:148] = {y_value, x_value};
-        3'd5: record_next[219:184] = {y_value, x_value};
-        3'd6: record_next[255:220] = {y_value, x_value};
-        default: ;
-      endcase
+    for (int slot = 0; slot < 6; slot++) begin
+      if (mvd_written && mvd_count == 3'(slot + 1))
+        record_next[40 + 36 * slot +: 36] = {y_value, x_value};
     end
     if (response_valid && inflight_valid) begin
       case (inflight_element)
