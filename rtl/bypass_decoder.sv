@@ -36,7 +36,6 @@ module bypass_decoder (
   logic [17:0] mvd_x_magnitude;
   logic        mvd_x_negative;
   logic [17:0] mvd_y_magnitude;
-  logic        mvd_y_negative;
 
   logic [2:0]  step_kind;
   logic [4:0]  step_length;
@@ -209,7 +208,8 @@ module bypass_decoder (
   // MVD parts are taken in the cycle after the step that ends them, from the held state. A step ends
   // at most one magnitude, and a sign is the first bin of the step unless an earlier part ended in
   // the same step. A component whose abs_mvd_greater1_flag is 0 has no magnitude part, so the seed
-  // sets its magnitude to 1.
+  // sets its magnitude to 1. The y sign ends every tail that has one and is read with the response,
+  // in the cycle after its step, so it needs no register of its own.
   logic        parts_taken;
   logic [3:0]  parts_before;
   logic [1:0]  step_bins;
@@ -243,13 +243,11 @@ module bypass_decoder (
       mvd_y_magnitude <= held_accumulator;
     else if (seed && seed_mask[3])
       mvd_y_magnitude <= 18'd1;
-    if (ended[3])
-      mvd_y_negative <= y_sign;
   end
 
   assign x_magnitude = ended[0] ? held_accumulator : mvd_x_magnitude;
   assign x_negative  = ended[1] ? x_sign : mvd_x_negative;
   assign y_magnitude = ended[2] ? held_accumulator : mvd_y_magnitude;
-  assign y_negative  = ended[3] ? y_sign : mvd_y_negative;
+  assign y_negative  = y_sign;
 
 endmodule
