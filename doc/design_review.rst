@@ -6,7 +6,9 @@ The plan was reviewed against the statement of work before any design work, by w
 cases through it and recomputing its budgets. Every finding below was shown with a failing case,
 and the plan was corrected for each. R1 to R10 come from that review. R11 to R15 were found by a
 second reading of the corrected plan. R16 to R20 come from the review of release 1.4's change of
-the BCW index, an eco on release 1.3's routed block. Testbench runs are named by their ``+test`` argument.
+the BCW index, an eco on release 1.3's routed block. R21 to R26 come from the review of the mends
+after release 1.4 (row order at a row's end, the FIFOs' read-ahead registers, the MVD bypass run,
+the top-edge hints and the record packer's space). Testbench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +70,8 @@ the BCW index, an eco on release 1.3's routed block. Testbench runs are named by
        against 12.5 credited, a ratio of 1.04. A lone ``mvd_sign_flag`` does the same.
      - high
      - Cycle B of a regular bin also decodes the next bin when it is a bypass bin.
-     - ``+test=workload``, whose CUs include ``merge_idx`` = 1 and one-component MVDs
+     - ``+test=workload``, whose CUs include ``merge_idx`` = 1 and one-component and two-component
+       MVDs
    * - R8
      - Each hand-off added about six counted cycles, so an inter row with residuals measured about
        1.3. A fast row under a slow row is held by the row order and measured far above 1.0.
@@ -185,3 +188,47 @@ the BCW index, an eco on release 1.3's routed block. Testbench runs are named by
      - A mask bit is the luma or chroma weight flag of the table in force, 0 where absent, whatever
        ``pps_weighted_bipred_flag`` says.
      - ``+test=contexts`` row 20, and the model self-test, which derives the masks from the table
+   * - R21
+     - A row of 64x64 CTUs quad-split down to one-bin 16x16 skip CUs (MinCb and MinQt 16,
+       MaxMttDepth 0). The split follows from ``split_cu_flag`` alone and no vertical split is
+       allowed, so no hint is made, and a read issued at the split decision returns about three
+       cycles after the top-right child needs it: 49 cycles against 42 credited, a ratio of 1.17
+       worked from the plan's text.
+     - high
+     - None: the row measures 1.0000 on the RTL. Why its reads return in time where the plan's
+       text suggests they do not was not traced.
+     - ``+test=skip_rate``
+   * - R22
+     - A next-CTU read that the row order still holds back, when the row above is only a few
+       hundred cycles ahead, could hold the hints behind it until the split decision drops them.
+     - medium
+     - A held next-CTU read does not hold back a hint, and the plan now says so.
+     - ``+test=edge_close``, with 27 CTU starts ahead of the row above's next CTU and ratios of
+       0.9869 to 0.9965
+   * - R23
+     - An engine that took its next row's configuration right after the terminate bin would
+       publish the next sequence while its finished row's last spans are still queued, and the row
+       below would read the old entries.
+     - medium
+     - An engine takes its next configuration only once its finished row shows 2,048 retired
+       columns (interface specification, Row order and Where requests meet).
+     - ``+test=narrow_picture`` and the row-order check of every run; no run forces a span write
+       that is still queued at a row's end
+   * - R24
+     - Hints of a row that starts a slice would read line-buffer words that were never written.
+     - low
+     - Hints are made only where the above neighbour is available (``slice_start`` = 0).
+     - ``+test=slices`` and the four-state check
+   * - R25
+     - The plan gave a 128x128 skip CTU five or six context-coded bins, but ``regular_merge_flag``
+       is not coded at a width of 128, so it has at most five and lasts 10 cycles.
+     - low
+     - The plan's count and the bank write load (6 cycles in 10) are corrected.
+     - ``+test=workload``, with its rows of 128x128 skip CTUs
+   * - R26
+     - The units table did not name the FIFOs' read-ahead registers, about 65 flops and 270 cells
+       for each FIFO, against a core fixed at RTL freeze.
+     - low
+     - The table names them, and the plan gives the synthesised size and utilisation after the
+       mends.
+     - Synthesis and ``checks/outline`` (run records, Mends after release 1.4)
