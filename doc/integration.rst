@@ -20,6 +20,25 @@ Paths through the SRAM macros rest on their typical-only views and are estimates
 clock pin sees 35.8 ps of slew against a limit of 60 ps, and the DRC deck finds no marker in the
 76 of 378 windows that it checks; the rest of the die is not checked by the deck.
 
+The sources after release 1.4 mend six faults that release 1.4 shows at its ports, and they are not
+laid out or signed off yet, so every view and routed figure in these notes is still release 1.4's
+or release 1.3's. A parent that uses release 1.4's block meets these faults:
+
+* ``ref_idx_lX`` of 3 or more decodes as 2 when ``num_ref_idx_l0`` or ``num_ref_idx_l1`` is 10 or
+  11, and the rest of the row is misparsed.
+* A record is lost when the record FIFO fills while ``rec_ready`` is low.
+* After a narrower picture, a later row can overtake an earlier one in the line buffer when the
+  south neighbour holds a hand-off long.
+* The FIFOs rely on the 64x64 macro holding its read word, which the kit does not promise.
+* An MVD component of -2^17 is misparsed.
+* ``bin_rate_ratio`` reaches 1.04 to 1.05 on rows of MVDs of magnitude 2 or more and 1.02 after one-bin
+  CUs at a CTU's top edge.
+
+The mended sources change the interface at one point: an engine takes its next row's configuration
+only once its finished row shows 2,048 retired columns, so a finished row waits for the row before
+it to end (interface specification, Row order). The ports, pins, outline and obligations are
+otherwise unchanged.
+
 Pins
 ====
 

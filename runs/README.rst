@@ -321,6 +321,51 @@ routed.
      - 0
      - 0 routing, 0 deck markers in 76 windows
      - 17,150 cells without taps and fill, 3,915 macros (sign-off)
+   * - 33
+     - 603865a (release 1.4's RTL)
+     - timing repair after placement
+     - -61.3
+     - -49.7
+     - +18.3
+     -
+     -
+     - 19,734
+   * - 34
+     - 818f2da (mended)
+     - timing repair after placement
+     - -194.7
+     - -553.6
+     - +18.4
+     -
+     -
+     - 20,037
+   * - 35
+     - 9d65e3f
+     - timing repair after placement
+     - -54.6
+     - -53.7
+     - +18.4
+     -
+     -
+     - 20,059
+   * - 36
+     - 52bc33a
+     - timing repair after placement
+     - -68.4
+     - -98.7
+     - +18.3
+     -
+     -
+     - 20,018
+   * - 37
+     - bf52156
+     - timing repair after placement
+     - -32.0
+     - -8.6
+     - +18.4
+     -
+     -
+     - 20,124
 
 Area is that of every placed instance with the macros, as ``report_design_area`` gives it. The
 records of the deciding runs are these.
@@ -351,6 +396,9 @@ records of the deciding runs are these.
 * Synthesis and CI time gives the faster synthesis with an unchanged netlist and the CI times.
 * Release 1.4: the BCW eco gives the change, the eco stage, its trials on run 22's build, runs 23
   and 25 to 31 and the changes that followed each, and run 32, which signed off release 1.4.
+* Mends after release 1.4 gives the six faults and their tests, why the mends are built by the
+  full flow and not as an eco, and the placed and repaired timing of release 1.4's RTL and of the
+  mended RTL (runs 33 to 37).
 
 Releases
 ========

@@ -90,11 +90,25 @@ uncertainty, ideal clocks and placement-estimated wires.
      - 5,401
    * - 35
      - MVD components from registers (``9d65e3f``)
-     - RUN35CELLS
+     - 101,825
      - 55.97%
      - -54.6
      - -53.7
      - 2,131
+   * - 36
+     - record slots written by a loop (``52bc33a``)
+     - 101,667
+     - 55.88%
+     - -68.4
+     - -98.7
+     - 3,407
+   * - 37
+     - y sign read from the last step (``bf52156``, the sources now)
+     - 102,219
+     - 56.13%
+     - -32.0
+     - -8.6
+     - 919
 
 Run 34's worst paths were new ones. The MVD magnitude left the bypass decoder's next-state logic
 and reached ``packer.rest`` and ``sequencer.record`` in the same cycle (-193 ps and -151 ps), the
@@ -107,8 +121,29 @@ this stage and closed at +2 ps after the clock tree and the later repairs (run 3
 In the restructured RTL the bypass decoder latches each finished part and sign in the cycle after
 its step, the sequencer writes the MVD into the record a cycle after the response from its own
 component registers, the hint mask is registered, and the MVD run's seed no longer loads
-``update_go`` or more than one flop on ``held_bin``. The bench gives the same figures. Run 35 is
-6.7 ps better than run 33 at the worst endpoint, with 8% more negative slack in all.
+``update_go`` or more than one flop on ``held_bin``. The bench gives the same figures, except that
+``row_ends`` takes 2 cycles more (48,058), since a hint reaches the line-buffer client a cycle
+later.
+
+Runs 35 to 37 differ in no function, yet their worst slack spans 36 ps and their negative slack
+90 ns, so one run of this stage judges a change only to that resolution. Run 34's repair also
+stalled near -209 ps after 2,000 iterations from a start (-545 ps) better than run 33's (-612 ps),
+so part of its miss was the repair, not the logic. Run 37, on the sources as they stand, is 29 ps
+better than run 33 at the worst endpoint and has a sixth of its negative slack.
+
+.. code-block:: text
+
+   run 37, build/repair/reports/timing_summary.txt
+   engine_loop        -30.8  g_slice[1].decoder.decoder.request_context[1]_reg/QN  g_slice[1].decoder.decoder.store.held_decay0[8]_reg/D
+   crossbar_in         -0.9  g_slice[1].decoder.decoder.held_shift[2]_reg/QN       g_slice[1].decoder.line_buffer.hinted[1]_reg/D
+   reg_to_reg         -32.0  g_slice[0].decoder.neighbors.read_a_x[2]_reg/QN       g_slice[0].decoder.decoder.request_context[4]_reg/D
+   setup wns -32.0 ps
+   setup tns -8609.3 ps
+
+The mended synthesis is 3,784 cells and 550 um2 larger than release 1.4's, and fills 56.13% of
+the core frozen at RTL freeze, outside the project's own rule of 54 +/- 1 points in
+``checks/outline`` and ``checks/floorplan_check.py``. The outline stays frozen, and both rows stand
+in the pending list.
 
 Review of the change
 ====================
@@ -116,6 +151,17 @@ Review of the change
 The plan's new text was reviewed from the documents alone (design review, R21 to R26). The
 throughput case of R21, a row of quad-split 64x64 CTUs of one-bin 16x16 skip CUs, estimated at
 1.17 from the plan's text, measures 1.0000 on the RTL (``skip_rate``).
+
+Function checks
+===============
+
+``signoff run --only lock,design,bench,coverage,mutants`` on the sources at ``2730265``: the bench
+passes its 15 items with ``bin_rate_ratio`` 0.9870 on the workload, ``mvd_rate``, ``edge_rate``
+and ``skip_rate`` at 1.0000 and ``edge_close`` at 0.9965 at worst. Coverage passes. The mutant
+draw catches 25 of 30 against a bar of 26, and 16 of 20 in control. Tests aimed at the survivors
+caught none of them: three are judged unreachable or free at the ports (the pending list gives
+each), and two line-buffer survivors need a span write that arrives while the one before it is
+still in progress, which no case gave. The miss stands in the pending list.
 
 Not done
 ========
