@@ -155,9 +155,9 @@ throughput case of R21, a row of quad-split 64x64 CTUs of one-bin 16x16 skip CUs
 Function checks
 ===============
 
-``signoff run --only lock,design,bench,coverage,mutants`` on the sources at ``2730265``: the bench
+``make ci`` in CI at ``48bf437`` (594 s), whose RTL is that of ``bf52156``: the bench
 passes its 15 items with ``bin_rate_ratio`` 0.9870 on the workload, ``mvd_rate``, ``edge_rate``
-and ``skip_rate`` at 1.0000 and ``edge_close`` at 0.9965 at worst. Coverage passes. The mutant
+and ``skip_rate`` at 1.0000 and ``edge_close`` at 0.9965 at worst. Coverage passes with 98.90% of lines and 97.09% of branches. The mutant
 draw catches 25 of 30 against a bar of 26, and 16 of 20 in control. Tests aimed at the survivors
 caught none of them: three are judged unreachable or free at the ports (the pending list gives
 each), and two line-buffer survivors need a span write that arrives while the one before it is

@@ -156,9 +156,15 @@ six (CI 11) gave a byte-identical placement and was no faster, so CI stays at si
      - ``SIGNOFF_FLAGS`` for ``make signoff``, which CI does not run; a newly set-up machine,
        beside run 32's eco of the patched block
      - 556 s
+   * - 24
+     - ``48bf437``
+     - the mended RTL, merged with release 1.4's BCW change into the sources, and the bench's eight
+       new tests; beside run 37's cell count and a clock-tree stage of the same RTL
+     - 594 s
 
 Every run in the table ran ``.ci/run`` on a fresh clone with an empty home folder on the
-15-core machine and passed, and each synthesised netlist had the digest of run 20. CI 14 ran on
+15-core machine and passed, and each synthesised netlist up to CI 23 had the digest of run 20.
+CI 24 synthesised the mended sources, whose netlist differs. CI 14 ran on
 a newly set-up machine of the same size, where synthesis took 294 s, so its time is not
 comparable with the others. CI 15 ran alone on that machine. CI 16 ran on another newly set-up
 machine of the same size, where synthesis took about 270 s beside run 22's. In CI 13,

@@ -46,7 +46,7 @@ SRAM macros' typical-only views or on the statement of work's SRAM power are est
 | Outline | frozen at RTL freeze | 417.420 x 86.940 um die, core 413.100 x 82.620 um | the same | `checks/outline`, sign-off `goals` |
 | Die aspect ratio (`die_aspect_ratio`, die width over height) | 4.99 to 5.01 | 4.801, missed; the outline is frozen at RTL freeze, so the miss stands in `signoff/pending` | 4.801 | sign-off `goals`, `checks/outline`, `checks/floorplan_check.py` |
 | Utilisation of the frozen core | 54 +/- 1 points (project rule from RTL freeze) | 56.13%, missed, pending | 54.62% at floorplan | `checks/outline`, `checks/floorplan_check.py` |
-| Line and branch coverage | 90% | 98.8% and 96.9% | 98.86% and 96.37% | sign-off `coverage` |
+| Line and branch coverage | 90% | 98.90% and 97.09% | 98.86% and 96.37% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, missed, pending; 16 of 20 in control | 26 of 30, 15 of 20 | sign-off `mutants` |
 | SLVT cells | at most 28% | not built | 7.53% | `checks/cell_mix` |
 | Clock spread | 80 ps | not built | 61.5 ps at SS, 52.7 ps at TT, 55.9 ps at FF; SRAM pins with their modelled latency (estimate) | `checks/clock_report` |
@@ -59,7 +59,7 @@ SRAM macros' typical-only views or on the statement of work's SRAM power are est
 | Equivalence and final netlist against the RTL | proved, matches | not built | proved; matches, 37 of 66,481 compare points on random cycles | sign-off `equiv`, `rtl` |
 | Scan shift through 16 chains | no wrong bit | not built | none wrong | `checks/scan_shift` |
 | Power on the workload | reported | not built | 122.0 mW, 101.9 mW of it in the SRAMs (estimate) | sign-off `power` |
-| CI time | about 20 minutes | CI_TIME at `48bf437` | 9.3 minutes at `1b3a011` | `.ci/run` |
+| CI time | about 20 minutes | 9.9 minutes (594 s) at `48bf437` | 9.3 minutes at `1b3a011` | `.ci/run` |
 
 ## Status
 
@@ -98,7 +98,7 @@ The outline is that of the RTL freeze (`d4dd985`), with the pin order of the int
 The RTL was changed after the freeze to shorten the worst paths and to mend the faults above, and
 the design's size is taken as measured (plan, Units): `ENGINES` = 3 and 17 macros.
 
-CI (`.ci/run`, which calls `make ci`) passed on `48bf437` in CI_TIME with an empty home folder.
+CI (`.ci/run`, which calls `make ci`) passed on `48bf437` in 9.9 minutes (594 s) with an empty home folder on the present machine. Later commits change only documents and run records.
 
 ## Use
 
