@@ -159,7 +159,7 @@ six (CI 11) gave a byte-identical placement and was no faster, so CI stays at si
    * - 24
      - ``48bf437``
      - the mended RTL, merged with release 1.4's BCW change into the sources, and the bench's eight
-       new tests; beside run 37's cell count and a clock-tree stage of the same RTL
+       new tests; beside a clock-tree stage of the same RTL
      - 594 s
 
 Every run in the table ran ``.ci/run`` on a fresh clone with an empty home folder on the
