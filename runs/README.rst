@@ -366,6 +366,15 @@ routed.
      -
      -
      - 20,124
+   * - 38
+     - bf52156
+     - clock tree, chains, repair at SS and FF (run 37 continued)
+     - -5.1
+     - -0.009
+     - +8.4
+     -
+     -
+     - 21,417
 
 Area is that of every placed instance with the macros, as ``report_design_area`` gives it. The
 records of the deciding runs are these.
@@ -398,7 +407,7 @@ records of the deciding runs are these.
   and 25 to 31 and the changes that followed each, and run 32, which signed off release 1.4.
 * Mends after release 1.4 gives the six faults and their tests, why the mends are built by the
   full flow and not as an eco, and the placed and repaired timing of release 1.4's RTL and of the
-  mended RTL (runs 33 to 37).
+  mended RTL (runs 33 to 37), and the mended RTL after the clock tree (run 38).
 
 Releases
 ========

@@ -145,6 +145,25 @@ the core frozen at RTL freeze, outside the project's own rule of 54 +/- 1 points
 ``checks/outline`` and ``checks/floorplan_check.py``. The outline stays frozen, and both rows stand
 in the pending list.
 
+After the tree
+==============
+
+Run 38 continued run 37's database (``bf52156``) through the clock tree, the scan chains and the
+repair at SS and FF with ``make THREADS=8 build/postcts/reports/timing.txt``. The repair put in 377
+slew buffers and 2,394 hold buffers and left setup at -5.1 ps at SS on the placement estimate, with
+4 endpoints below 0 (-9.0 ps in all), and hold at +8.4 ps at FF and +38.1 ps at SS. SLVT cells are
+5.2% (5,554 of 106,556), and the design area is 21,417 um2, 63% of the core. Release 1.3's run 19
+left -20.1 ps of setup at this stage and closed after the global routes' repair and the eco.
+
+.. code-block:: text
+
+   run 38, build/postcts/reports/timing_summary.txt
+   engine_loop         -5.1  g_slice[0].decoder.decoder.request_context[4]_reg/QN  g_slice[0].decoder.decoder.held_then_bypass_reg/D
+   crossbar_out         8.5  neighbor_line_buffer.g_engine[2].read_head_valid_reg/QN  neighbor_line_buffer.g_engine[0].read_head_word[7]_reg/D
+   crossbar_in          5.5  g_slice[1].decoder.sequencer.g_split[0].rules.child_log2_height[1]_reg/QN  g_slice[1].decoder.line_buffer.writes_queued_total[6]_reg/D
+   setup wns -5.1 ps
+   hold wns 8.4 ps
+
 Review of the change
 ====================
 
@@ -166,7 +185,7 @@ still in progress, which no case gave. The miss stands in the pending list.
 Not done
 ========
 
-* No layout beyond timing repair has been built from the mended sources, so none of the sign-off
-  checks after ``mutants`` has run on them, and the block of these sources is not signed off.
+* No routed layout has been built from the mended sources, so none of the sign-off checks after
+  ``mutants`` has run on them, and the block of these sources is not signed off.
 * The die's aspect ratio (4.801 against 4.99 to 5.01) misses a locked goal, with the outline
   frozen, so no block of this outline can end ``SIGNOFF PASS``.
