@@ -73,7 +73,7 @@ change (design review, R21 to R26).
 
 Open, each in `signoff/pending` or the run records:
 
-- The block of these sources has not been built past timing repair, so no sign-off check after
+- The block of these sources has not been built past the clock tree, so no sign-off check after
   `mutants` has run on it. `make signoff` builds it from a clean checkout; run 32 took 4.5 hours.
 - The die's aspect ratio, 4.801 against the locked 4.99 to 5.01, with the outline frozen.
 - The utilisation of the frozen core, 56.13% against the project's 54 +/- 1 points.
