@@ -32,6 +32,14 @@ Tests at the ports showed six faults in release 1.4 (commit ``547b8ee``), each a
        too late
      - ``mvd_rate`` (1.0445 on release 1.4), ``edge_rate`` (1.0168)
 
+The line-buffer client's write space, which also gates the sequencer's issue, had the same lag
+as the packer's space and is now taken after the write of the same cycle too. No case lost a write
+through it, so that mend rests on reading the RTL, and an assertion in the client flags a write
+into a full queue. A CU that ends with a bypass request pushes its record in the cycle in which
+the next request is accepted, so while such a push is due the sequencer issues only into an empty
+packer; without this, a subblock skip CU followed by a one-bin 4x16 skip CU still lost a record
+in each of 72 stall patterns of a scratch run.
+
 The tests were written from the specification and run on release 1.4's RTL first, where each
 failed as the table says, and then on the mended RTL, where all pass. The workload now holds 84
 AMVP CUs whose two MVD components both have magnitudes of 2 or more, and release 1.4 measures
