@@ -375,6 +375,15 @@ routed.
      -
      -
      - 21,417
+   * - 39
+     - bf52156
+     - global route and its repair (run 38 continued)
+     - +2.0
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - not read
 
 Area is that of every placed instance with the macros, as ``report_design_area`` gives it. The
 records of the deciding runs are these.
@@ -407,7 +416,7 @@ records of the deciding runs are these.
   and 25 to 31 and the changes that followed each, and run 32, which signed off release 1.4.
 * Mends after release 1.4 gives the six faults and their tests, why the mends are built by the
   full flow and not as an eco, and the placed and repaired timing of release 1.4's RTL and of the
-  mended RTL (runs 33 to 37), and the mended RTL after the clock tree (run 38).
+  mended RTL (runs 33 to 37), and the mended RTL after the clock tree and the global routes (runs 38 and 39).
 
 Releases
 ========

@@ -172,6 +172,26 @@ left -20.1 ps of setup at this stage and closed after the global routes' repair 
    setup wns -5.1 ps
    hold wns 8.4 ps
 
+Run 39 continued run 38 through global routing and its repair with ``make THREADS=8
+global_route`` in 16 minutes. The routes have no overflow after the extra iterations, with 937,724
+um of wire and 27.9% of the tracks used (release 1.3's run 19: 914,269 um). Before repair the
+global routes gave -96.8 ps of setup and -5.4 ps of hold (run 19: -62.6 ps and -2.0 ps). The
+repair put in 197 slew buffers, resized 1,898 cells (228 up, 1,670 in Vt), swapped pins on 251 and
+put in 491 hold buffers, which left setup at +2.0 ps, no hold endpoint within its 10 ps margin and
+no antenna violation. SLVT cells are 6.7% (7,152 of 107,235). Detailed routing, the eco on the
+routed block and sign-off have not run.
+
+.. code-block:: text
+
+   run 39, global_route.log
+   before repair
+   worst slack max -96.8
+   worst slack min -5.4
+   after repair
+   worst slack max 2.0
+   worst slack min 10.0
+   tns max 0.0
+
 Review of the change
 ====================
 
