@@ -30,9 +30,9 @@ from its GDS: M3 green, M4 orange, M5 violet, M6 yellow, M7 cyan, the SRAM macro
 The mended sources' figures come from commit `48bf437` (RTL of `bf52156`): the function checks of
 its CI run, run 37 of the run records, `make THREADS=8 build/repair/reports/timing.txt`, which
 stops at timing repair after placement with ideal clocks, and runs 38 and 39, which continued it
-through the clock tree, the chains, the global routes and their repairs. Release 1.4's come from run 32, `make -j2
-signoff THREADS=8 SIGNOFF_FLAGS=--release` of a clean checkout of `4b4c499` at eight threads, which
-ended `SIGNOFF PASS` with 31 checks passed under the limits of that day. Figures that rest on the
+through the clock tree, the chains, the global routes and their repairs. Release 1.4's come from
+run 32, `make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--release` of a clean checkout of `4b4c499` at
+eight threads, which ended `SIGNOFF PASS` with 31 checks passed under the limits of that day. Figures that rest on the
 SRAM macros' typical-only views or on the statement of work's SRAM power are estimates.
 
 | Target | Limit | Mended sources (not laid out) | Release 1.4 (run 32) | Source |
@@ -82,9 +82,10 @@ Open, each in `signoff/pending` or the run records:
 - Release 1.4's own open items (run records, Release 1.4: the BCW eco, Open) concern its layout,
   which the new build replaces.
 
-Release 1.4's eco (`eco/bcw.patch`, `flow/bcw_*.tcl`, `flow/eco_*.py`, `flow/drc_windows.py` and
-`signoff/goppingen_msd_bcw.toml` with `eco/design.json`) is merged into the sources and no longer
-built. Its scripts and patch stay in the tree and run at `547b8ee` (flow inputs `4b4c499`), where
+Release 1.4's eco is merged into the sources and no longer built: `eco/bcw.patch` and
+`eco/design.json`, `flow/bcw_*.tcl`, `flow/eco_route.tcl`, `flow/eco_vt.tcl`,
+`flow/eco_timing.tcl`, `flow/eco_cones.py`, `flow/eco_changes.py`, `flow/eco_compare.py`,
+`flow/spef_without.py` and `signoff/goppingen_msd_bcw.toml`. Its scripts and patch stay in the tree and run at `547b8ee` (flow inputs `4b4c499`), where
 `make signoff` builds release 1.3's block and the eco on it.
 
 Every release is named by its commit, since tags do not travel with every copy of the
@@ -99,7 +100,9 @@ The outline is that of the RTL freeze (`d4dd985`), with the pin order of the int
 The RTL was changed after the freeze to shorten the worst paths and to mend the faults above, and
 the design's size is taken as measured (plan, Units): `ENGINES` = 3 and 17 macros.
 
-CI (`.ci/run`, which calls `make ci`) passed on `48bf437` in 9.9 minutes (594 s) with an empty home folder on the present machine. Later commits change only documents and run records.
+CI (`.ci/run`, which calls `make ci`) passed on `48bf437` in 9.9 minutes (594 s) with an empty
+home folder on the present machine. Later commits change only documents, run records and the
+wording of one pending row.
 
 ## Use
 
