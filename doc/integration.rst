@@ -9,7 +9,8 @@ core 413.100 by 82.620 um (5 : 1), fixed at RTL freeze. The block holds three en
 macros and 98,184 standard cells after synthesis in runs 17 to 22, against 97,673 at RTL freeze (run
 records, RTL freeze and Closure). Signals are routed on M2 to M7, and M8 and M9 carry the supply.
 
-Release 1.4 (commit ``547b8ee``) and release 1.3 (commit ``5408518``) are both signed off. Release 1.4 decodes
+Release 1.4 (commit ``547b8ee``) and release 1.3 (commit ``5408518``) were both signed off under
+the limits of their day, before the die's aspect ratio joined them. Release 1.4 decodes
 ``bcw_idx`` by the weights of each CU's own references, and is release 1.3's routed block with an
 eco; the section Release 1.4 below gives what it changes for the parent and its own figures. The
 other routed figures in these notes are release 1.3's, those of run 22, an uninterrupted
