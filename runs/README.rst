@@ -384,6 +384,15 @@ routed.
      - 0
      - not routed
      - not read
+   * - 40
+     - bf52156
+     - detailed route (run 39 continued); stopped at the start of the eco's repair
+     - -21.4 (extracted, before the eco)
+     - -0.038
+     - +1.6
+     - 0
+     - 0 routing
+     - not read
 
 Area is that of every placed instance with the macros, as ``report_design_area`` gives it. The
 records of the deciding runs are these.
@@ -416,7 +425,7 @@ records of the deciding runs are these.
   and 25 to 31 and the changes that followed each, and run 32, which signed off release 1.4.
 * Mends after release 1.4 gives the six faults and their tests, why the mends are built by the
   full flow and not as an eco, and the placed and repaired timing of release 1.4's RTL and of the
-  mended RTL (runs 33 to 37), and the mended RTL after the clock tree and the global routes (runs 38 and 39).
+  mended RTL (runs 33 to 37), and the mended RTL after the clock tree, the global routes and detailed routing (runs 38 to 40).
 
 Releases
 ========

@@ -192,6 +192,24 @@ routed block and sign-off have not run.
    worst slack min 10.0
    tns max 0.0
 
+Run 40 continued run 39 with ``make THREADS=8 route``, the detailed routing and the eco on the
+routed block in one session. Detailed routing ended clean in 36 minutes at a peak of 19.9 GB, with
+734,100 um of wire and 1,249,507 vias (release 1.3's run 19: 47 minutes, 718,561 um).
+
+.. code-block:: text
+
+   run 40, violations after each iteration of the detailed router
+   35114  4669  3112  86  7  5  5  0
+   extraction of the routed block, before the eco's repair
+   worst slack max -21.4
+   worst slack min 1.6
+   tns max -38.2
+
+The routed database was written. The extraction before the eco's repair gave -21.4 ps of setup at
+SS and +1.6 ps of hold, where run 19 read +1.9 ps and -2.9 ps, so this eco has about 21 ps of setup
+to repair. The run was stopped at the start of that repair, at the end of the working day, so the
+eco, the final stage and sign-off have not run on the mended sources.
+
 Review of the change
 ====================
 
@@ -213,7 +231,8 @@ still in progress, which no case gave. The miss stands in the pending list.
 Not done
 ========
 
-* No routed layout has been built from the mended sources, so none of the sign-off checks after
-  ``mutants`` has run on them, and the block of these sources is not signed off.
+* The mended sources have been routed (run 40) but not repaired after routing, filled or written
+  to GDS, so none of the sign-off checks after ``mutants`` has run on them, and the block of these
+  sources is not signed off.
 * The die's aspect ratio (4.801 against 4.99 to 5.01) misses a locked goal, with the outline
   frozen, so no block of this outline can end ``SIGNOFF PASS``.

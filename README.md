@@ -15,8 +15,8 @@ macro holding its read word, an MVD component of -2^17, and a bin rate above 1.0
 after short top-edge CUs (run records, Mends after release 1.4). The mends change about half of
 the block's registers' cones, too much for an eco on release 1.4's routed block, so the block is
 built again by the full flow with the outline, pins and scripts of the RTL freeze. That build has
-been run up to the global routes and their repair, not yet to a routed block, so **the block of these
-sources is not signed off**. No block of the frozen outline can be, since its die misses the locked
+been run through detailed routing, which ended clean, but not through the eco's repair on the
+routed block, so **the block of these sources is not signed off**. No block of the frozen outline can be, since its die misses the locked
 aspect ratio (below). Release 1.4 (commit `547b8ee`) is the last block that ended `SIGNOFF PASS`,
 under the limits of its day, and it holds the six faults.
 
@@ -29,16 +29,16 @@ from its GDS: M3 green, M4 orange, M5 violet, M6 yellow, M7 cyan, the SRAM macro
 
 The mended sources' figures come from commit `48bf437` (RTL of `bf52156`): the function checks of
 its CI run, run 37 of the run records, `make THREADS=8 build/repair/reports/timing.txt`, which
-stops at timing repair after placement with ideal clocks, and runs 38 and 39, which continued it
-through the clock tree, the chains, the global routes and their repairs. Release 1.4's come from
+stops at timing repair after placement with ideal clocks, and runs 38 to 40, which continued it
+through the clock tree, the chains, the global routes and detailed routing. Release 1.4's come from
 run 32, `make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--release` of a clean checkout of `4b4c499` at
 eight threads, which ended `SIGNOFF PASS` with 31 checks passed under the limits of that day. Figures that rest on the
 SRAM macros' typical-only views or on the statement of work's SRAM power are estimates.
 
 | Target | Limit | Mended sources (not laid out) | Release 1.4 (run 32) | Source |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 | +2.0 ps after the global routes and their repair (run 39); -5.1 ps on 4 endpoints after the clock tree and its repair (run 38); -32.0 ps after timing repair with ideal clocks (run 37; release 1.4's RTL -61.3 ps there, run 33) | +2.23 ps at SS, +216.0 ps at TT, +313.2 ps at FF | sign-off `slack`; paths through the SRAMs are estimates |
-| Hold at SS, TT and FF, both modes | slack 0 | no endpoint within the 10 ps repair margin after the global routes and their repair (run 39) | +0.07 ps at FF, +9.9 ps at TT, +21.7 ps at SS | sign-off `slack`, `checks/hold_share` |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack 0 | -21.4 ps on the routed block's extraction before the eco's repair (run 40); +2.0 ps after the global routes and their repair (run 39); -5.1 ps on 4 endpoints after the clock tree and its repair (run 38); -32.0 ps after timing repair with ideal clocks (run 37; release 1.4's RTL -61.3 ps there, run 33) | +2.23 ps at SS, +216.0 ps at TT, +313.2 ps at FF | sign-off `slack`; paths through the SRAMs are estimates |
+| Hold at SS, TT and FF, both modes | slack 0 | +1.6 ps on the routed block's extraction before the eco's repair (run 40) | +0.07 ps at FF, +9.9 ps at TT, +21.7 ps at SS | sign-off `slack`, `checks/hold_share` |
 | `bin_rate_ratio` (workload) | at most 1.0 | 0.9870 on the workload with two-component MVDs; `mvd_rate`, `edge_rate` and `skip_rate` 1.0000 | 0.9934 on the former workload; 1.0085 on today's | sign-off `goals`, bench |
 | Hand-off turnaround, fixed part | 7 cycles (interface specification) | 7 | 7 | sign-off `bench` |
 | Functional faults at the ports | none | none known; the bench's 20 tests in 12 runs pass | six, each failing a test of today's bench | sign-off `bench` |
@@ -73,8 +73,8 @@ change (design review, R21 to R26).
 
 Open, each in `signoff/pending` or the run records:
 
-- The block of these sources has not been built past the global routes, so no sign-off check after
-  `mutants` has run on it. `make signoff` builds it from a clean checkout; run 32 took 4.5 hours.
+- The block of these sources has been routed (run 40) but not repaired after routing, filled or
+  written to GDS, so no sign-off check after `mutants` has run on it. `make signoff` builds it from a clean checkout; run 32 took 4.5 hours.
 - The die's aspect ratio, 4.801 against the locked 4.99 to 5.01, with the outline frozen.
 - The utilisation of the frozen core, 56.13% against the project's 54 +/- 1 points.
 - The mutant draw, 25 of 30 against 26; the pending list gives each survivor and why no test
