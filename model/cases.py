@@ -3,6 +3,7 @@ import random
 from config import ENGINES, RowConfig, SLICE_B, SLICE_I, SLICE_P
 from contexts import BASE, CONTEXT_COUNT
 from policy import Policy
+from syntax import NO_SPLIT
 from rows import Sequence
 from syntax import PictureMap, RowCoder, start_contexts
 from weights import WeightTable, WeightedPrediction, flags, weigh
@@ -836,6 +837,60 @@ def skip_rate(seed):
     assert min(costs) == max(costs) == 42.0, costs
     return sequence
 
+
+# top-edge nodes split by split_cu_flag alone, where only a quad split is allowed
+
+def quad_above(seed):
+    """A row of 64x64 skip CUs above a row of 64x64 CTUs quad-split twice down to one-bin 16x16 skip CUs."""
+    sequence = Sequence()
+    base = RowConfig(pic_width=2048, pic_height=128, ctu_log2_minus5=1, min_cb_log2=4, min_qt_log2=4, max_bt_log2=4,
+                     max_tt_log2=4, max_mtt_depth=0, max_num_merge_cand=1, max_num_subblock_merge_cand=0,
+                     max_num_gpm_merge_cand=0, mmvd_enable=0, gpm_enable=0, sao_enable=0, alf_enable=0)
+    config = slice_config(base, SLICE_P, num_ref_idx_l0=1)
+    for row, weight in ((0, {}), (1, {64: 1.0, 32: 1.0})):
+        sequence.add_row(0, config.copy(ctu_row=row, slice_start=int(row == 0)),
+                         Policy(seed * 100 + row, split_weight=weight, cu_weights={"skip": 1}, no_intra=True,
+                                coded_probability=0.0))
+    costs = [ctu_costs(row) for row in sequence.rows]
+    assert [min(c) for c in costs] == [max(c) for c in costs] == [4.0, 42.0], costs
+    return sequence
+
+
+class QuadFirstPolicy(Policy):
+    """Every CTU quad-split, its first quadrant an unsplit skip CU without a merge index, the other CUs skip or
+    AMVP CUs."""
+
+    def pick(self, coder, name, options, info):
+        if name == "cu" and not info["x0"] & 63 and not info["y0"] & 63 and info["width"] == 32:
+            return "skip"
+        return Policy.pick(self, coder, name, options, info)
+
+    def pick_split(self, coder, options, info):
+        if info["width"] == 64:
+            return "qt"
+        if not info["x0"] & 63 and not info["y0"] & 63 and info["width"] == 32:
+            return NO_SPLIT
+        return Policy.pick_split(self, coder, options, info)
+
+
+def quad_rate(seed):
+    """Rows of rising cost of 64x64 CTUs that can only quad-split, each first quadrant an unsplit skip CU."""
+    sequence = Sequence()
+    base = RowConfig(pic_width=2048, pic_height=448, ctu_log2_minus5=1, min_cb_log2=3, min_qt_log2=4, max_bt_log2=4,
+                     max_tt_log2=5, max_mtt_depth=2, max_num_merge_cand=1, max_num_subblock_merge_cand=0,
+                     max_num_gpm_merge_cand=0, mmvd_enable=0, gpm_enable=0, sao_enable=0, alf_enable=0)
+    config = slice_config(base, SLICE_P, num_ref_idx_l0=1)
+    densities = [{32: 0.2}, {32: 0.35}, {32: 0.5, 16: 0.1}, {32: 0.65, 16: 0.2}, {32: 0.8, 16: 0.3},
+                 {32: 0.9, 16: 0.4}, {32: 1.0, 16: 0.5}]
+
+    def make_policy(row, attempt):
+        return QuadFirstPolicy(seed * 1000 + 10 * row + attempt, split_weight=densities[row], reseed_per_ctu=attempt,
+                               cu_weights={"skip": 1, "amvp": 1}, no_intra=True, coded_probability=0.0)
+
+    rising_rows(sequence, 0, [config.copy(ctu_row=row, slice_start=int(row == 0)) for row in range(7)], make_policy,
+                1.01, 1.5)
+    return sequence
+
 CASES = {
     "workload": (workload, 1),
     "mixed": (mixed, 2),
@@ -854,4 +909,6 @@ CASES = {
     "edge_rate": (edge_rate, 15),
     "skip_rate": (skip_rate, 16),
     "edge_close": (edge_close, 17),
+    "quad_above": (quad_above, 18),
+    "quad_rate": (quad_rate, 19),
 }

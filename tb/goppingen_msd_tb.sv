@@ -165,7 +165,7 @@ module goppingen_msd_tb;
         delay_max = 2;
         long_delay = NARROW_HOLD;
       end
-      "mvd_rate", "edge_rate", "skip_rate", "edge_close": begin
+      "mvd_rate", "edge_rate", "skip_rate", "edge_close", "quad_above", "quad_rate": begin
         random_order = 0;
         show_ratios = 1;
       end
@@ -840,7 +840,7 @@ module goppingen_msd_tb;
     end
 
     case (test)
-      "workload", "mvd_rate", "edge_rate", "skip_rate": report_ratio();
+      "workload", "mvd_rate", "edge_rate", "skip_rate", "quad_above", "quad_rate": report_ratio();
       "edge_close": begin
         report_ratio();
         $display("bench: %0d CTU starts came before the row above had retired the next CTU", sum(order_close));
