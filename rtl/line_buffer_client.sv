@@ -52,11 +52,17 @@ module line_buffer_client (
   logic [15:0] wanted;
   logic [15:0] hinted;
   logic [15:0] requested;
-  logic        next_requested;
+  logic [15:0] next_requested;
   logic [1:0]  read_credits;
   logic [1:0]  write_credits;
   logic [2:0]  reads_outstanding;
   logic        read_credit_pulse;
+  logic [48:0] write_queue [4];
+  logic [1:0]  write_head;
+  logic [1:0]  write_tail;
+  logic [2:0]  write_queued;
+  logic [2:0]  write_queued_next;
+  logic        write_issue;
   logic        write_credit_pulse;
   logic        write_done_pulse;
 
@@ -87,8 +93,10 @@ module line_buffer_client (
   end
 
   // Read selection: words of the current CTU first, then the next CTU's first word, then hinted
-  // words. A pending hint is read before any span write, as every pending read is, and hints still
-  // unread are dropped when a split wants its words.
+  // words, then the next CTU's other words. A pending hint is read before any span write, as every
+  // pending read is, and hints still unread are dropped when a split wants its words. The next
+  // CTU's other words are read ahead only with both read credits free and no span write queued,
+  // so that they never hold back a wanted read or a write.
   logic [15:0] read_candidates;
   logic [15:0] hint_candidates;
   logic        read_wanted;
@@ -98,6 +106,12 @@ module line_buffer_client (
   logic        read_current;
   logic [3:0]  read_index;
   logic        read_next;
+  logic        read_ahead;
+  logic [3:0]  ahead_index;
+  logic        next_open;
+  logic [15:0] next_words;
+  logic [15:0] ahead_candidates;
+  logic [15:0] next_issued;
   logic        read_issue;
 
   always_comb begin
@@ -117,10 +131,27 @@ module line_buffer_client (
         hinted_index = 4'(i);
       end
     end
-    read_next = !read_wanted && above_available && (next_exists || row_opening) && next_allowed && !next_requested;
+    next_open = above_available && (next_exists || row_opening) && next_allowed;
+    next_words = 16'((17'd1 << words_per_ctu) - 17'd1);
+    ahead_candidates = next_words & ~next_requested & 16'hfffe;
+    read_ahead = 1'b0;
+    ahead_index = 4'd0;
+    for (int i = 15; i >= 1; i--)
+      if (ahead_candidates[i]) begin
+        read_ahead = 1'b1;
+        ahead_index = 4'(i);
+      end
+    read_next = !read_wanted && next_open && !next_requested[0];
     read_current = read_wanted || (read_hinted && !read_next);
+    read_ahead = read_ahead && next_open && !read_wanted && !read_hinted && !read_next
+                 && (read_credits == 2'd2) && (write_queued == 3'd0);
     read_index = read_wanted ? wanted_index : hinted_index;
-    read_issue = (read_credits != 2'd0) && (read_current || read_next);
+    read_issue = (read_credits != 2'd0) && (read_current || read_next) || read_ahead;
+    next_issued = '0;
+    if (read_issue && read_next)
+      next_issued[0] = 1'b1;
+    if (read_ahead)
+      next_issued[ahead_index] = 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -133,7 +164,8 @@ module line_buffer_client (
 
   always_ff @(posedge clk) begin
     if (read_issue)
-      lb_read_word <= read_current ? current_base + {6'b0, read_index} : next_base;
+      lb_read_word <= read_current ? current_base + {6'b0, read_index}
+                                   : next_base + {6'b0, read_ahead ? ahead_index : 4'd0};
   end
 
   logic [15:0] want_mask;
@@ -149,21 +181,20 @@ module line_buffer_client (
       wanted <= '0;
       hinted <= '0;
       requested <= '0;
-      next_requested <= 1'b0;
+      next_requested <= '0;
     end else if (advance) begin
       current_base <= next_base;
       next_base <= next_base + {4'b0, words_per_ctu};
       wanted <= {15'b0, above_available};
       hinted <= '0;
-      requested <= {15'b0, next_requested || read_next && read_issue};
-      next_requested <= 1'b0;
+      requested <= next_requested | next_issued;
+      next_requested <= '0;
     end else begin
       wanted <= wanted | want_mask;
       hinted <= (want_mask != 16'd0) ? 16'd0 : (hinted | hint_mask);
       if (read_issue && read_current)
         requested[read_index] <= 1'b1;
-      if (read_issue && read_next)
-        next_requested <= 1'b1;
+      next_requested <= next_requested | next_issued;
     end
   end
 
@@ -186,25 +217,22 @@ module line_buffer_client (
     end
   end
 
-  // Responses go to the current CTU's words or to the next CTU's first word. A hinted word can still
-  // return after its CTU has ended, and is then dropped.
+  // Responses go to the current CTU's words or to the next CTU's. The two ranges are apart except
+  // before the row's first advance, when both bases are 0 and the words are the next CTU's. A hinted
+  // word can still return after its CTU has ended, and is then dropped.
   logic [9:0] response_offset;
+  logic [9:0] next_offset;
 
   always_comb begin
     response_offset = response_word - current_base;
-    top_write_next = (response_word == next_base);
+    next_offset = response_word - next_base;
+    top_write_next = (next_offset < {4'b0, words_per_ctu});
     top_write = response_valid && (top_write_next || (response_offset < {4'b0, words_per_ctu}));
-    top_write_index = response_offset[3:0];
+    top_write_index = top_write_next ? next_offset[3:0] : response_offset[3:0];
     top_write_data = response_data;
   end
 
   // span writes wait in a small queue until no read of this engine is outstanding
-  logic [48:0] write_queue [4];
-  logic [1:0]  write_head;
-  logic [1:0]  write_tail;
-  logic [2:0]  write_queued;
-  logic [2:0]  write_queued_next;
-  logic        write_issue;
 
   always_comb begin
     write_issue = (write_queued != 3'd0) && (write_credits != 2'd0) && (reads_outstanding == 3'd0)

@@ -43,8 +43,8 @@ module neighbor_store (
   logic [8:0]  above_entry [32];
   logic [8:0]  top_entry [32];
   logic [15:0] top_valid;
-  logic [17:0] next_entry;
-  logic        next_valid;
+  logic [8:0]  next_entry [32];
+  logic [15:0] next_valid;
 
   function automatic logic [8:0] from_line_buffer(input logic [31:0] entry);
     return {entry[11], entry[10], entry[9], entry[8:6], entry[2:0] + 3'd2};
@@ -67,36 +67,43 @@ module neighbor_store (
     end
   end
 
-  // top edge words, with the first word of the next CTU held apart
+  // top edge words, with the next CTU's words held apart until it begins
+  logic [15:0] next_written;
+
+  assign next_written = (top_write && top_write_next) ? (16'd1 << top_write_index) : 16'd0;
+
   always_ff @(posedge clk) begin
-    if (advance) begin
-      if (top_write && top_write_next) begin
-        top_entry[0] <= from_line_buffer(top_write_data[31:0]);
-        top_entry[1] <= from_line_buffer(top_write_data[63:32]);
-      end else begin
-        top_entry[0] <= next_entry[8:0];
-        top_entry[1] <= next_entry[17:9];
+    for (int w = 0; w < 16; w++) begin
+      if (advance) begin
+        if (next_written[w]) begin
+          top_entry[2 * w] <= from_line_buffer(top_write_data[31:0]);
+          top_entry[2 * w + 1] <= from_line_buffer(top_write_data[63:32]);
+        end else begin
+          top_entry[2 * w] <= next_entry[2 * w];
+          top_entry[2 * w + 1] <= next_entry[2 * w + 1];
+        end
+      end else if (top_write && !top_write_next && top_write_index == 4'(w)) begin
+        top_entry[2 * w] <= from_line_buffer(top_write_data[31:0]);
+        top_entry[2 * w + 1] <= from_line_buffer(top_write_data[63:32]);
       end
-    end else if (top_write && !top_write_next) begin
-      top_entry[2 * top_write_index] <= from_line_buffer(top_write_data[31:0]);
-      top_entry[2 * top_write_index + 1] <= from_line_buffer(top_write_data[63:32]);
+      if (next_written[w] && !advance) begin
+        next_entry[2 * w] <= from_line_buffer(top_write_data[31:0]);
+        next_entry[2 * w + 1] <= from_line_buffer(top_write_data[63:32]);
+      end
     end
-    if (top_write && top_write_next && !advance)
-      next_entry <= {from_line_buffer(top_write_data[63:32]), from_line_buffer(top_write_data[31:0])};
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       top_valid <= '0;
-      next_valid <= 1'b0;
+      next_valid <= '0;
     end else if (advance) begin
-      top_valid <= {15'b0, next_valid || (top_write && top_write_next)};
-      next_valid <= 1'b0;
+      top_valid <= next_valid | next_written;
+      next_valid <= '0;
     end else begin
       if (top_write && !top_write_next)
         top_valid[top_write_index] <= 1'b1;
-      if (top_write && top_write_next)
-        next_valid <= 1'b1;
+      next_valid <= next_valid | next_written;
     end
   end
 
@@ -109,8 +116,8 @@ module neighbor_store (
     read_b_above = (read_b_y == 5'd0) ? top_entry[read_b_x] : above_entry[read_b_x];
     read_b_above_valid = (read_b_y != 5'd0) || top_valid[read_b_x[4:1]];
     root_left = left_entry[0];
-    root_above = next_entry[8:0];
-    root_above_valid = next_valid;
+    root_above = next_entry[0];
+    root_above_valid = next_valid[0];
   end
 
 endmodule
