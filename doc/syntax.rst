@@ -290,9 +290,11 @@ Bin rate window
 For ``bin_rate_ratio`` the window of a row opens with the first record whose CU lies in CTU 1 and
 closes with the last record of the row. Its cycles run from the cycle in which the first beat of its
 first record is first offered on the record port to the cycle in which the first beat of the row's
-last record is first offered, with ``rec_ready`` held high. Its bins are the engine bins decoded
-after the last bin of the CU of that first record, up to and including the last bin of the CU of the
-last record. The terminate bin of the row lies outside the window, as do the south neighbour's bins.
+last record is first offered, with ``rec_ready`` held high. When the last engine bin of the CU of
+the row's last record is a bypass bin, the window closes one cycle before that record's first beat
+is offered. Its bins are the engine bins decoded after the last bin of the CU of that first record,
+up to and including the last bin of the CU of the last record. The terminate bin of the row lies
+outside the window, as do the south neighbour's bins.
 A row with a single CTU has no window.
 
 The testbench measures the ratio in every row of ``workload``, ``mvd_rate`` and ``edge_rate``. Their
