@@ -123,8 +123,10 @@ write.
 
 * The read fetches the word that holds the CTU's first column. It is issued during the previous CTU
   as soon as the row order allows, and it takes about six cycles without a conflict, so the CTU
-  never waits for it. Further reads are issued only for top-edge node columns, at split decisions
-  and for the hints below, so a CTU of one CU reads one word.
+  never waits for it. The CTU's other words are read during the previous CTU as well, but only with
+  both of the engine's read credits free and no span write queued, so as many of them are read as
+  the previous CTU leaves time for. Within the CTU, reads are issued for top-edge node columns at
+  split decisions and for the hints below.
 * The write is one span of 32 columns, which is 16 words or two cycles at each bank. With all three
   engines in such rows, each bank's write port is busy 6 cycles in every 10.
 
@@ -132,15 +134,19 @@ A CTU boundary costs no cycle when the first word of the next CTU has returned, 
 meets the ratio as long as the sequencer presents every request in the cycle in which the previous
 response arrives.
 
-A node at the top edge of its CTU needs the above word of its first column before its first
-request, and a short CU before it (a skip CU of one bin) gives that read too little time. When
-``split_cu_flag`` of a top-edge node is 1, the sequencer therefore hints the words of every vertical
-split that the node allows, when the above neighbour is available (``slice_start`` is 0). The
-line-buffer client reads hinted words after the words it needs and after the next CTU's first word
-when the row order allows that read, and drops the hints at the node's split decision. A next-CTU
-read that the row order still holds back does not hold back a hint. When an above
-word is still late, the sequencer waits in its next-node step and resumes in the cycle the word
-arrives.
+A node at the top edge of its CTU needs the above word of its first column before its first request,
+and a short CU before it (a skip CU of one bin) gives a read issued at the split decision too little
+time, whatever the split and whichever flag decides it. The neighbour store therefore holds the next
+CTU's top-edge words apart, up to 16, and the line-buffer client reads them ahead as above, in
+column order after the first. At the CTU boundary they become the current CTU's words, so the
+top-edge nodes of a CTU find their words present when the CTU before it lasted long enough for the
+reads. For the words that were not read ahead, when ``split_cu_flag`` of a top-edge node is 1 the
+sequencer also hints the words of every vertical split that the node allows, when the above
+neighbour is available (``slice_start`` is 0). The line-buffer client reads hinted words after the
+words it needs and after the next CTU's first word when the row order allows that read, and drops
+the hints at the node's split decision. A next-CTU read that the row order still holds back does not
+hold back a hint. When an above word is still late, the sequencer waits in its next-node step and
+resumes in the cycle the word arrives.
 
 The record packer reports its space and whether it is empty as they will be after the push of the
 current cycle, and the sequencer registers its issue permission from them, so a record is never

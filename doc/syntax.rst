@@ -297,10 +297,11 @@ up to and including the last bin of the CU of the last record. The terminate bin
 outside the window, as do the south neighbour's bins.
 A row with a single CTU has no window.
 
-The testbench measures the ratio in every row of ``workload``, ``mvd_rate`` and ``edge_rate``. Their
-rows hold inter CUs without hand-offs, every CTU is credited more cycles than the CTU above it, and
-a row's CTUs up to CTU x together are credited at least as many cycles as the CTUs 1 to x + 1 of the
-row above, so that no row waits for the row above.
+The testbench measures the ratio in every row of ``workload``, ``mvd_rate``, ``edge_rate``,
+``skip_rate``, ``edge_close``, ``quad_above`` and ``quad_rate``. Their rows hold inter CUs without
+hand-offs, every CTU is credited more cycles than the CTU above it, and a row's CTUs up to CTU x
+together are credited at least as many cycles as the CTUs 1 to x + 1 of the row above, so that no
+row waits for the row above.
 
 Case files
 ----------
@@ -432,6 +433,13 @@ edge_close      three rows of the second picture of ``edge_rate`` (lower 32x32 n
                 BT_VER), each CTU credited 1 % to 3 % more cycles than the CTU above. The rows start one
                 after the other, so in the first CTUs of a row the row above retires the next CTU only
                 after the row has started its current one.
+quad_above      the CTUs of ``skip_rate`` as row 1 (``slice_start`` 0) of a P slice whose row 0 holds one
+                64x64 skip CU a CTU, so every top-edge node of row 1 reads its above word and splits by
+                ``split_cu_flag`` alone: 4 and 42 credited cycles a CTU.
+quad_rate       seven P-slice rows of rising cost, 2,048 samples wide, of identical 64x64 CTUs with
+                MaxBtSize 16 and MaxTtSize 32, so the CTU node can only quad-split. Its first quadrant is
+                an unsplit skip CU of one bin, and the other quadrants are split at random into skip and
+                AMVP CUs, each CTU credited 1 % to 50 % more cycles than a CTU of the row above.
 =============== ========================================================================================
 
 The testbench run ``far_return`` decodes ``handoff_phases`` with one return of engine 0 moved far
