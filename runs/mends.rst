@@ -215,7 +215,51 @@ Review of the change
 
 The plan's new text was reviewed from the documents alone (design review, R21 to R26). The
 throughput case of R21, a row of quad-split 64x64 CTUs of one-bin 16x16 skip CUs, estimated at
-1.17 from the plan's text, measures 1.0000 on the RTL (``skip_rate``).
+1.17 from the plan's text, measured 1.0000 on the RTL of ``bf52156`` in ``skip_rate``. That row
+starts a slice and so reads no above word, and the case was not traced further then.
+
+Top-edge nodes split by split_cu_flag alone
+===========================================
+
+Put below a row that runs ahead of it (row 0 of one 64x64 skip CU a CTU), the same row reads its
+above words, and on the RTL of ``bf52156`` each CTU takes 54 cycles against 42 credited, 1.2840
+(``quad_above``). The sequencer asked for the next top-edge child's word at the split decision,
+and hinted words only after ``split_cu_flag`` = 1 when further split flags followed, so a quad
+split decided by ``split_cu_flag`` alone was never hinted, and a word asked for at the decision
+returned 8 to 10 cycles later, behind a first child of one bin. Rows of rising cost whose CTU node
+can only quad-split, each first quadrant an unsplit skip CU, measured up to 1.0271 (``quad_rate``,
+row 2). Both cases were added to the bench (run 12) in ``0a36f7e``, with the RTL unchanged, and
+failed there.
+
+No hint issued at a split decision can return in time: the 16x16 child at (16,0) needs its word
+three cycles after the 32x32 node's decision, and even a read at the CTU's first request returns
+after it. The mend (``5c6a465``) therefore reads the next CTU's top-edge words during the CTU before
+it: the neighbour store holds up to 16 of them apart, with a valid bit each, and at the CTU boundary
+they become the current CTU's words. The client reads them in column order after the first word,
+and only with both read credits free and no span write queued, so that a read that a node needs
+and a span write never wait behind them. The change covers every split type and every way a split
+is decided; a top-edge node still waits when the CTU before it was too short for the reads, which
+the bench's rows, every CTU of a row alike, do not show.
+
+Bench run 12 after the mend, ``signoff run --only bench`` on ``5c6a465``:
+
+.. code-block:: text
+
+   test      before (0a36f7e)  after (5c6a465)
+   quad_above        1.2840           1.0000
+   quad_rate         1.0271           0.9978
+   skip_rate         1.0000           1.0000
+   edge_rate         1.0000           1.0000
+   mvd_rate          1.0000           1.0000
+   edge_close        0.9967           0.9932
+   workload          0.9870           0.9870
+
+Synthesis of ``5c6a465`` gives 105,541 cells (102,219 before), area 18,503 um2 in Yosys's count,
+and a floorplan utilisation of 57.62% (56.13% before), run 41.
+
+The bench's window does not yet close a cycle early after a final bypass bin, as the interface
+specification's Bin rate window now states; for such a row its figure is one cycle a row higher
+than the specification's.
 
 Function checks
 ===============
