@@ -65,7 +65,7 @@
       "+test=filters",
       "+test=handoff,far_return",
       "+test=bank_conflicts",
-      "+test=slow_above",
+      "+test=slow_above,ahead_words",
       "+test=interleave",
       "+test=contexts",
       "+test=row_ends",

@@ -891,6 +891,22 @@ def quad_rate(seed):
                 1.01, 1.5)
     return sequence
 
+
+def ahead_words(seed):
+    """Rows of one 64x64 skip CU a CTU above rows of quad-split CTUs of random depth, so that the next
+    CTU's top-edge words are read ahead while CTUs of every length end."""
+    sequence = Sequence()
+    base = RowConfig(pic_width=2048, pic_height=384, ctu_log2_minus5=1, min_cb_log2=3, min_qt_log2=3, max_bt_log2=3,
+                     max_tt_log2=3, max_mtt_depth=0, max_num_merge_cand=1, max_num_subblock_merge_cand=0,
+                     max_num_gpm_merge_cand=0, mmvd_enable=0, gpm_enable=0, sao_enable=0, alf_enable=0)
+    config = slice_config(base, SLICE_P, num_ref_idx_l0=1)
+    for row in range(6):
+        weight = {} if row % 3 == 0 else {64: 0.7, 32: 0.5, 16: 0.4}
+        sequence.add_row(0, config.copy(ctu_row=row, slice_start=int(row == 0)),
+                         Policy(seed * 100 + row, split_weight=weight, cu_weights={"skip": 2, "amvp": 1},
+                                no_intra=True, coded_probability=0.0))
+    return sequence
+
 CASES = {
     "workload": (workload, 1),
     "mixed": (mixed, 2),
@@ -911,4 +927,5 @@ CASES = {
     "edge_close": (edge_close, 17),
     "quad_above": (quad_above, 18),
     "quad_rate": (quad_rate, 19),
+    "ahead_words": (ahead_words, 20),
 }
