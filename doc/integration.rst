@@ -32,8 +32,9 @@ or release 1.3's. A parent that uses release 1.4's block meets these faults:
   south neighbour holds a hand-off long.
 * The FIFOs rely on the 64x64 macro holding its read word, which the kit does not promise.
 * An MVD component of -2^17 is misparsed.
-* ``bin_rate_ratio`` reaches 1.04 to 1.05 on rows of MVDs of magnitude 2 or more and 1.02 after one-bin
-  CUs at a CTU's top edge.
+* ``bin_rate_ratio`` reaches 1.04 to 1.05 on rows of MVDs of magnitude 2 or more, 1.02 after one-bin
+  CUs at a CTU's top edge, and 1.33 on rows of CTUs quad-split down to one-bin 16x16 skip CUs below
+  a row that runs ahead of them.
 
 The mended sources change the interface at one point: an engine takes its next row's configuration
 only once its finished row shows 2,048 retired columns, so a finished row waits for the row before

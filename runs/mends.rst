@@ -229,7 +229,8 @@ split decided by ``split_cu_flag`` alone was never hinted, and a word asked for 
 returned 8 to 10 cycles later, behind a first child of one bin. Rows of rising cost whose CTU node
 can only quad-split, each first quadrant an unsplit skip CU, measured up to 1.0271 (``quad_rate``,
 row 2). Both cases were added to the bench (run 12) in ``0a36f7e``, with the RTL unchanged, and
-failed there.
+failed there. Release 1.4's RTL (as merged in ``603865a``) measures 1.3318 on ``quad_above``
+and stops in ``quad_rate`` on the FIFO fault before its ratio is read.
 
 No hint issued at a split decision can return in time: the 16x16 child at (16,0) needs its word
 three cycles after the 32x32 node's decision, and even a read at the CTU's first request returns
@@ -256,6 +257,13 @@ Bench run 12 after the mend, ``signoff run --only bench`` on ``5c6a465``:
 
 Synthesis of ``5c6a465`` gives 105,541 cells (102,219 before), area 18,503 um2 in Yosys's count,
 and a floorplan utilisation of 57.62% (56.13% before), run 41.
+
+The function checks of ``5c6a465`` (``make bench``) pass the bench and coverage and leave the
+mutant draw at 25 of 30; the control draw's survivors include a new one at ``neighbor_store.sv:78``
+(on engine 1, the word whose response arrives in the cycle of the CTU boundary written as 0). The
+bench then gained ``ahead_words`` (run 8, ``68a7658``), rows of quad-split CTUs of random
+depth below rows of one skip CU a CTU, where such responses arrive on every engine; a copy of the
+RTL with that mutant fails it at engine 1's record 416, and the unchanged RTL passes.
 
 The bench's window does not yet close a cycle early after a final bypass bin, as the interface
 specification's Bin rate window now states; for such a row its figure is one cycle a row higher
