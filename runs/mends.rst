@@ -262,8 +262,9 @@ The function checks of ``5c6a465`` (``make bench``) pass the bench and coverage 
 mutant draw at 25 of 30; the control draw's survivors include a new one at ``neighbor_store.sv:78``
 (on engine 1, the word whose response arrives in the cycle of the CTU boundary written as 0). The
 bench then gained ``ahead_words`` (run 8, ``68a7658``), rows of quad-split CTUs of random
-depth below rows of one skip CU a CTU, where such responses arrive on every engine; a copy of the
-RTL with that mutant fails it at engine 1's record 416, and the unchanged RTL passes.
+depth below rows of one skip CU a CTU, where such responses arrive at CTU boundaries often (20
+times, 9 of them on engine 1, before the mutant's run below stops). A copy of the RTL with that
+mutant fails it at engine 1's record 416, and the unchanged RTL passes.
 
 The bench's window does not yet close a cycle early after a final bypass bin, as the interface
 specification's Bin rate window now states; for such a row its figure is one cycle a row higher
