@@ -440,10 +440,10 @@ quad_rate       seven P-slice rows of rising cost, 2,048 samples wide, of identi
                 MaxBtSize 16 and MaxTtSize 32, so the CTU node can only quad-split. Its first quadrant is
                 an unsplit skip CU of one bin, and the other quadrants are split at random into skip and
                 AMVP CUs, each CTU credited 1 % to 50 % more cycles than a CTU of the row above.
-ahead_words     six P-slice rows 2,048 samples wide of 64x64 CTUs that can only quad-split, down to 8x8.
-                Rows 0 and 3 hold one skip CU a CTU; the other rows are split at random into skip and
-                AMVP CUs, so that CTUs of every length end while the next CTU's top-edge words are read
-                ahead.
+ahead_words     P-slice rows 2,048 samples wide of CTUs that can only quad-split, down to 8x8: a picture
+                of six rows of 64x64 CTUs, then one of twelve rows of 128x128 CTUs. Every third row holds
+                one skip CU a CTU; the other rows are split at random into skip and AMVP CUs, so that
+                CTUs of every length end while the next CTU's top-edge words are read ahead.
 =============== ========================================================================================
 
 The testbench run ``far_return`` decodes ``handoff_phases`` with one return of engine 0 moved far

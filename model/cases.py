@@ -893,8 +893,8 @@ def quad_rate(seed):
 
 
 def ahead_words(seed):
-    """Rows of one 64x64 skip CU a CTU above rows of quad-split CTUs of random depth, so that the next
-    CTU's top-edge words are read ahead while CTUs of every length end."""
+    """Rows of one skip CU a CTU above rows of quad-split CTUs of random depth, with 64x64 and then 128x128
+    CTUs, so that the next CTU's top-edge words are read ahead while CTUs of every length end."""
     sequence = Sequence()
     base = RowConfig(pic_width=2048, pic_height=384, ctu_log2_minus5=1, min_cb_log2=3, min_qt_log2=3, max_bt_log2=3,
                      max_tt_log2=3, max_mtt_depth=0, max_num_merge_cand=1, max_num_subblock_merge_cand=0,
@@ -904,6 +904,13 @@ def ahead_words(seed):
         weight = {} if row % 3 == 0 else {64: 0.7, 32: 0.5, 16: 0.4}
         sequence.add_row(0, config.copy(ctu_row=row, slice_start=int(row == 0)),
                          Policy(seed * 100 + row, split_weight=weight, cu_weights={"skip": 2, "amvp": 1},
+                                no_intra=True, coded_probability=0.0))
+    # a second picture of 128x128 CTUs, whose top edges hold 16 words
+    large = config.copy(ctu_log2_minus5=2, pic_height=1536)
+    for row in range(12):
+        weight = {} if row % 3 == 0 else {128: 1.0, 64: 0.3, 32: 0.3, 16: 0.3}
+        sequence.add_row(1, large.copy(ctu_row=row, slice_start=int(row == 0)),
+                         Policy(seed * 100 + 50 + row, split_weight=weight, cu_weights={"skip": 2, "amvp": 1},
                                 no_intra=True, coded_probability=0.0))
     return sequence
 

@@ -263,8 +263,15 @@ mutant draw at 25 of 30; the control draw's survivors include a new one at ``nei
 (on engine 1, the word whose response arrives in the cycle of the CTU boundary written as 0). The
 bench then gained ``ahead_words`` (run 8, ``68a7658``), rows of quad-split CTUs of random
 depth below rows of one skip CU a CTU, where such responses arrive at CTU boundaries often (20
-times, 9 of them on engine 1, before the mutant's run below stops). A copy of the RTL with that
-mutant fails it at engine 1's record 416, and the unchanged RTL passes.
+times, 9 of them on engine 1, before the run below stops). A copy of the RTL in which every even
+entry taken at the boundary on engine 1 is written as 0 fails it at engine 1's record 416, and
+the unchanged RTL passes. The draw's survivor itself is narrower: in the netlist it holds back
+only entry 23 (the odd half of word 11, samples 92 to 95 of a 128x128 CTU) on engine 1. With
+``ahead_words``'s second picture of 128x128 CTUs, a response for word 11 met the boundary on
+engine 1 once in a copy with that change, which passed: with CUs at least 8 samples wide no node
+starts at an odd entry, so the entry is never read. A test for it needs a 4-sample-wide top-edge
+CU at x = 92 right after such a boundary; none was written, and the survivor stands in the control
+draw (16 of 20 against 14).
 
 The bench's window does not yet close a cycle early after a final bypass bin, as the interface
 specification's Bin rate window now states; for such a row its figure is one cycle a row higher
