@@ -24,7 +24,7 @@ if {$eco_markers} {
 # The eco's repair judged the changed nets by their placement, and its last route passes rerouted
 # kept nets as well. The routed block is extracted, and cells on paths under the eco's setup margin
 # are swapped to a faster Vt, which changes no wire. The extraction runs in a session of its own
-# (flow/bcw_extract.tcl), since it rewrites the wires of the database that it reads.
+# (flow/extract.tcl), since it rewrites the wires of the database that it reads.
 read_clocked_constraints func $reports/sdc_func.log
 set_parasitic_estimates
 estimate_parasitics -placement
@@ -33,7 +33,7 @@ proc read_routed {stage spef} {
   set env(SPEF) $spef
   set env(STAGE) $stage
   file delete $spef
-  exec openroad -no_init -no_splash -threads [ord::thread_count] -exit [file dirname [info script]]/bcw_extract.tcl \
+  exec openroad -no_init -no_splash -threads [ord::thread_count] -exit [file dirname [info script]]/extract.tcl \
     >@ stdout 2>@ stderr
   if {![file exists $spef]} {
     fail "the extraction wrote no $spef"
