@@ -393,6 +393,17 @@ routed.
      - 0
      - 0 routing
      - not read
+   * - 41
+     - 5c6a465
+     - ``make signoff THREADS=8`` of a clean checkout of 5c6a465 with an empty build folder; the
+       sign-off run was stopped before ``rtl``, ``levels``, ``goals``, ``faults`` and ``record``;
+       of the others 24 passed, ``slack`` failed on setup at SS and ``mutants`` stayed open
+     - -15.95 (sign-off)
+     - -0.050
+     - +3.0 (extracted)
+     - 0
+     - 0 routing
+     - not read
 
 Area is that of every placed instance with the macros, as ``report_design_area`` gives it. The
 records of the deciding runs are these.
@@ -425,7 +436,8 @@ records of the deciding runs are these.
   and 25 to 31 and the changes that followed each, and run 32, which signed off release 1.4.
 * Mends after release 1.4 gives the six faults and their tests, why the mends are built by the
   full flow and not as an eco, and the placed and repaired timing of release 1.4's RTL and of the
-  mended RTL (runs 33 to 37), and the mended RTL after the clock tree, the global routes and detailed routing (runs 38 to 40).
+  mended RTL (runs 33 to 37), and the mended RTL after the clock tree, the global routes and detailed routing (runs 38 to 40), the
+  full build of the mend of the top-edge words (run 41) and its final stage with Vt swaps (run 42).
 
 Releases
 ========

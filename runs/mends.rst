@@ -277,6 +277,47 @@ The bench's window does not yet close a cycle early after a final bypass bin, as
 specification's Bin rate window now states; for such a row its figure is one cycle a row higher
 than the specification's.
 
+Run 41: the full build of 5c6a465
+=================================
+
+``make signoff THREADS=8`` of a clean checkout of ``5c6a465`` (run 40's RTL with the next CTU's
+top-edge words read ahead), with an empty build folder, on this machine.
+
+.. code-block:: text
+
+   synthesis         105,541 cells, utilisation of the frozen core 57.62%
+   timing repair     setup -32.3 ps at SS (run 37: -32.0)
+   after the tree    setup -16.4 ps, hold +10.0 ps (margin met)
+   global route      no overflow, 947,361 um; after its repair setup -10.5 ps (one endpoint), hold +10.0 ps
+   detailed route    35,318 -> 4,328 -> 2,783 -> 108 -> 8 -> 0 violations, 738,694 um, 1,284,364 vias,
+                     32 min 53 s
+   eco, extracted    setup -21.3 ps, hold -0.9 ps before its repair; +5.2 ps in the repair's estimate;
+                     267 cells changed, 525 nets routed again, 0 violations
+   sign-off slack    setup/func/SS -15.946 ps, 5 of 49,349 endpoints, -50.0 ps in all
+
+The worst path runs from ``request_context[6]`` to ``store.held_decay1[12]`` of engine 1, the
+endpoint that the eco's repair started from at -21.3 ps. The eco's repair judges the nets that it
+changes without wires (EST-0027), so the cells it sized on this path looked faster than they are
+once routed. The path still held RVT and LVT data cells (``OA222x2_R``, ``OA21x2_R``,
+``AND4x2_L``). The other checks that ran passed: lock, design, bench, size, structure, placement,
+coverage, equiv, grid, lvs, crossings, power, gatesim, macros, electrical, parasitics, corners, ir,
+drc (76 windows), exceptions, clocks, constrained, sdc and routing; the mutants stayed open at 25
+of 30. The run was stopped before ``rtl``, ``levels``, ``goals``, ``faults`` and ``record``, since
+the final stage was to change.
+
+Run 42: Vt swaps in the final stage
+===================================
+
+The final stage (``f4922e0``) now extracts the routed eco in a session of its own and swaps each
+data cell on a path under the eco's setup margin of 5 ps to a faster Vt, which changes no wire,
+the step that release 1.4's own final stage took. Run standalone on run 41's eco database at four
+threads it made 14 swaps in four rounds and took setup at SS from -15.9 ps to +1.5 ps, with hold
+at +3.0 ps before and after and SLVT cells at 7.7%; no cell was left to swap on the paths under
+the margin. Run 42 is ``make signoff THREADS=8`` in run 41's checkout updated to ``f4922e0``, which
+rebuilt the final stage and everything after it from run 41's routed eco.
+
+RUN42_RESULT
+
 Function checks
 ===============
 
