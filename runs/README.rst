@@ -404,6 +404,16 @@ routed.
      - 0
      - 0 routing
      - not read
+   * - 42
+     - 5c6a465
+     - run 41's checkout at f4922e0: final stage with Vt swaps, GDS, views, ``make signoff``;
+       SIGNOFF FAIL on ``goals`` (a pending row's name) and ``record``, mutants open
+     - +1.51
+     - 0
+     - +3.0
+     - 0
+     - 0 routing, 0 deck markers in 76 windows
+     - 18,089 cells (sign-off)
 
 Area is that of every placed instance with the macros, as ``report_design_area`` gives it. The
 records of the deciding runs are these.

@@ -316,7 +316,36 @@ at +3.0 ps before and after and SLVT cells at 7.7%; no cell was left to swap on 
 the margin. Run 42 is ``make signoff THREADS=8`` in run 41's checkout updated to ``f4922e0``, which
 rebuilt the final stage and everything after it from run 41's routed eco.
 
-RUN42_RESULT
+Run 42's final stage at eight threads gave the same 14 swaps and +1.5 ps. Its sign-off run
+(``build/signoff/full``, 27 checks passed) ended ``SIGNOFF FAIL goppingen_msd (not signed off): 27
+passed; failed: goals, record; open: mutants``:
+
+.. code-block:: text
+
+   slack      setup/func/SS +0.001508 ns, TT +0.2077, FF +0.30523; hold FF +0.003002, TT +0.017049, SS +0.034481
+   goals      fail die_aspect_ratio/min: 4.8012 (at least 4.99)
+              fail pending/die_aspect_ratio: nothing fails under the pending row
+              goppingen_msd:goals:die_aspect_ratio: remove the row
+   record     fail listed: 1 figures are not in runs/signoff.csv (--record writes them): die_aspect_ratio
+              bench_cycles 8839 (recorded 6806), cell_area_um2 18089 (16890), synth_cells 1.0552e+05 (98167),
+              timed_endpoints 1.2475e+05 (1.1647e+05), wire_length_um 7.3887e+05 (7.1856e+05)
+   mutants    25 of 30 (open), 16 of 20 in control
+   figures    power_mw 122.17, die_aspect_ratio 4.8012, setup_slack_ns 0.001508, hold_slack_ns 0.003002
+
+The die's aspect ratio misses as the pending list says, but its row named the goal and not its
+failing item, ``die_aspect_ratio/min``; the row now names the item. The recorded figures in
+``runs/signoff.csv`` were those of an earlier block. Every other check passed: lock, design,
+bench, size, structure, placement, coverage (99.27% of lines, 97.72% of branches), equiv, lvs,
+grid, crossings, power, gatesim, ir (VDD 2.00%, VSS 1.41%), drc (no marker in 76 windows), macros,
+parasitics, electrical, slack, corners, exceptions, constrained, clocks, sdc, routing and rtl (37
+of 70,888 compare points on random cycles); frozen, antenna, rebuilt and levels had nothing to
+judge. The project's own checks: ``checks/outline`` and the floorplan check open on their pending
+rows (die 4.801, utilisation 57.62%), ``checks/clock_report`` passes (spread 74.2 ps at SS, 73.2
+ps at TT, 75.2 ps at FF, insertion 332.1 ps at SS), ``checks/hold_share`` passes (3,115 hold
+buffers, 1.26% of cell area) and ``checks/cell_mix`` passes (SLVT 7.64%). ``checks/ir_map`` passes (VDD 2.26%, VSS
+1.73%), ``checks/scan_shift`` finds no wrong bit in 4,120 over the 16 chains, the four-state check
+passes, and ``make handoff`` collected the views. ``make signoff`` exits 1 on the sign-off verdict
+after these.
 
 Function checks
 ===============
@@ -332,8 +361,10 @@ still in progress, which no case gave. The miss stands in the pending list.
 Not done
 ========
 
-* The mended sources have been routed (run 40) but not repaired after routing, filled or written
-  to GDS, so none of the sign-off checks after ``mutants`` has run on them, and the block of these
-  sources is not signed off.
+* The block of these sources (run 42) meets timing and passes every sign-off check but
+  ``goals``, ``record`` and ``mutants``; it is not signed off. The pending row of the die's aspect
+  ratio now names the failing item, and the mended block's figures are not yet recorded in
+  ``runs/signoff.csv``.
+* The mutant draw catches 25 of 30 against 26 (pending).
 * The die's aspect ratio (4.801 against 4.99 to 5.01) misses a locked goal, with the outline
   frozen, so no block of this outline can end ``SIGNOFF PASS``.
