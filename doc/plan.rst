@@ -66,9 +66,9 @@ to an engine are in the run records (Synthesis at four engines). The size of the
 measured at RTL freeze, with ``ENGINES`` = 3, 97,673 standard cells and 17 macros, in place of the
 statement of work's 52,000 cells and 20 macros. No function is padded or cut to meet the estimate.
 The sizes below follow the synthesis at three engines. The mends after release 1.4 (the FIFOs'
-third read-ahead register, the MVD bypass run and its component registers, and the top-edge hints)
-bring the synthesis to 102,219 cells, whose area fills 56.13% of the frozen core against 54.62%
-before them (run records, Mends after release 1.4).
+third read-ahead register, the MVD bypass run and its component registers, the top-edge hints and
+the next CTU's top-edge words held apart) bring the synthesis to 105,541 cells, whose area fills
+57.62% of the frozen core against 54.62% before them (run records, Mends after release 1.4).
 
 Engine
 ======
