@@ -363,8 +363,10 @@ Not done
 
 * The block of these sources (run 42) meets timing and passes every sign-off check but
   ``goals``, ``record`` and ``mutants``; it is not signed off. The pending row of the die's aspect
-  ratio now names the failing item, and the mended block's figures are not yet recorded in
-  ``runs/signoff.csv``.
+  ratio now names the failing item, and a run of ``placement,goals,record`` on run 42's build shows
+  the goal open under it. ``runs/signoff.csv`` holds run 42's figures, written by two ``--only ...
+  --record`` runs on its build, except ``timed_endpoints`` (124,750 against 116,471 recorded),
+  which those runs did not measure; no full sign-off run has judged ``record`` since.
 * The mutant draw catches 25 of 30 against 26 (pending).
 * The die's aspect ratio (4.801 against 4.99 to 5.01) misses a locked goal, with the outline
   frozen, so no block of this outline can end ``SIGNOFF PASS``.

@@ -19,7 +19,7 @@ to 1.0 where a top-edge node splits by `split_cu_flag` alone (run records, Mends
 scripts of the RTL freeze. **The block of these sources is not signed off.** Its full build (runs
 41 and 42) meets timing and passes every sign-off check but three: the die's aspect ratio misses
 the locked goal with the outline frozen (pending), the mutant draw catches 25 of 30 against 26
-(pending), and the run's main figures had not yet been recorded in `runs/signoff.csv`. The sign-off
+(pending), and the run's main figures were not yet recorded in `runs/signoff.csv`. The sign-off
 run of run 42 ended `SIGNOFF FAIL` on `goals`, because the pending row then named
 `die_aspect_ratio` and not the failing item `die_aspect_ratio/min` (now mended), and on `record`.
 No block of the frozen outline can end `SIGNOFF PASS`. Release 1.4 (commit `547b8ee`) is the last
@@ -89,7 +89,11 @@ Open, each in `signoff/pending` or the run records:
   caught it.
 - The sign-off run of run 42 ended `SIGNOFF FAIL` on `goals` (the pending row's name, since mended)
   and on `record` (the figures of the mended block were not in `runs/signoff.csv`).
-  The figures have not been recorded since; a run with `--record` on the mended block writes them.
+  `runs/signoff.csv` now holds run 42's figures, written by `signoff run --only
+  bench,size,parasitics,slack,routing,goals,record --record` and `--only placement,goals,record
+  --record` on run 42's build, all but `timed_endpoints` (124,750 against the recorded 116,471),
+  which no such run measured; the full run that would judge `record` again has not run. In those
+  runs the die's aspect ratio failed as the pending row says (`[open: ...]`).
 - The bench's bin-rate window does not close a cycle early after a final bypass bin, as the
   interface specification now states, so for such a row its figure is one cycle a row high.
 - A top-edge node still waits for its above word when the CTU before it is too short for the words
