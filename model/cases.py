@@ -914,6 +914,49 @@ def ahead_words(seed):
                                 no_intra=True, coded_probability=0.0))
     return sequence
 
+# quad-split CTUs after short CTUs, whose top-edge words could not all be read ahead
+
+class ShortQuadPolicy(Policy):
+    """Even CTUs one unsplit AMVP CU without residual, odd CTUs quad-split down to the smallest skip CUs."""
+
+    def pick(self, coder, name, options, info):
+        if name == "cu":
+            return "amvp" if coder.ctu_x % 2 == 0 else "skip"
+        return Policy.pick(self, coder, name, options, info)
+
+    def pick_split(self, coder, options, info):
+        if coder.ctu_x % 2 == 0 or "qt" not in options:
+            return NO_SPLIT
+        return "qt"
+
+
+def quad_after_short(seed):
+    """Pictures of two rows: a row of one skip CU a CTU above a row whose even CTUs are one AMVP CU and whose
+    odd CTUs are quad-split down to 16x16 one-bin skip CUs, three pictures of 128x128 CTUs and three of 64x64,
+    so that the row 1 of each lands on each engine once."""
+    sequence = Sequence()
+    base = RowConfig(pic_width=2048, pic_height=256, ctu_log2_minus5=2, min_cb_log2=4, min_qt_log2=4, max_bt_log2=4,
+                     max_tt_log2=4, max_mtt_depth=0, max_num_merge_cand=1, max_num_subblock_merge_cand=0,
+                     max_num_gpm_merge_cand=0, mmvd_enable=0, gpm_enable=0, affine_enable=0, affine_6param_enable=0,
+                     affine_amvr_enable=0, sao_enable=0, alf_enable=0)
+    config = slice_config(base, SLICE_P, num_ref_idx_l0=1)
+    for picture in range(6):
+        large = picture < 3
+        picture_config = config if large else config.copy(ctu_log2_minus5=1, pic_height=128)
+        for row in range(2):
+            policy = ShortQuadPolicy(seed * 100 + 10 * picture + row, split_weight={}, cu_weights={"skip": 1},
+                                     no_intra=True, coded_probability=0.0)
+            if row == 0:
+                policy = Policy(seed * 100 + 10 * picture, split_weight={}, cu_weights={"skip": 1}, no_intra=True,
+                                coded_probability=0.0)
+            sequence.add_row(picture, picture_config.copy(ctu_row=row, slice_start=int(row == 0)), policy)
+        above, below = (ctu_costs(row) for row in sequence.rows[-2:])
+        quad = 170.0 if large else 42.0
+        assert set(above) == {4.0} and set(below[1::2]) == {quad}, (above, below)
+        assert all(cost > 4.0 for cost in below[0::2]), below
+    return sequence
+
+
 CASES = {
     "workload": (workload, 1),
     "mixed": (mixed, 2),
@@ -935,4 +978,5 @@ CASES = {
     "quad_above": (quad_above, 18),
     "quad_rate": (quad_rate, 19),
     "ahead_words": (ahead_words, 20),
+    "quad_after_short": (quad_after_short, 21),
 }

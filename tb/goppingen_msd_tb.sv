@@ -93,6 +93,7 @@ module goppingen_msd_tb;
   int check_turnaround;
   int check_order;
   int row_gap;
+  int serial_slices;
   int show_ratios;
 
   // settings of one test; the plusargs below apply to every test of the run
@@ -114,6 +115,7 @@ module goppingen_msd_tb;
     long_delay = 0;
     check_turnaround = 0;
     row_gap = 0;
+    serial_slices = 0;
     show_ratios = 0;
     case (test)
       "workload": random_order = 0;
@@ -169,6 +171,11 @@ module goppingen_msd_tb;
         random_order = 0;
         show_ratios = 1;
       end
+      "quad_after_short": begin
+        random_order = 0;
+        show_ratios = 1;
+        serial_slices = 1;
+      end
       default: delay_max = 2;
     endcase
     void'($value$plusargs("gap=%d", gap_percent));
@@ -223,6 +230,7 @@ module goppingen_msd_tb;
     .interleave_percent (interleave_percent),
     .foreign_percent (foreign_percent),
     .row_gap         (row_gap),
+    .serial_slices   (serial_slices),
     .rows_finished   (rows_shown),
     .s_axis_tready   (s_axis_tready),
     .s_axis_space    (s_axis_space),
@@ -840,7 +848,7 @@ module goppingen_msd_tb;
     end
 
     case (test)
-      "workload", "mvd_rate", "edge_rate", "skip_rate", "quad_above", "quad_rate": report_ratio();
+      "workload", "mvd_rate", "edge_rate", "skip_rate", "quad_above", "quad_rate", "quad_after_short": report_ratio();
       "edge_close": begin
         report_ratio();
         $display("bench: %0d CTU starts came before the row above had retired the next CTU", sum(order_close));

@@ -13,6 +13,7 @@ module stream_source #(
   input  int                 interleave_percent,
   input  int                 foreign_percent,
   input  int                 row_gap,
+  input  int                 serial_slices,
   input  int                 rows_finished [ENGINES],
   input  logic               s_axis_tready,
   input  logic [ENGINES-1:0] s_axis_space,
@@ -43,6 +44,8 @@ module stream_source #(
   int packet_length [$];
   bit packet_zero [$];
   int next_packet [$];
+  int packet_row [$];
+  int rows_before;
   int tail [8];
   int first_packet [8];
   int head [8];
@@ -127,10 +130,15 @@ module stream_source #(
       first_packet[d] = -1;
       tail[d] = -1;
     end
+    packet_row.delete();
+    rows_before = 0;
     for (int p = 0; p < packet_first.size(); p++) begin
       int dest;
       dest = int'(beats[packet_first[p]][66:64]);
       next_packet.push_back(-1);
+      packet_row.push_back(rows_before);
+      if (beats[packet_first[p]][68])
+        rows_before++;
       if (tail[dest] < 0)
         first_packet[dest] = p;
       else
@@ -193,6 +201,7 @@ module stream_source #(
       packet_length.push_back(packet_length[p] - (far_word - word));
       packet_zero.push_back(0);
       next_packet.push_back(next_packet[p]);
+      packet_row.push_back(packet_row[p]);
       packet_length[p] = far_word - word;
       earlier = p;
     end
@@ -202,6 +211,7 @@ module stream_source #(
       packet_length.push_back(16);
       packet_zero.push_back(1);
       next_packet.push_back(-1);
+      packet_row.push_back(packet_row[later]);
       if (earlier < 0)
         first_packet[0] = packet_first.size() - 1;
       else
@@ -268,6 +278,20 @@ module stream_source #(
     if (row_gap <= 0 || dest >= ENGINES || configs_started[dest] == 0 || !beats[packet_first[head[dest]]][68])
       return 0;
     return finished_seen[dest] < configs_started[dest] || cycle - finished_cycle[dest] < row_gap;
+  endfunction
+
+  // With serial_slices set, a configuration packet that starts a slice is sent only after every
+  // row before it in the case has shown its last record, so that a slice never waits for the rows
+  // of the slice before it.
+  function automatic bit slice_waits(int dest);
+    int ended;
+    if (serial_slices == 0 || dest >= ENGINES || !beats[packet_first[head[dest]]][68]
+        || !beats[packet_first[head[dest]]][9])
+      return 0;
+    ended = 0;
+    for (int k = 0; k < ENGINES; k++)
+      ended += finished_seen[k];
+    return ended < packet_row[head[dest]];
   endfunction
 
   always @(posedge clk) begin
@@ -343,7 +367,7 @@ module stream_source #(
         dest = (last_dest + step) % 8;
         if (open_packet[dest] != -1)
           open_list.push_back(dest);
-        else if (head[dest] >= 0 && row_waits(dest))
+        else if (head[dest] >= 0 && (row_waits(dest) || slice_waits(dest)))
           rows_held[dest]++;
         else if (head[dest] >= 0 && (dest >= ENGINES || s_axis_space[dest] || first_beat))
           candidates.push_back(dest);
