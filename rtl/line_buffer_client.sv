@@ -92,11 +92,13 @@ module line_buffer_client (
       row_opening <= 1'b0;
   end
 
-  // Read selection: words of the current CTU first, then the next CTU's first word, then hinted
-  // words, then the next CTU's other words. A pending hint is read before any span write, as every
-  // pending read is, and hints still unread are dropped when a split wants its words. The next
-  // CTU's other words are read ahead only with both read credits free and no span write queued,
-  // so that they never hold back a wanted read or a write.
+  // Read selection: wanted words of the current CTU first, then the next CTU's first word, then
+  // hinted words, then the current CTU's other top-edge words in column order, then the next CTU's
+  // other words. A pending hint is read before any span write, as every pending read is, and hints
+  // still unread are dropped when a split wants its words. The current CTU's unread words and the
+  // next CTU's words are read only with a read credit free and no span write queued, so that they
+  // never hold back a wanted read or a write; with both credits in use they keep every top-edge
+  // word ahead of its node whatever the length of the CTU before.
   logic [15:0] read_candidates;
   logic [15:0] hint_candidates;
   logic        read_wanted;
@@ -108,44 +110,43 @@ module line_buffer_client (
   logic        read_next;
   logic        read_ahead;
   logic [3:0]  ahead_index;
+  logic [15:0] fill_candidates;
+  logic        read_fill;
+  logic [3:0]  fill_index;
+  logic        background_ok;
   logic        next_open;
   logic [15:0] next_words;
   logic [15:0] ahead_candidates;
   logic [15:0] next_issued;
   logic        read_issue;
 
+  // the lowest word of a set, as {found, index}
+  function automatic logic [4:0] lowest_word(input logic [15:0] words);
+    lowest_word = 5'd0;
+    for (int i = 15; i >= 0; i--)
+      if (words[i])
+        lowest_word = {1'b1, 4'(i)};
+  endfunction
+
   always_comb begin
     read_candidates = wanted & ~requested;
     hint_candidates = hinted & ~requested;
-    read_wanted = 1'b0;
-    wanted_index = 4'd0;
-    read_hinted = 1'b0;
-    hinted_index = 4'd0;
-    for (int i = 15; i >= 0; i--) begin
-      if (read_candidates[i]) begin
-        read_wanted = 1'b1;
-        wanted_index = 4'(i);
-      end
-      if (hint_candidates[i]) begin
-        read_hinted = 1'b1;
-        hinted_index = 4'(i);
-      end
-    end
+    {read_wanted, wanted_index} = lowest_word(read_candidates);
+    {read_hinted, hinted_index} = lowest_word(hint_candidates);
     next_open = above_available && (next_exists || row_opening) && next_allowed;
     next_words = 16'((17'd1 << words_per_ctu) - 17'd1);
+    background_ok = (read_credits != 2'd0) && (write_queued == 3'd0);
+    // before the row's first advance there is no current CTU: its words are the next CTU's
+    fill_candidates = next_words & ~requested & {16{above_available && !row_opening}};
+    {read_fill, fill_index} = lowest_word(fill_candidates);
     ahead_candidates = next_words & ~next_requested & 16'hfffe;
-    read_ahead = 1'b0;
-    ahead_index = 4'd0;
-    for (int i = 15; i >= 1; i--)
-      if (ahead_candidates[i]) begin
-        read_ahead = 1'b1;
-        ahead_index = 4'(i);
-      end
+    {read_ahead, ahead_index} = lowest_word(ahead_candidates);
     read_next = !read_wanted && next_open && !next_requested[0];
-    read_current = read_wanted || (read_hinted && !read_next);
+    read_fill = read_fill && background_ok && !read_wanted && !read_hinted && !read_next;
+    read_current = read_wanted || (read_hinted && !read_next) || read_fill;
     read_ahead = read_ahead && next_open && !read_wanted && !read_hinted && !read_next
-                 && (read_credits == 2'd2) && (write_queued == 3'd0);
-    read_index = read_wanted ? wanted_index : hinted_index;
+                 && background_ok && (fill_candidates == 16'd0);
+    read_index = read_wanted ? wanted_index : (read_hinted ? hinted_index : fill_index);
     read_issue = (read_credits != 2'd0) && (read_current || read_next) || read_ahead;
     next_issued = '0;
     if (read_issue && read_next)
