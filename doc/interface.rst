@@ -557,8 +557,11 @@ a CTU-start hand-off), every CU decoded between them lies below the CTU's top ro
 record, so that no line-buffer read is waited for), ``rec_ready`` is high, and the words of the row
 up to word (P_in >> 6) + 2 were accepted at the stream port at least six cycles before the return.
 When the CU of the second hand-off codes no engine bin and follows another CU decoded after the
-first hand-off, the hand-off also waits for that CU's record to leave the record packer, at most
-one cycle for each beat of that record. The hand-off run checks this sum.
+first hand-off, u - t is at most 10 + S + 2 R + B. No engine bin then lies just before the
+hand-off: from cycle B of the other CU's last bin the sequencer takes its next-node step (2
+cycles), its node and leaf steps (1 cycle each) and its hand-off step (2 cycles), so
+``link_out_valid`` is first high in the sixth cycle after cycle B rather than the third. The
+hand-off run checks this sum.
 
 Internal state
 ==============
