@@ -106,9 +106,9 @@ the top-edge hints and the record packer's space). Testbench runs are named by t
        to 16 cycles per CTU, against 10 to 12 cycles of bins.
      - high
      - The first word of the next CTU is read during the previous CTU as soon as the row order
-       allows. Its other words are read ahead only with both read credits free and no span write
-       queued, and within a CTU reads are issued per top-edge node column at split decisions, so
-       no CTU waits for more than its first word before its first request.
+       allows. Its other words, and those of the current CTU still unread, are read only with a
+       read credit free and no span write queued, after the reads that top-edge nodes need at
+       split decisions, so no CTU waits for more than its first word before its first request.
      - ``+test=workload``, with its rows of 128x128 skip CTUs
    * - R12
      - The row order compared CTU counts. When the last row of a picture of 64x64 CTUs has retired
@@ -197,13 +197,15 @@ the top-edge hints and the record packer's space). Testbench runs are named by t
        cycles after the top-right child needs it: 49 cycles against 42 credited, a ratio of 1.17
        worked from the plan's text.
      - high
-     - The next CTU's top-edge words are all read during the CTU before it and held apart in the
-       neighbour store until the CTU boundary, so the children of a top-edge node find their
-       above words present whatever split decided them (plan, Throughput). ``skip_rate`` starts a
-       slice and reads no above word, so it does not show the case; ``quad_above`` puts such a row
-       below a row of 64x64 skip CTUs.
-     - ``+test=quad_above`` (1.0000; 1.2840 before the mend) and ``+test=quad_rate`` (0.9978;
-       1.0271 before), with ``+test=skip_rate``
+     - The next CTU's top-edge words are read during the CTU before it and held apart in the
+       neighbour store until the CTU boundary, and those still unread when the CTU begins are read
+       within it in column order with one read credit free, so the children of a top-edge node find
+       their above words present whatever split decided them and whatever the length of the CTU
+       before (plan, Throughput). ``skip_rate`` starts a slice and reads no above word, so it does
+       not show the case; ``quad_above`` puts such a row below a row of 64x64 skip CTUs, and
+       ``quad_after_short`` puts quad-split 128x128 and 64x64 CTUs after CTUs of one AMVP CU.
+     - ``+test=quad_above`` (1.0000), ``+test=quad_rate`` (0.9978) and ``+test=quad_after_short``
+       (0.9991), with ``+test=skip_rate``
    * - R22
      - A next-CTU read that the row order still holds back, when the row above is only a few
        hundred cycles ahead, could hold the hints behind it until the split decision drops them.

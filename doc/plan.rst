@@ -123,10 +123,10 @@ write.
 
 * The read fetches the word that holds the CTU's first column. It is issued during the previous CTU
   as soon as the row order allows, and it takes about six cycles without a conflict, so the CTU
-  never waits for it. The CTU's other words are read during the previous CTU as well, but only with
-  both of the engine's read credits free and no span write queued, so as many of them are read as
-  the previous CTU leaves time for. Within the CTU, reads are issued for top-edge node columns at
-  split decisions and for the hints below.
+  never waits for it. The CTU's other words are read during the previous CTU as well, and those
+  not yet read when the CTU begins are read within it, but only with one of the engine's read
+  credits free and no span write queued, so that they never hold back a write. Reads for top-edge
+  node columns at split decisions and for the hints below come first.
 * The write is one span of 32 columns, which is 16 words or two cycles at each bank. With all three
   engines in such rows, each bank's write port is busy 6 cycles in every 10.
 
@@ -138,15 +138,18 @@ A node at the top edge of its CTU needs the above word of its first column befor
 and a short CU before it (a skip CU of one bin) gives a read issued at the split decision too little
 time, whatever the split and whichever flag decides it. The neighbour store therefore holds the next
 CTU's top-edge words apart, up to 16, and the line-buffer client reads them ahead as above, in
-column order after the first. At the CTU boundary they become the current CTU's words, so the
-top-edge nodes of a CTU find their words present when the CTU before it lasted long enough for the
-reads. For the words that were not read ahead, when ``split_cu_flag`` of a top-edge node is 1 the
-sequencer also hints the words of every vertical split that the node allows, when the above
-neighbour is available (``slice_start`` is 0). The line-buffer client reads hinted words after the
-words it needs and after the next CTU's first word when the row order allows that read, and drops
-the hints at the node's split decision. A next-CTU read that the row order still holds back does not
-hold back a hint. When an above word is still late, the sequencer waits in its next-node step and
-resumes in the cycle the word arrives.
+column order after the first. At the CTU boundary they become the current CTU's words, and the
+client reads the current CTU's words still unread in column order, after the words that nodes need
+and the hints, before any word of the next CTU. With two reads in flight it reads about one word
+every two and a half cycles, so the top-edge nodes no longer depend on the CTU before having lasted
+long enough for the reads ahead: in the bench's bin-rate cases, quad-split CTUs down to one-bin
+16x16 skip CUs after CTUs of one CU among them, no row exceeds the ratio. When ``split_cu_flag`` of a top-edge node is 1 the sequencer also hints the words of
+every vertical split that the node allows, when the above neighbour is available (``slice_start``
+is 0). The line-buffer client reads hinted words after the words it needs and after the next CTU's
+first word when the row order allows that read, and drops the hints at the node's split decision.
+A next-CTU read that the row order still holds back does not hold back a hint. When an above word
+is still late, the sequencer waits in its next-node step and resumes in the cycle the word
+arrives.
 
 The record packer reports its space and whether it is empty as they will be after the push of the
 current cycle, and the sequencer registers its issue permission from them, so a record is never

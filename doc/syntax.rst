@@ -298,10 +298,10 @@ outside the window, as do the south neighbour's bins.
 A row with a single CTU has no window.
 
 The testbench measures the ratio in every row of ``workload``, ``mvd_rate``, ``edge_rate``,
-``skip_rate``, ``edge_close``, ``quad_above`` and ``quad_rate``. Their rows hold inter CUs without
-hand-offs, every CTU is credited more cycles than the CTU above it, and a row's CTUs up to CTU x
-together are credited at least as many cycles as the CTUs 1 to x + 1 of the row above, so that no
-row waits for the row above.
+``skip_rate``, ``edge_close``, ``quad_above``, ``quad_rate`` and ``quad_after_short``. Their rows
+hold inter CUs without hand-offs, every CTU is credited more cycles than the CTU above it, and a
+row's CTUs up to CTU x together are credited at least as many cycles as the CTUs 1 to x + 1 of the
+row above, so that no row waits for the row above.
 
 Case files
 ----------
@@ -362,89 +362,95 @@ with a weight left by the row before, or with list 1 weighed by index 0 where ``
 ``mvp_l1_flag`` at once, fails. It prints one line per check and ends with the count of
 passed and failed checks.
 
-=============== ========================================================================================
-Case            Content
-=============== ========================================================================================
-workload        ten rows of 128x128 CTUs, P then B slice, no intra CU, no coded residual, filters off:
-                three rows of 128x128 skip CUs, then rows of smaller CUs down to 8x8 with regular,
-                MMVD, GPM and subblock merge and every AMVP kind (``cu_coded_flag`` 0). About half
-                the MVDs have one nonzero component and the others two components of magnitude 2
-                or more. CIIP needs a coded CU and does not occur. Skip CUs use ``merge_idx`` 1.
-mixed           I, P and B slices with intra CUs, coded residuals, local dual trees, ``cabac_init_flag``
-                and ``mvd_l1_zero``, followed by three small pictures in chroma formats 2, 0 and 3 and a
-                picture with 15 and 8 reference pictures and NoBackwardPredFlag, in which ``ref_idx`` and
-                ``bcw_idx`` reach their bypass bins
-handoff_phases  I and intra-heavy P rows whose hand-offs meet every bit phase (position mod 8) of both
-                the outgoing and the returned state
-filters_init    rows with SAO, ALF or both (a hand-off at every CTU start), B and P slices with
-                ``cabac_init_flag`` 1 and several slice QPs, among them 0 and 63, at which preCtxState is
-                clipped at both ends
-slices_pictures two pictures of 34 rows of 64 x 32 samples with four slices each, so the second
-                picture starts on engine 2, then a picture with 128x128 CTUs and a partial bottom row
-contexts_all    rows 1 and 2 use every context except ``inter_pred_idc`` ctxInc 0 within CTU 0, and
-                rows 3 and 4 use that one in CTU 0 (it needs a CU of 128x64 or larger, which cannot
-                share a CTU with ``split_qt_flag`` at cqtDepth 2). Two pictures with MinQtSizeY of 4
-                follow, in chroma formats 1 and 3, whose 8x8 nodes split into four 4x4 CUs at
-                cqtDepth 4, next to other 4x4 CUs on the left and above. Rows 11 to 24 follow, B
-                slices (and one P slice) whose prediction weight tables weight some references of
-                each list and not others, with AMVP and SMVD CUs above and below 256 samples; one
-                active reference in either list with index 0 weighted and unweighted, each in a row
-                after a row of the same engine whose last coded reference index of that list had
-                the opposite weight; ``ref_idx_l1`` = 14 of 15 under ``mvd_l1_zero`` with MvdL0
-                zero, so that ``bcw_idx`` (or, with index 14 weighted, ``cu_coded_flag``) follows
-                ``mvp_l1_flag`` right after the bypass bins of ``ref_idx_l1``; a picture header
-                table with ``pps_weighted_bipred_flag`` = 0 that sets ``luma_weight_l0_flag[1]``,
-                with a 16x16 PRED_BI CU with ``ref_idx_l0`` = 1 and no ``bcw_idx``; a B slice with
-                ``bcw_enable`` = 0; and two rows with three and four references in list 1 under
-                ``mvd_l1_zero``, where ``bcw_idx`` or ``cu_coded_flag`` follows ``mvp_l1_flag``
-                after a ``ref_idx_l1`` that ends in its context-coded bin 1, alone or with one bypass
-                bin.
-slow_above      a dense CTU in rows 0 and 2 above rows of 64x64 skip CTUs
-bank_conflicts  eight rows of sixteen identical 64x64 CTUs, so all the engines decode at once and read
-                and write the same line-buffer banks
-row_ends        rows of 64 x 32 samples whose substreams end 0 to 16 bits before a word boundary, every
-                distance on every engine, then a picture 1536 samples wide with two rows per engine of
-                long motion vector differences, each row longer than a substream FIFO
-ref_idx_cmax    a P slice with ten references, then B slices with eleven and ten references in list 0
-                and ten and eleven in list 1, in which every index of each list is coded, so that
-                ``ref_idx`` has 9 or 10 bins. The first AMVP CU codes ``ref_idx_l0`` = 3.
-record_fill     one row of 128 8x8 skip CUs on engine 0, one bin (``cu_skip_flag``) each and no
-                hand-off. The testbench holds ``rec_ready[0]`` low for 3,000 cycles from reset.
-narrow_picture  CTUs of 32 samples: a picture 128 samples wide with SAO (rows 0 and 1), a picture of one
-                CTU (row 2) and a picture 128 samples wide (rows 3 and 4). Row 0 has one CU per CTU and
-                row 3 8x8 skip CUs, so row 1 decodes its CTU 2 wrongly from row 3's bottom entries. The
-                testbench holds the return of row 1's hand-off at the start of its CTU 2 for 2,000
-                cycles and sends the packets of each row only after its engine's row before has ended.
-mvd_escape      a P slice with one reference whose AMVP CUs carry MVD components of -2^17, 2^17 - 1
-                and others near 2^16, so that ``abs_mvd_minus2`` reaches the escape of its code
-mvd_rate        three rows 2,048 samples wide of identical 64x64 CTUs of AMVP CUs whose MVD components
-                are all +-2, each CTU credited at least 15 % more cycles than a CTU of the row above
-edge_rate       P slices with nine references, AMVR and MaxNumMergeCand 1, in rows 2,048 samples wide
-                of identical 64x64 CTUs. Each CTU is quad-split, and its upper 32x32 nodes split TT_VER
-                with a skip CU as first child and AMVP CUs after it, with ``ref_idx`` 0 or 1. In the
-                first picture MaxNumSubblockMergeCand is 1, so the skip CU ends with
-                ``merge_subblock_flag``, and the MVDs are 0. In the second it is 0, so the skip CU has
-                one bin, and the MVD components are 0 and +-1.
-skip_rate       one P-slice row 2,048 samples wide of 64x64 CTUs with MinCbSizeY and MinQtSizeY of 16,
-                MaxMttDepth 0, MaxNumMergeCand 1, no subblock merge candidates and MMVD off. Every 64x64
-                and 32x32 node is quad-split and every 16x16 CU is a skip CU of one bin (``cu_skip_flag``),
-                so each CTU has 21 context-coded bins and 16 records.
-edge_close      three rows of the second picture of ``edge_rate`` (lower 32x32 nodes unsplit and split
-                BT_VER), each CTU credited 1 % to 3 % more cycles than the CTU above. The rows start one
-                after the other, so in the first CTUs of a row the row above retires the next CTU only
-                after the row has started its current one.
-quad_above      the CTUs of ``skip_rate`` as row 1 (``slice_start`` 0) of a P slice whose row 0 holds one
-                64x64 skip CU a CTU, so every top-edge node of row 1 reads its above word and splits by
-                ``split_cu_flag`` alone: 4 and 42 credited cycles a CTU.
-quad_rate       seven P-slice rows of rising cost, 2,048 samples wide, of identical 64x64 CTUs with
-                MaxBtSize 16 and MaxTtSize 32, so the CTU node can only quad-split. Its first quadrant is
-                an unsplit skip CU of one bin, and the other quadrants are split at random into skip and
-                AMVP CUs, each CTU credited 1 % to 50 % more cycles than a CTU of the row above.
-ahead_words     P-slice rows 2,048 samples wide of CTUs that can only quad-split, down to 8x8: a picture
-                of six rows of 64x64 CTUs, then one of twelve rows of 128x128 CTUs. Every third row holds
-                one skip CU a CTU; the other rows are split at random into skip and AMVP CUs, so that
-                CTUs of every length end while the next CTU's top-edge words are read ahead.
-=============== ========================================================================================
+================= ========================================================================================
+Case              Content
+================= ========================================================================================
+workload          ten rows of 128x128 CTUs, P then B slice, no intra CU, no coded residual, filters off:
+                  three rows of 128x128 skip CUs, then rows of smaller CUs down to 8x8 with regular,
+                  MMVD, GPM and subblock merge and every AMVP kind (``cu_coded_flag`` 0). About half
+                  the MVDs have one nonzero component and the others two components of magnitude 2
+                  or more. CIIP needs a coded CU and does not occur. Skip CUs use ``merge_idx`` 1.
+mixed             I, P and B slices with intra CUs, coded residuals, local dual trees, ``cabac_init_flag``
+                  and ``mvd_l1_zero``, followed by three small pictures in chroma formats 2, 0 and 3 and a
+                  picture with 15 and 8 reference pictures and NoBackwardPredFlag, in which ``ref_idx`` and
+                  ``bcw_idx`` reach their bypass bins
+handoff_phases    I and intra-heavy P rows whose hand-offs meet every bit phase (position mod 8) of both
+                  the outgoing and the returned state
+filters_init      rows with SAO, ALF or both (a hand-off at every CTU start), B and P slices with
+                  ``cabac_init_flag`` 1 and several slice QPs, among them 0 and 63, at which preCtxState is
+                  clipped at both ends
+slices_pictures   two pictures of 34 rows of 64 x 32 samples with four slices each, so the second
+                  picture starts on engine 2, then a picture with 128x128 CTUs and a partial bottom row
+contexts_all      rows 1 and 2 use every context except ``inter_pred_idc`` ctxInc 0 within CTU 0, and
+                  rows 3 and 4 use that one in CTU 0 (it needs a CU of 128x64 or larger, which cannot
+                  share a CTU with ``split_qt_flag`` at cqtDepth 2). Two pictures with MinQtSizeY of 4
+                  follow, in chroma formats 1 and 3, whose 8x8 nodes split into four 4x4 CUs at
+                  cqtDepth 4, next to other 4x4 CUs on the left and above. Rows 11 to 24 follow, B
+                  slices (and one P slice) whose prediction weight tables weight some references of
+                  each list and not others, with AMVP and SMVD CUs above and below 256 samples; one
+                  active reference in either list with index 0 weighted and unweighted, each in a row
+                  after a row of the same engine whose last coded reference index of that list had
+                  the opposite weight; ``ref_idx_l1`` = 14 of 15 under ``mvd_l1_zero`` with MvdL0
+                  zero, so that ``bcw_idx`` (or, with index 14 weighted, ``cu_coded_flag``) follows
+                  ``mvp_l1_flag`` right after the bypass bins of ``ref_idx_l1``; a picture header
+                  table with ``pps_weighted_bipred_flag`` = 0 that sets ``luma_weight_l0_flag[1]``,
+                  with a 16x16 PRED_BI CU with ``ref_idx_l0`` = 1 and no ``bcw_idx``; a B slice with
+                  ``bcw_enable`` = 0; and two rows with three and four references in list 1 under
+                  ``mvd_l1_zero``, where ``bcw_idx`` or ``cu_coded_flag`` follows ``mvp_l1_flag``
+                  after a ``ref_idx_l1`` that ends in its context-coded bin 1, alone or with one bypass
+                  bin.
+slow_above        a dense CTU in rows 0 and 2 above rows of 64x64 skip CTUs
+bank_conflicts    eight rows of sixteen identical 64x64 CTUs, so all the engines decode at once and read
+                  and write the same line-buffer banks
+row_ends          rows of 64 x 32 samples whose substreams end 0 to 16 bits before a word boundary, every
+                  distance on every engine, then a picture 1536 samples wide with two rows per engine of
+                  long motion vector differences, each row longer than a substream FIFO
+ref_idx_cmax      a P slice with ten references, then B slices with eleven and ten references in list 0
+                  and ten and eleven in list 1, in which every index of each list is coded, so that
+                  ``ref_idx`` has 9 or 10 bins. The first AMVP CU codes ``ref_idx_l0`` = 3.
+record_fill       one row of 128 8x8 skip CUs on engine 0, one bin (``cu_skip_flag``) each and no
+                  hand-off. The testbench holds ``rec_ready[0]`` low for 3,000 cycles from reset.
+narrow_picture    CTUs of 32 samples: a picture 128 samples wide with SAO (rows 0 and 1), a picture of one
+                  CTU (row 2) and a picture 128 samples wide (rows 3 and 4). Row 0 has one CU per CTU and
+                  row 3 8x8 skip CUs, so row 1 decodes its CTU 2 wrongly from row 3's bottom entries. The
+                  testbench holds the return of row 1's hand-off at the start of its CTU 2 for 2,000
+                  cycles and sends the packets of each row only after its engine's row before has ended.
+mvd_escape        a P slice with one reference whose AMVP CUs carry MVD components of -2^17, 2^17 - 1
+                  and others near 2^16, so that ``abs_mvd_minus2`` reaches the escape of its code
+mvd_rate          three rows 2,048 samples wide of identical 64x64 CTUs of AMVP CUs whose MVD components
+                  are all +-2, each CTU credited at least 15 % more cycles than a CTU of the row above
+edge_rate         P slices with nine references, AMVR and MaxNumMergeCand 1, in rows 2,048 samples wide
+                  of identical 64x64 CTUs. Each CTU is quad-split, and its upper 32x32 nodes split TT_VER
+                  with a skip CU as first child and AMVP CUs after it, with ``ref_idx`` 0 or 1. In the
+                  first picture MaxNumSubblockMergeCand is 1, so the skip CU ends with
+                  ``merge_subblock_flag``, and the MVDs are 0. In the second it is 0, so the skip CU has
+                  one bin, and the MVD components are 0 and +-1.
+skip_rate         one P-slice row 2,048 samples wide of 64x64 CTUs with MinCbSizeY and MinQtSizeY of 16,
+                  MaxMttDepth 0, MaxNumMergeCand 1, no subblock merge candidates and MMVD off. Every 64x64
+                  and 32x32 node is quad-split and every 16x16 CU is a skip CU of one bin (``cu_skip_flag``),
+                  so each CTU has 21 context-coded bins and 16 records.
+edge_close        three rows of the second picture of ``edge_rate`` (lower 32x32 nodes unsplit and split
+                  BT_VER), each CTU credited 1 % to 3 % more cycles than the CTU above. The rows start one
+                  after the other, so in the first CTUs of a row the row above retires the next CTU only
+                  after the row has started its current one.
+quad_above        the CTUs of ``skip_rate`` as row 1 (``slice_start`` 0) of a P slice whose row 0 holds one
+                  64x64 skip CU a CTU, so every top-edge node of row 1 reads its above word and splits by
+                  ``split_cu_flag`` alone: 4 and 42 credited cycles a CTU.
+quad_rate         seven P-slice rows of rising cost, 2,048 samples wide, of identical 64x64 CTUs with
+                  MaxBtSize 16 and MaxTtSize 32, so the CTU node can only quad-split. Its first quadrant is
+                  an unsplit skip CU of one bin, and the other quadrants are split at random into skip and
+                  AMVP CUs, each CTU credited 1 % to 50 % more cycles than a CTU of the row above.
+ahead_words       P-slice rows 2,048 samples wide of CTUs that can only quad-split, down to 8x8: a picture
+                  of six rows of 64x64 CTUs, then one of twelve rows of 128x128 CTUs. Every third row holds
+                  one skip CU a CTU; the other rows are split at random into skip and AMVP CUs, so that
+                  CTUs of every length end while the next CTU's top-edge words are read ahead.
+quad_after_short  six P-slice pictures 2,048 samples wide of two rows, three of 128x128 CTUs and three of
+                  64x64, with MinCbSizeY and MinQtSizeY 16 and MaxMttDepth 0. Row 0 holds one skip CU a
+                  CTU. In row 1 the even CTUs are one AMVP CU without residual and the odd CTUs are
+                  quad-split down to 16x16 skip CUs of one bin, so every quad-split CTU follows a CTU of
+                  16 to 49 credited cycles. The bench sends a picture's first configuration only after
+                  every row before it has shown its last record (``serial_slices``).
+================= ========================================================================================
 
 The testbench run ``far_return`` decodes ``handoff_phases`` with one return of engine 0 moved far
 ahead. It takes the first hand-off of engine 0 that has a word boundary between the sent and the

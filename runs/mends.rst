@@ -347,6 +347,37 @@ buffers, 1.26% of cell area) and ``checks/cell_mix`` passes (SLVT 7.64%). ``chec
 passes, and ``make handoff`` collected the views. ``make signoff`` exits 1 on the sign-off verdict
 after these.
 
+Quad-split CTUs after short CTUs
+================================
+
+The read-ahead of ``5c6a465`` left a top-edge node waiting when the CTU before it was too short for
+the reads. ``quad_after_short`` (bench run 12, ``77e69a6``) has six pictures of two rows: row 0 one
+skip CU a CTU, row 1 alternating CTUs of one AMVP CU (16 to 49 credited cycles) and quad-split CTUs
+of one-bin 16x16 skip CUs, with 128x128 CTUs in the first three pictures and 64x64 in the others.
+The client issued a read-ahead only with both read credits free, one word about every five cycles,
+so a CTU of 20 cycles read four of the next CTU's sixteen words, and the rest were asked for only at
+the split decisions, five cycles behind a first sibling of one bin.
+
+The mend (``8c096a1``) has the client read, after the words that nodes need and the hints, every
+word of the current CTU not yet requested, in column order, and then the next CTU's words, both
+with one read credit free and no span write queued. Bench run 12 on the RTL before the mend (the
+sources of ``77e69a6``, by the bench's own build command) and ``signoff run --only bench`` on
+``8c096a1``, row 1 of each picture:
+
+.. code-block:: text
+
+   picture  CTU      engine  before   after
+   0        128x128  1       1.0509   0.9991
+   1        128x128  0       1.0568   0.9990
+   2        128x128  2       1.0590   0.9991
+   3        64x64    1       1.0448   0.9964
+   4        64x64    0       1.0467   0.9977
+   5        64x64    2       1.0457   0.9968
+
+Every other bench test passes on ``8c096a1`` with the figures of ``5c6a465``: ``workload``, with
+its rows of 128x128 skip CTUs, 0.9870; ``quad_rate`` 0.9978; ``edge_close`` 0.9932; ``mvd_rate``,
+``edge_rate``, ``skip_rate`` and ``quad_above`` 1.0000.
+
 Function checks
 ===============
 
