@@ -92,6 +92,18 @@ module line_buffer_client (
       row_opening <= 1'b0;
   end
 
+  // a current CTU from the row's first advance to its close
+  logic current_open;
+
+  always_ff @(posedge clk) begin
+    if (rst || row_start)
+      current_open <= 1'b0;
+    else if (advance)
+      current_open <= 1'b1;
+    else if (close)
+      current_open <= 1'b0;
+  end
+
   // Read selection: wanted words of the current CTU first, then the next CTU's first word, then
   // hinted words, then the current CTU's other top-edge words in column order, then the next CTU's
   // other words. A pending hint is read before any span write, as every pending read is, and hints
@@ -136,8 +148,7 @@ module line_buffer_client (
     next_open = above_available && (next_exists || row_opening) && next_allowed;
     next_words = 16'((17'd1 << words_per_ctu) - 17'd1);
     background_ok = (read_credits != 2'd0) && (write_queued == 3'd0);
-    // before the row's first advance there is no current CTU: its words are the next CTU's
-    fill_candidates = next_words & ~requested & {16{above_available && !row_opening}};
+    fill_candidates = next_words & ~requested & {16{above_available && current_open}};
     {read_fill, fill_index} = lowest_word(fill_candidates);
     ahead_candidates = next_words & ~next_requested & 16'hfffe;
     {read_ahead, ahead_index} = lowest_word(ahead_candidates);
