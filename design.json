@@ -69,7 +69,7 @@
       "+test=interleave",
       "+test=contexts",
       "+test=row_ends",
-      "+test=ref_idx_cmax,record_fill,narrow_picture,mvd_escape,mvd_rate,edge_rate,skip_rate,edge_close,quad_above,quad_rate,quad_after_short"
+      "+test=ref_idx_cmax,record_fill,narrow_picture,mvd_escape,mvd_rate,edge_rate,skip_rate,edge_close,quad_above,quad_rate,quad_after_short,bypass_stall"
     ]
   },
   "spec": "doc/interface.rst",

@@ -319,6 +319,8 @@ link_in_K.hex      48     state returned by the south neighbour for the same han
 handoff_bins_K.hex 32     engine bins before each hand-off of engine K since the previous hand-off of its
                           row, or since the row start: [15:0] context-coded, [31:16] bypass
 counts.hex         32     header and per-row numbers, below
+stall.hex          32     only in ``bypass_stall``: engine, data words it is sent and record beats it
+                          gives before the testbench stops its words and holds its ``rec_ready`` low
 ================== ====== ===============================================================================
 
 Each row contributes a configuration packet of two beats and then its words in data packets of 1 to
@@ -450,6 +452,13 @@ quad_after_short  six P-slice pictures 2,048 samples wide of two rows, three of 
                   quad-split down to 16x16 skip CUs of one bin, so every quad-split CTU follows a CTU of
                   16 to 49 credited cycles. The bench sends a picture's first configuration only after
                   every row before it has shown its last record (``serial_slices``).
+bypass_stall      a one-CTU P-slice picture on engine 0, then a row of 32x32 CTUs on engine 1 with
+                  MaxNumMergeCand 1, MMVD off and MaxNumSubblockMergeCand 5. Each 16x8 node splits TT_VER
+                  into skip CUs: an 8x8 subblock merge CU whose ``merge_subblock_idx`` of 2 to 4 ends in
+                  bypass bins, then a 4x8 CU of one bin. The testbench sends engine 1 its words up to the
+                  one that ends at the first of those bypass bins (``stall.hex``) and takes only so many
+                  record beats that the 65 records before that CU fill the record FIFO and the packer.
+                  It sends the rest after 2,000 cycles and raises ``rec_ready[1]`` 300 cycles later.
 ================= ========================================================================================
 
 The testbench run ``far_return`` decodes ``handoff_phases`` with one return of engine 0 moved far

@@ -957,6 +957,67 @@ def quad_after_short(seed):
     return sequence
 
 
+# skip CUs that end on subblock merge index bypass bins, each followed by a one-bin skip CU
+
+class BypassEndPolicy(Policy):
+    """Every 32x32 CTU quad-split, every 16x16 node split BT_HOR and every 16x8 node TT_VER, into 4x8, 8x8 and
+    4x8 skip CUs. The 8x8 CUs are subblock merge CUs with merge_subblock_idx of 2 to 4, whose last bins are
+    bypass bins, and the 4x8 CU after each codes cu_skip_flag alone. Such pairs are logged with the decoder
+    position at the first of those bypass bins, restarted with every attempt at the row."""
+
+    def __init__(self, seed, **knobs):
+        Policy.__init__(self, seed, **knobs)
+        self.coder = None
+        self.pairs = []
+
+    def pick(self, coder, name, options, info):
+        if coder is not self.coder:
+            self.coder = coder
+            self.pairs = []
+        if name == "merge_subblock_flag":
+            return 1
+        if name == "merge_subblock_idx":
+            return self.random.choice([2, 3, 4])
+        if name == "cu" and info["width"] == 4 and info["x0"] % 16 == 12 and coder.records:
+            index = coder.records[-1].get("merge_subblock_idx", 0)
+            bypass_bins = 1 if index == 2 else 2
+            self.pairs.append((len(coder.records) - 1, coder.coder.position() - bypass_bins, bypass_bins))
+        return Policy.pick(self, coder, name, options, info)
+
+    def pick_split(self, coder, options, info):
+        shape = (info["width"], info["height"])
+        return {(32, 32): "qt", (16, 16): "bt_hor", (16, 8): "tt_ver"}.get(shape, NO_SPLIT)
+
+
+def stall_point(pairs, fifo_beats):
+    """First pair whose bypass bins start at or one bit before the end of a stream word, with enough one-beat
+    records before it to fill the record FIFO. Gives the words to send and the beats to take before the hold."""
+    for record, position, bypass_bins in pairs:
+        words = -(-position // 64)
+        if record > fifo_beats and 64 * words - position < bypass_bins:
+            return words, record - fifo_beats - 1
+    return None
+
+
+def bypass_stall(seed):
+    """Row 0 of picture 1 on engine 1: 4x8, 8x8 and 4x8 skip CUs, the 8x8 ones subblock merge CUs ending on
+    bypass bins. The bench sends the engine's words up to one that ends at the bypass bins of such a CU, and
+    holds rec_ready low once the 65 records before that CU fill the record FIFO and the packer."""
+    sequence = Sequence()
+    base = RowConfig(pic_width=256, pic_height=32, ctu_log2_minus5=0, min_cb_log2=2, min_qt_log2=4, max_bt_log2=5,
+                     max_tt_log2=5, max_mtt_depth=2, max_num_merge_cand=1, max_num_subblock_merge_cand=5,
+                     max_num_gpm_merge_cand=0, mmvd_enable=0, gpm_enable=0, ciip_enable=0, sao_enable=0,
+                     alf_enable=0)
+    config = slice_config(base, SLICE_P, num_ref_idx_l0=1)
+    sequence.add_row(0, config.copy(pic_width=32), Policy(seed * 100, split_weight={}, cu_weights={"skip": 1},
+                                                          no_intra=True, coded_probability=0.0))
+    policy = BypassEndPolicy(seed * 100 + 1, cu_weights={"skip": 1}, no_intra=True, coded_probability=0.0)
+    sequence.add_row(1, config, policy, lambda coder: stall_point(policy.pairs, 64) is not None, attempts=200)
+    words, beats = stall_point(policy.pairs, 64)
+    sequence.stall = (sequence.rows[-1].engine, words, beats)
+    return sequence
+
+
 CASES = {
     "workload": (workload, 1),
     "mixed": (mixed, 2),
@@ -979,4 +1040,5 @@ CASES = {
     "quad_rate": (quad_rate, 19),
     "ahead_words": (ahead_words, 20),
     "quad_after_short": (quad_after_short, 21),
+    "bypass_stall": (bypass_stall, 22),
 }

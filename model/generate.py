@@ -73,7 +73,7 @@ def write_lines(path, values, digits):
             handle.write("%0*x\n" % (digits, value))
 
 
-def write_case(directory, rows, decoded, seed):
+def write_case(directory, rows, decoded, seed, stall=None):
     os.makedirs(directory, exist_ok=True)
     beats = stream_beats(rows, seed)
     write_lines(os.path.join(directory, "stream.hex"),
@@ -105,6 +105,10 @@ def write_case(directory, rows, decoded, seed):
 
     header = [len(rows), len(beats)] + [len(lines) for lines in record_lines] + [len(lines) for lines in link_out]
     write_lines(os.path.join(directory, "counts.hex"), header + per_row, 8)
+
+    # engine, data words sent and record beats taken before the bench stops both
+    if stall is not None:
+        write_lines(os.path.join(directory, "stall.hex"), stall, 8)
     return dict(rows=len(rows), beats=len(beats), records=sum(len(row.records) for row in rows),
                 handoffs=sum(len(lines) for lines in link_out),
                 bins=sum(row.counts["regular"] + row.counts["bypass"] + row.counts["terminate"] for row in rows))
@@ -121,7 +125,8 @@ def main():
         build, seed = CASES[name]
         sequence = build(seed)
         decoded = decode(sequence.rows)
-        summary = write_case(os.path.join(arguments.out, name), sequence.rows, decoded, seed)
+        summary = write_case(os.path.join(arguments.out, name), sequence.rows, decoded, seed,
+                             getattr(sequence, "stall", None))
         print("%-16s rows %3d  beats %5d  records %5d  hand-offs %4d  bins %6d" % (
             name, summary["rows"], summary["beats"], summary["records"], summary["handoffs"], summary["bins"]))
 

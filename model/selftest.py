@@ -247,7 +247,7 @@ def case_files_read_back():
             rows = sequence.rows
             decoded = decode(rows)
             seed = CASES[name][1]
-            write_case(os.path.join(directory, name), rows, decoded, seed)
+            write_case(os.path.join(directory, name), rows, decoded, seed, getattr(sequence, "stall", None))
             check_files(os.path.join(directory, name), rows)
             committed = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", name)
             for file_name in sorted(os.listdir(os.path.join(directory, name))):

@@ -72,6 +72,12 @@ module goppingen_msd_tb;
   localparam int RECORD_HOLD = 3000;
   localparam int NARROW_HOLD = 2000;
 
+  // The bypass_stall run takes its engine, its word count and its beat count from stall.hex. It
+  // holds the engine's words from that count on for STREAM_HOLD cycles, with rec_ready held low from
+  // that beat count on, and keeps rec_ready low for RECORD_AFTER cycles once the words flow again.
+  localparam int STREAM_HOLD = 2000;
+  localparam int RECORD_AFTER = 300;
+
   // run settings
   int test_index;
   string test;
@@ -84,6 +90,10 @@ module goppingen_msd_tb;
   int stall_period;
   int stall_length;
   logic [ENGINES-1:0] hold_records;
+  int hold_after [ENGINES];
+  int held_engine;
+  int stop_engine;
+  int stop_words;
   int link_ready_percent;
   int delay_min;
   int delay_max;
@@ -107,6 +117,11 @@ module goppingen_msd_tb;
     stall_period = 0;
     stall_length = 0;
     hold_records = '0;
+    for (int k = 0; k < ENGINES; k++)
+      hold_after[k] = -1;
+    held_engine = 0;
+    stop_engine = -1;
+    stop_words = -1;
     link_ready_percent = 100;
     delay_min = 0;
     delay_max = 0;
@@ -215,6 +230,7 @@ module goppingen_msd_tb;
   int source_foreign;
   int space_held [ENGINES];
   int rows_held [ENGINES];
+  int words_sent [ENGINES];
   int rows_shown [ENGINES];
   logic source_finished;
   logic source_mid_packet;
@@ -232,6 +248,8 @@ module goppingen_msd_tb;
     .row_gap         (row_gap),
     .serial_slices   (serial_slices),
     .rows_finished   (rows_shown),
+    .stop_engine     (stop_engine),
+    .stop_words      (stop_words),
     .s_axis_tready   (s_axis_tready),
     .s_axis_space    (s_axis_space),
     .s_axis_tdata    (s_axis_tdata),
@@ -246,6 +264,7 @@ module goppingen_msd_tb;
     .foreign_packets (source_foreign),
     .space_held      (space_held),
     .rows_held       (rows_held),
+    .words_sent      (words_sent),
     .finished        (source_finished),
     .mid_packet      (source_mid_packet),
     .errors          (source_errors)
@@ -322,6 +341,7 @@ module goppingen_msd_tb;
       .stall_period      (stall_period),
       .stall_length      (stall_length),
       .hold              (hold_records[k]),
+      .hold_after        (hold_after[k]),
       .check_turnaround  (check_turnaround),
       .show_ratios       (show_ratios),
       .rec_data          (rec_data[k*64 +: 64]),
@@ -688,13 +708,13 @@ module goppingen_msd_tb;
              pending_states, waiting_records);
   endtask
 
-  // engine 0's record beats leaving back to back once its rec_ready hold has ended
+  // the held engine's record beats leaving back to back once its rec_ready hold has ended
   logic held_released;
   int held_burst;
   int held_longest;
 
   always @(posedge clk) begin
-    if (rst_n && !abandon && held_released && rec_valid[0] && rec_ready[0]) begin
+    if (rst_n && !abandon && held_released && rec_valid[held_engine] && rec_ready[held_engine]) begin
       held_burst++;
       if (held_burst > held_longest)
         held_longest = held_burst;
@@ -721,6 +741,27 @@ module goppingen_msd_tb;
         narrow_return = cycle;
     end
   end
+
+  // engine, stream words and record beats of the bypass_stall run
+  int stall_engine;
+  int stall_words;
+  int stall_beats;
+  logic stall_reached;
+
+  task automatic read_stall();
+    logic [31:0] values [3];
+    values = '{-1, -1, -1};
+    if (file_readable(case_file(test_index, "stall.hex")))
+      $readmemh(case_file(test_index, "stall.hex"), values);
+    stall_engine = values[0];
+    stall_words = values[1];
+    stall_beats = values[2];
+    if (stall_engine < 0 || stall_engine >= ENGINES || stall_words < 1 || stall_beats < 0) begin
+      $display("BENCH ERROR: %s holds no engine, word count and beat count", case_file(test_index, "stall.hex"));
+      rule_errors++;
+      stall_engine = 0;
+    end
+  endtask
 
   task automatic report_ratio();
     real ratio;
@@ -760,6 +801,14 @@ module goppingen_msd_tb;
     narrow_row3_end = -1;
     narrow_return = -1;
     narrow_row2_held = 0;
+    stall_reached = 0;
+    if (test == "bypass_stall") begin
+      read_stall();
+      held_engine = stall_engine;
+      stop_engine = stall_engine;
+      stop_words = stall_words;
+      hold_after[stall_engine] = stall_beats;
+    end
 
     // row 1 stops in a hand-off early in its row, so the rows below wait while row 0 goes on
     if (test == "interleave" && handoffs_total[1] > 0) begin
@@ -815,6 +864,16 @@ module goppingen_msd_tb;
     if (test == "record_fill") begin
       step(RECORD_HOLD - 2);
       hold_records[0] = 0;
+      held_released = 1;
+    end
+
+    if (test == "bypass_stall") begin
+      step(STREAM_HOLD);
+      stall_reached = words_sent[stall_engine] == stall_words && beats_seen[stall_engine] == stall_beats
+                      && rec_valid[stall_engine] && !rec_ready[stall_engine];
+      stop_words = -1;
+      step(RECORD_AFTER);
+      hold_after[stall_engine] = -1;
       held_released = 1;
     end
 
@@ -953,6 +1012,12 @@ module goppingen_msd_tb;
                  RECORD_HOLD, rec_waits[0], held_longest);
         claim(rows_total[0] == 1 && rec_waits[0] > 0 && held_longest >= 64,
               "a full record FIFO of engine 0 behind rec_ready, 64 beats leaving back to back when it rose");
+      end
+      "bypass_stall": begin
+        $display("bench: engine %0d: words held after %0d, rec_ready low after %0d beats, %0d beats back to back after it rose",
+                 stall_engine, stall_words, stall_beats, held_longest);
+        claim(stall_reached, "the engine waiting for its next word with the record FIFO full behind rec_ready");
+        claim(held_longest >= 64, "a full record FIFO, 64 beats leaving back to back when rec_ready rose");
       end
       "narrow_picture": begin
         $display("bench: row 2 finished at cycle %0d, row 3 at cycle %0d, row 1 resumed at cycle %0d", narrow_row2_end,

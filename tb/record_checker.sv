@@ -15,6 +15,7 @@ module record_checker #(
   input  int          stall_period,
   input  int          stall_length,
   input  logic        hold,
+  input  int          hold_after,
   input  int          check_turnaround,
   input  int          show_ratios,
   input  logic [63:0] rec_data,
@@ -792,7 +793,7 @@ module record_checker #(
     int phase;
     phase = stall_period > 0 ? (cycle + INDEX * stall_period / ENGINES) % stall_period : stall_length;
     draining = stall_period > 0 && phase >= stall_length && phase < stall_length + 200;
-    if (hold || phase < stall_length)
+    if (hold || (hold_after >= 0 && beats_seen >= hold_after) || phase < stall_length)
       rec_ready = 0;
     else
       rec_ready = draining || ready_percent >= 100 || roll(100) < ready_percent;

@@ -15,6 +15,8 @@ module stream_source #(
   input  int                 row_gap,
   input  int                 serial_slices,
   input  int                 rows_finished [ENGINES],
+  input  int                 stop_engine,
+  input  int                 stop_words,
   input  logic               s_axis_tready,
   input  logic [ENGINES-1:0] s_axis_space,
   output logic [63:0]        s_axis_tdata,
@@ -29,6 +31,7 @@ module stream_source #(
   output int                 foreign_packets,
   output int                 space_held [ENGINES],
   output int                 rows_held [ENGINES],
+  output int                 words_sent [ENGINES],
   output logic               finished,
   output logic               mid_packet,
   output int                 errors
@@ -243,6 +246,7 @@ module stream_source #(
       rows_held[k] = 0;
       finished_seen[k] = 0;
       finished_cycle[k] = 0;
+      words_sent[k] = 0;
     end
   endtask
 
@@ -303,6 +307,12 @@ module stream_source #(
       end
   end
 
+  // With stop_words set, engine stop_engine is sent nothing more once it has taken that many
+  // data words, also inside a packet, while the other engines go on.
+  function automatic bit stopped(int dest);
+    return stop_words >= 0 && dest == stop_engine && words_sent[dest] >= stop_words;
+  endfunction
+
   // acceptance
   always @(posedge clk) begin
     if (rst_n && !abandon && s_axis_tvalid && s_axis_tready) begin
@@ -315,6 +325,8 @@ module stream_source #(
       interleaved_beats += int'(inside_other);
       if (open_packet[current] >= 0)
         beats_accepted++;
+      if (open_packet[current] >= 0 && current < ENGINES && !s_axis_tuser)
+        words_sent[current]++;
       offset[current]++;
       if (s_axis_tlast)
         open_packet[current] = -1;
@@ -365,6 +377,8 @@ module stream_source #(
       for (int step = 1; step <= 8; step++) begin
         int dest;
         dest = (last_dest + step) % 8;
+        if (stopped(dest))
+          continue;
         if (open_packet[dest] != -1)
           open_list.push_back(dest);
         else if (head[dest] >= 0 && (row_waits(dest) || slice_waits(dest)))
