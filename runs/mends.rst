@@ -378,6 +378,25 @@ Every other bench test passes on ``8c096a1`` with the figures of ``5c6a465``: ``
 its rows of 128x128 skip CTUs, 0.9870; ``quad_rate`` 0.9978; ``edge_close`` 0.9932; ``mvd_rate``,
 ``edge_rate``, ``skip_rate`` and ``quad_above`` 1.0000.
 
+The four-state check (``tb/xcheck``, in ``make ci``) failed on ``8c096a1`` with unknown control
+outputs from cycle 131: the reads of the current CTU's words were gated by ``above_available``, a
+register without reset, so before the first configuration, and equally after a row's last CTU had
+closed, the client could read words of a CTU that was not being decoded. ``6e4a1e6`` gates them
+with a register set at the CTU's advance and cleared at its close and at the row start; the
+four-state check passes and the bench's figures are unchanged. A full build of ``8c096a1`` had
+reached global route and was stopped.
+
+The function checks of ``8c096a1`` leave the mutant draw at 25 of 30, with the survivors of the
+pending list, and the control draw at 15 of 20 against 14. Its new survivor,
+``syntax_sequencer.sv:1870`` (``record_committed`` blind to the bypass response in flight on
+engine 1), is caught by ``bypass_stall`` (bench run 12, ``32692d8``). That case holds engine 1's
+words back in the middle of a subblock merge CU's bypass bins with the record FIFO full, so that
+the response ends the CU in the cycle in which a one-bin CU is issued. A copy of the RTL with the
+term stuck at 0 on engine 1 only fails at the packer's assertion (2,261 ns), and with assertions
+compiled out at engine 1's record 89; the unchanged RTL passes. The case rests on the model's
+choice of the stall point and on a record FIFO of 64 beats; its claims show that the engine
+waited for its word on a held port, not that the subblock CU was the next record.
+
 Function checks
 ===============
 
