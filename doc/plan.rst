@@ -67,8 +67,9 @@ measured at RTL freeze, with ``ENGINES`` = 3, 97,673 standard cells and 17 macro
 statement of work's 52,000 cells and 20 macros. No function is padded or cut to meet the estimate.
 The sizes below follow the synthesis at three engines. The mends after release 1.4 (the FIFOs'
 third read-ahead register, the MVD bypass run and its component registers, the top-edge hints and
-the next CTU's top-edge words held apart) bring the synthesis to 105,541 cells, whose area fills
-57.62% of the frozen core against 54.62% before them (run records, Mends after release 1.4).
+the top-edge words held apart and read within the CTU) bring the synthesis to 106,787 cells, whose
+area fills 57.99% of the frozen core against 54.62% before them (run records, Mends after release
+1.4, run 43).
 
 Engine
 ======
