@@ -22,7 +22,7 @@ clock pin sees 35.8 ps of slew against a limit of 60 ps, and the DRC deck finds 
 76 of 378 windows that it checks; the rest of the die is not checked by the deck.
 
 The sources after release 1.4 mend six faults that release 1.4 shows at its ports. Their block is
-laid out (run records, Mends after release 1.4, run 42) but not signed off, so every view and routed
+laid out (run records, Mends after release 1.4, run 43) but not signed off, so every view and routed
 figure in these notes is still release 1.4's or release 1.3's. A parent that uses release 1.4's block meets these faults:
 
 * ``ref_idx_lX`` of 3 or more decodes as 2 when ``num_ref_idx_l0`` or ``num_ref_idx_l1`` is 10 or

@@ -414,6 +414,17 @@ routed.
      - 0
      - 0 routing, 0 deck markers in 76 windows
      - 18,089 cells (sign-off)
+   * - 43
+     - 32692d8
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` of a clean checkout of 32692d8 with an
+       empty build folder; SIGNOFF OPEN, ``goals`` (the die's aspect ratio) and ``mutants`` open,
+       both pending
+     - +1.11
+     - 0
+     - +4.9
+     - 0
+     - 0 routing, 0 deck markers in 76 windows
+     - 18,165 cells (sign-off)
 
 Area is that of every placed instance with the macros, as ``report_design_area`` gives it. The
 records of the deciding runs are these.

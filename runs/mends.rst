@@ -397,6 +397,53 @@ compiled out at engine 1's record 89; the unchanged RTL passes. The case rests o
 choice of the stall point and on a record FIFO of 64 beats; its claims show that the engine
 waited for its word on a held port, not that the subblock CU was the next record.
 
+Run 43: the full build of 32692d8
+=================================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` of a clean checkout of ``32692d8`` (the
+current CTU's words read within the CTU, gated from advance to close, and ``bypass_stall`` in the
+bench) with an empty build folder, on this machine, from 06:17 to 09:45.
+
+.. code-block:: text
+
+   synthesis         106,787 cells, utilisation of the frozen core 57.99%
+   timing repair     setup -24.1 ps at SS, hold +10.0 ps
+   global route      no overflow, 942,992 um; after its repair setup -11.5 ps, hold +10.0 ps
+   detailed route    22,204 -> 3,541 -> 2,412 -> 31 -> 5 -> 5 -> 0 violations, 733,431 um,
+                     1,293,394 vias
+   eco, extracted    setup -57.8 ps, hold -7.4 ps before its repair; 172 cells changed, 327 nets
+                     routed again, 121 hold buffers; +1.1 ps and +4.9 ps extracted after routing
+   final stage       0 Vt swaps: no cell on the paths under the 5 ps margin had a faster Vt left
+   sign-off          SIGNOFF OPEN goppingen_msd (not signed off): 27 passed; open: mutants, goals;
+                     not applicable: frozen, antenna, rebuilt, levels, record
+   slack             setup/func/SS +0.001105 ns, TT +0.19077, FF +0.29338;
+                     hold FF +0.004896, TT +0.019009, SS +0.036338
+   goals             fail die_aspect_ratio/min: 4.8012 (at least 4.99), open on its pending row
+   mutants           25 of 30 (open on its pending row), 16 of 20 in control
+
+The worst setup path runs from ``save_context[0]`` to ``store.held_decay1[12]`` of engine 2, the
+endpoint family that runs 41 and 42 ended on. Every other check passed: lock, design, bench, size,
+structure, placement, coverage (99.11% of lines, 97.72% of branches), equiv, lvs, grid,
+crossings, power (122.2 mW, 101.9 mW in the SRAMs, estimate), gatesim, ir (VDD 1.66%, VSS 2.01%,
+estimates), drc (no marker in the 76 of 378 windows the deck checks), macros, parasitics,
+electrical, corners, exceptions, constrained, clocks (slew 44.5 ps), sdc, routing (733,224 um,
+0 opens and shorts) and rtl (23,119 of 23,156 registers proved, the other 37 matched on 64 random
+runs of 20,000 cycles). ``--record`` wrote the run's figures into ``runs/signoff.csv``, so
+``record`` judged nothing in this run.
+
+The project's own checks: ``checks/outline`` and the floorplan check open on their pending rows
+(die 4.801, utilisation 57.99%), ``checks/clock_report`` passes (spread 65.5 ps at SS, 54.2 ps at
+TT, 57.9 ps at FF, insertion 318.7 ps at SS, SRAM latencies modelled), ``checks/hold_share``
+passes (2,996 hold buffers, 1.20% of cell area), ``checks/cell_mix`` passes (SLVT 8,023 of
+112,724 cells, 7.12%) and ``checks/ir_map`` passes (VDD 1.99%, VSS 2.84%, estimates). ``checks/scan_shift`` finds no wrong bit in 4,117 over the 16
+chains of 1,412 to 1,413 flops, the four-state check passes, and ``make handoff`` collected the
+views.
+
+The 8c096a1 build stopped at global route is not a run of this table. A stale line-buffer
+response cannot reach the next row, because the last CU of a CTU always touches its bottom edge and
+queues a span write, which waits for every outstanding read, and the row ends only once every
+write is done.
+
 Function checks
 ===============
 
@@ -411,12 +458,8 @@ still in progress, which no case gave. The miss stands in the pending list.
 Not done
 ========
 
-* The block of these sources (run 42) meets timing and passes every sign-off check but
-  ``goals``, ``record`` and ``mutants``; it is not signed off. The pending row of the die's aspect
-  ratio now names the failing item, and a run of ``placement,goals,record`` on run 42's build shows
-  the goal open under it. ``runs/signoff.csv`` holds run 42's figures, written by two ``--only ...
-  --record`` runs on its build, except ``timed_endpoints`` (124,750 against 116,471 recorded),
-  which those runs did not measure; no full sign-off run has judged ``record`` since.
+* The block of these sources (run 43) meets timing and fails no sign-off check outside the
+  pending list (``SIGNOFF OPEN``); it is not signed off.
 * The mutant draw catches 25 of 30 against 26 (pending).
 * The die's aspect ratio (4.801 against 4.99 to 5.01) misses a locked goal, with the outline
   frozen, so no block of this outline can end ``SIGNOFF PASS``.

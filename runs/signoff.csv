@@ -2,20 +2,20 @@ name,figure,value
 goppingen_msd,bench_bin_rate_ratio,0.987
 goppingen_msd,bench_cycles,8839
 goppingen_msd,bench_handoff_fixed_cycles,7
-goppingen_msd,cell_area_um2,18088.9
+goppingen_msd,cell_area_um2,18164.7
 goppingen_msd,core_area_um2,34130.3
 goppingen_msd,die_area_um2,36290.5
 goppingen_msd,die_aspect_ratio,4.80124
 goppingen_msd,excepted_endpoints,4
 goppingen_msd,exceptions,5
-goppingen_msd,hold_slack_ns,0.003002
+goppingen_msd,hold_slack_ns,0.004896
 goppingen_msd,max_delays_ns,6.11111
 goppingen_msd,period_ns,1.1111
-goppingen_msd,power_mw,121.776
-goppingen_msd,setup_slack_ns,0.001508
-goppingen_msd,synth_cells,105524
-goppingen_msd,timed_endpoints,116471
-goppingen_msd,wire_length_um,738868
+goppingen_msd,power_mw,122.206
+goppingen_msd,setup_slack_ns,0.001105
+goppingen_msd,synth_cells,106770
+goppingen_msd,timed_endpoints,124886
+goppingen_msd,wire_length_um,733224
 goppingen_msd_bcw,bench_bin_rate_ratio,0.9934
 goppingen_msd_bcw,bench_cycles,6806
 goppingen_msd_bcw,bench_handoff_fixed_cycles,7
