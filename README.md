@@ -65,7 +65,7 @@ the SRAM macros' typical-only views or on the statement of work's SRAM power are
 | Equivalence and final netlist against the RTL | proved, matches | proved; matches, 23,119 of 23,156 registers proved and the other 37 matched on 64 random runs of 20,000 cycles | proved; matches, 37 of 66,481 | sign-off `equiv`, `rtl` |
 | Scan shift through 16 chains | no wrong bit | none wrong (4,117 bits over 16 chains of 1,412 to 1,413 flops) | none wrong | `checks/scan_shift` |
 | Power on the workload | reported | 122.2 mW, 101.9 mW of it in the SRAMs (estimate) | 122.0 mW, 101.9 mW in the SRAMs (estimate) | sign-off `power` |
-| CI time | about 20 minutes | 11.5 minutes (689 s) at `32692d8`, at four threads beside run 43 | 9.3 minutes at `1b3a011` | `.ci/run` |
+| CI time | about 20 minutes | 12.3 minutes (739 s) at `51a3df8`; 11.5 minutes (689 s) at `32692d8`, at four threads beside run 43 | 9.3 minutes at `1b3a011` | `.ci/run` |
 
 ## Status
 
@@ -113,9 +113,10 @@ The outline is that of the RTL freeze (`d4dd985`), with the pin order of the int
 The RTL was changed after the freeze to shorten the worst paths and to mend the faults above, and
 the design's size is taken as measured (plan, Units): `ENGINES` = 3 and 17 macros.
 
-CI (`.ci/run`, which calls `make ci`) passed on `32692d8` in 11.5 minutes (689 s) with an empty
-home folder on the present machine, at four threads while run 43 ran beside it. Later commits
-change only documents, run records, the pending list and the recorded figures.
+CI (`.ci/run`, which calls `make ci`) passed on `51a3df8` in 12.3 minutes (739 s) with an empty
+home folder on the present machine, at eight threads, and on `32692d8`, the checkout of run 43, in
+11.5 minutes (689 s) at four threads while run 43 ran beside it. Later commits change only the
+README.
 
 ## Use
 
